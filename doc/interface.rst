@@ -1,0 +1,1003 @@
+======================
+glomma_cdp interface
+======================
+
+glomma_cdp watches the fills and the demand accesses of its L2, sends prefetch
+requests back to the L2, asks the core's second-level TLB for translations and
+is programmed through an AXI4-Lite port. This document gives what can be seen
+at those ports, to the cycle where a testbench needs it. How the block is built
+is in the specification.
+
+Physical addresses are 40 bits and lines 64 bytes, so a physical line address
+(``pline``) is 34 bits, physical address bits 39:6. Virtual addresses are 48
+bits and pages 4 KB, so a virtual page is 36 bits, virtual address bits 47:12,
+and a physical page is 28 bits, physical address bits 39:12.
+
+
+Ports
+=====
+
+Each input is driven by BUFx2_ASAP7_75t_R and each output is loaded with
+5 fF. Budgets are external delays in the functional mode. In the shift mode
+each input and output has 2.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 9 17 46
+
+   * - Port
+     - Dir.
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 943 ps. Carries the tester's 100 MHz clock in the shift
+       mode.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - asynchronous
+     - Core reset, active low.
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - async
+     - asynchronous
+     - Control reset, active low.
+   * - ``ctrl_phase``
+     - in
+     - 1
+     - clk
+     - in 515 ps
+     - High in every core cycle that ends on a rising edge of the fabric's
+       530 MHz clock.
+   * - ``fill_valid``
+     - in
+     - 1
+     - clk
+     - in 425 ps
+     - One beat for each fill of the L2, demand or prefetch.
+   * - ``fill_data``
+     - in
+     - 512
+     - clk
+     - in 425 ps
+     - The line. Word ``w`` is ``fill_data[64w+63:64w]`` and its slot is
+       ``w``.
+   * - ``fill_paddr``
+     - in
+     - 40
+     - clk
+     - in 425 ps
+     - Physical address of the line. Bits 5:0 are zero and unread.
+   * - ``fill_vpage``
+     - in
+     - 36
+     - clk
+     - in 425 ps
+     - Virtual page of the line, for a demand fill. Unread for a fill that
+       completes an in-flight entry.
+   * - ``fill_sig``
+     - in
+     - 8
+     - clk
+     - in 425 ps
+     - Load signature of the demand access that caused the fill. Unread for a
+       fill that completes an in-flight entry.
+   * - ``dmd_valid``
+     - in
+     - 1
+     - clk
+     - in 330 ps
+     - One beat for each demand access of the L2, hit or miss.
+   * - ``dmd_line``
+     - in
+     - 34
+     - clk
+     - in 330 ps
+     - Physical line of the access.
+   * - ``pf_valid``
+     - out
+     - 1
+     - clk
+     - out 330 ps
+     - A prefetch request is offered.
+   * - ``pf_line``
+     - out
+     - 34
+     - clk
+     - out 330 ps
+     - Physical line to prefetch.
+   * - ``pf_ready``
+     - in
+     - 1
+     - clk
+     - in 330 ps, 583 ps inside
+     - The L2 takes the request.
+   * - ``tlb_req_valid``
+     - out
+     - 1
+     - clk
+     - out 515 ps
+     - A translation request is offered.
+   * - ``tlb_req_vpage``
+     - out
+     - 36
+     - clk
+     - out 515 ps
+     - Virtual page to translate.
+   * - ``tlb_req_ready``
+     - in
+     - 1
+     - clk
+     - in 515 ps, 398 ps inside
+     - The core's TLB takes the request.
+   * - ``tlb_resp_valid``
+     - in
+     - 1
+     - clk
+     - in 515 ps
+     - A translation response is offered.
+   * - ``tlb_resp_vpage``
+     - in
+     - 36
+     - clk
+     - in 515 ps
+     - The page that was asked for.
+   * - ``tlb_resp_ppage``
+     - in
+     - 28
+     - clk
+     - in 515 ps
+     - Its physical page. Unread when ``tlb_resp_fault`` is high.
+   * - ``tlb_resp_fault``
+     - in
+     - 1
+     - clk
+     - in 515 ps
+     - The page has no usable translation.
+   * - ``tlb_resp_ready``
+     - out
+     - 1
+     - clk
+     - out 515 ps
+     - The block takes the response.
+   * - ``axi_awvalid``
+     - in
+     - 1
+     - ctrl_clk
+     - in 755 ps
+     - Write address valid.
+   * - ``axi_awready``
+     - out
+     - 1
+     - ctrl_clk
+     - out 755 ps
+     - Write address ready.
+   * - ``axi_awaddr``
+     - in
+     - 12
+     - ctrl_clk
+     - in 755 ps
+     - Write byte address. Bits 1:0 are ignored.
+   * - ``axi_wvalid``
+     - in
+     - 1
+     - ctrl_clk
+     - in 755 ps
+     - Write data valid.
+   * - ``axi_wready``
+     - out
+     - 1
+     - ctrl_clk
+     - out 755 ps
+     - Write data ready.
+   * - ``axi_wdata``
+     - in
+     - 32
+     - ctrl_clk
+     - in 755 ps
+     - Write data.
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ctrl_clk
+     - in 755 ps
+     - Byte enables of the write data.
+   * - ``axi_bvalid``
+     - out
+     - 1
+     - ctrl_clk
+     - out 755 ps
+     - Write response valid.
+   * - ``axi_bready``
+     - in
+     - 1
+     - ctrl_clk
+     - in 755 ps, 1,101 ps inside
+     - Write response ready.
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ctrl_clk
+     - out 755 ps
+     - OKAY (0) or SLVERR (2).
+   * - ``axi_arvalid``
+     - in
+     - 1
+     - ctrl_clk
+     - in 755 ps
+     - Read address valid.
+   * - ``axi_arready``
+     - out
+     - 1
+     - ctrl_clk
+     - out 755 ps
+     - Read address ready.
+   * - ``axi_araddr``
+     - in
+     - 12
+     - ctrl_clk
+     - in 755 ps
+     - Read byte address. Bits 1:0 are ignored.
+   * - ``axi_rvalid``
+     - out
+     - 1
+     - ctrl_clk
+     - out 755 ps
+     - Read data valid.
+   * - ``axi_rready``
+     - in
+     - 1
+     - ctrl_clk
+     - in 755 ps, 1,101 ps inside
+     - Read data ready.
+   * - ``axi_rdata``
+     - out
+     - 32
+     - ctrl_clk
+     - out 755 ps
+     - Read data.
+   * - ``axi_rresp``
+     - out
+     - 2
+     - ctrl_clk
+     - out 755 ps
+     - OKAY (0) or SLVERR (2).
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - in 515 ps
+     - High during scan shift, low in functional operation. Forces the
+       clock gates open.
+   * - ``scan_in``
+     - in
+     - 16
+     - clk
+     - in 515 ps
+     - Scan chain inputs. Unread in the RTL, where the chains do not exist
+       yet.
+   * - ``scan_out``
+     - out
+     - 16
+     - clk
+     - out 515 ps
+     - Scan chain outputs. Zero in the RTL.
+
+Valid and data inputs are registered at the port. The valid and ready
+outputs come from flops, each ANDed with its domain's synchronized reset, so
+none depends on an input in the same cycle. The ready inputs of the sending
+channels (``pf_ready``, ``tlb_req_ready``, ``axi_bready``, ``axi_rready``) are
+not registered. Each feeds its output register's load enable, which is where
+the inside budgets above come from.
+
+
+Channels
+========
+
+Valid-only channels
+-------------------
+
+The fill and demand channels have no ready. A beat is taken at each rising
+edge of ``clk`` at which its valid is high, the core domain is out of reset and
+``STATUS.RUNNING`` is 1. A fill also needs ``CTRL.ENABLE`` to be 1. Any other
+beat is ignored and counted nowhere. The L2 can send a fill and a demand access
+in each cycle.
+
+Valid/ready channels
+--------------------
+
+These rules hold on the prefetch, TLB request, TLB response and AXI channels.
+
+- A beat transfers at a rising edge of the channel's clock at which valid and
+  ready are both high.
+- A sender holds valid and its payload from the edge at which valid rises
+  until the transfer. The one exception is a reset of the block's domain,
+  which lowers the block's valid outputs without a transfer (see Resets).
+- The block offers its next beat at the edge of a transfer, so a receiver that
+  keeps ready high takes a beat every cycle.
+- A receiver may raise or lower ready at any time, whether valid is high or
+  not. The block does so too, within the rules below.
+
+Prefetch requests
+-----------------
+
+Each beat on ``pf_line`` is one prefetch request and holds one in-flight entry.
+Requests leave in the order in which their candidates allocated entries. The
+L2 may drop a request without notice, which it does for a line that it already
+holds. For each request that it takes and does not drop, it must deliver the
+line on the fill port within the fill latency given under In-flight timeout.
+
+TLB requests and responses
+--------------------------
+
+The block sends one request for each page that it misses on, never two at
+once for one page, and has at most four requests outstanding. Both limits count
+the requests sent since the last core reset or BIST start. Requests from before
+that are no longer tracked, and their responses are discarded. The core's TLB
+must answer each request once, in any order, with ``tlb_resp_vpage``
+equal to the page that was asked for. Until it has answered, the request is
+outstanding.
+
+``tlb_resp_ready`` is low while ``STATUS.RUNNING`` is 0. While it is 1,
+``tlb_resp_ready`` is high except in the two cycles after each transfer, while
+a refill is written. A response offered while ready is low waits for it.
+
+AXI4-Lite
+---------
+
+The control port is an AXI4-Lite slave on ``ctrl_clk`` without the protection
+and cache signals.
+
+- ``axi_awready`` is high while no write address is held, and ``axi_wready``
+  while no write data is held. AW and W may come in either order or together.
+  A held beat stays until the write's B beat transfers, so one write is in
+  progress at a time.
+- A write takes effect at the first edge after the later of its AW and W
+  transfers. ``axi_bvalid`` rises at that edge, or for a COMMAND write up to
+  three edges later, once the core domain has taken the command.
+- ``axi_arready`` is high while no read is in progress. ``axi_rvalid`` rises
+  at the first edge after the AR transfer, with the data that the register
+  holds just before that edge.
+- Once a B or R beat has transferred, the next AW, W or AR can transfer at the
+  following edge.
+
+Read and write responses are independent, and a read can be in progress while
+a write is.
+
+
+Latency and throughput
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Fills taken
+     - One a cycle, without pause.
+   * - Demand accesses taken
+     - One a cycle, without pause.
+   * - Prefetch requests issued
+     - One a cycle, sustained, under the conditions below.
+   * - Fill-to-request latency without contention
+     - 10 cycles planned, at most 11.
+   * - TLB responses taken
+     - One every three cycles at most.
+   * - AXI
+     - One write and one read in progress at a time.
+
+The fill-to-request latency is the number of ``clk`` cycles from the edge at
+which ``fill_valid`` is sampled to the first edge at which ``pf_valid`` is high
+with a request for a candidate of that fill. Without contention means that the
+pipeline runs, the queues are empty, the candidate's page hits in the TLB,
+neither the TLB nor the filter is busy with a refill, flush or aged write, the
+issued-line filter misses, an in-flight entry is free, and ``pf_ready`` is
+high. The fill's second candidate, if it has one, follows one cycle later. The
+latency run reports this figure as ``fill_to_request_cycles``.
+
+One prefetch a cycle is sustained while candidates keep arriving, their pages
+hit in the TLB, their lines miss in the filter, ``pf_ready`` is high, and each
+entry's round trip from allocation to its completing fill is at most
+``INFLIGHT_ENTRIES`` cycles with no request dropped by the L2. Prefetch fills
+share the fill port with demand fills, and a chain ends at depth four, so a
+closed loop of fills cannot keep this up once the candidate queue runs dry.
+The sustained workload therefore measures over a window of at least 2,000
+cycles in which the candidate queue holds work throughout, and reports
+``fills_per_kcycle`` and ``prefetches_per_kcycle``. Both must be at least
+1,000.
+
+When the L2 drops a share ``p`` of the requests, each dropped request holds its
+entry until its timeout. With ``N = INFLIGHT_ENTRIES``, ``L`` the mean cycles
+from allocation to the completing fill and ``A`` the mean cycles from
+allocation to the handshake, the sustained rate is at most
+
+.. code-block:: text
+
+   r = min(1, N / ((1 - p) * L + p * (A + TIMEOUT)))
+
+requests a cycle. While the in-flight table is full in most cycles of the
+window (``EV_INFLIGHT_FULL`` counts them), the measured rate lies within 5% of
+``r``.
+
+
+Registers
+=========
+
+The byte address is 12 bits wide, bits 11:2 select the register and bits 1:0
+are ignored. Writes honour ``axi_wstrb`` for each byte. Bits that a register
+does not define read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 13 9 12 55
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x43445001
+     - Block identifier.
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x1
+     - Bit 0 ENABLE: the scanner takes fills. With ENABLE at 0 fills are
+       ignored and in-flight entries expire by timeout. Demand accesses and
+       the rest of the pipeline go on.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x40 in core reset
+     - Bit 0 RUNNING, bit 1 BIST_BUSY, bit 2 BIST_DONE, bit 3 BIST_FAIL (any
+       bit of BIST_RESULT), bit 4 PHASE_ERROR (sticky), bit 5 FLUSH_BUSY,
+       bit 6 CORE_RESET (the core domain is in reset).
+   * - 0x00C
+     - COMMAND
+     - WO
+     -
+     - Bit 0 BIST_START, bit 1 TLB_FLUSH, bit 2 CLEAR_PHASE_ERROR. Writing 1
+       to a bit issues its command once. Reads return 0.
+   * - 0x010
+     - TIMEOUT
+     - RW
+     - 0x0800
+     - Bits 15:0, the in-flight timeout in core cycles. A value of 0 acts as
+       1 and reads back as 0.
+   * - 0x014
+     - ROUND
+     - RW
+     - 0x0400
+     - Bits 15:0, demand accesses per learning round. A written value below
+       0x0400 is stored as 0x0400 and reads back so.
+   * - 0x018
+     - LEARN
+     - RW
+     - 0x32
+     - Bits 3:0 THRESHOLD (2), bits 7:4 MARGIN (3).
+   * - 0x01C
+     - FILTER_AGE
+     - RW
+     - 0x10
+     - Bits 7:0, the age in epochs (1,024 cycles each) after which an
+       issued-line filter entry no longer matches.
+   * - 0x020
+     - BIST_RESULT
+     - RO
+     - 0x0
+     - Bits 8:0, one fail bit a macro: 0 RPT0, 1 RPT1, 2 SCORE, 3 QUEUE0,
+       4 QUEUE1, 5 TLB0, 6 TLB1, 7 FILTER0, 8 FILTER1. Cleared by a BIST
+       start and by a core reset.
+   * - 0x100 + 4i
+     - COUNTER[i]
+     - RO
+     - 0x0
+     - Event counter ``i`` (0 to 26), 32 bits, wrapping. SLVERR while the
+       core domain is in reset.
+
+Access rules:
+
+- A read or write of an address that is not in the table gets SLVERR. A read
+  then returns 0 and a write changes nothing.
+- A write to a read-only register is ignored and answered OKAY. This includes
+  the counters while the core domain is out of reset.
+- A read or write of a counter while the core domain is in reset gets SLVERR,
+  and a read returns 0.
+- A write takes effect before its B beat transfers. A fill sampled at or after
+  the edge of that transfer sees the new configuration, and a STATUS read
+  whose AR transfers at or after that edge shows a command under way
+  (RUNNING at 0 and BIST_BUSY at 1 after BIST_START, FLUSH_BUSY at 1 after
+  TLB_FLUSH, until the work is done).
+- BIST_START and TLB_FLUSH act only while RUNNING is 1 and are otherwise
+  ignored. When both are written together, the BIST run is carried out and the
+  TLB flush is not, because the BIST run clears the TLB as well.
+- CLEAR_PHASE_ERROR clears PHASE_ERROR. The bit sets again at once if
+  ``ctrl_phase`` is still wrong.
+
+BIST_DONE is set when a test ends and stays set until the next BIST start or
+core reset. BIST_BUSY is high from the start of a test to its end. RUNNING is
+0 during a test and during the wait after it.
+
+
+Event counters
+==============
+
+Counters are cleared by a core reset and kept through a BIST run and a control
+reset. An event counts in the cycle in which it happens, by the increment
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 26 57 10
+
+   * - Index
+     - Name
+     - Counts
+     - Per cycle
+   * - 0
+     - EV_FILL
+     - Fills taken.
+     - 0 to 1
+   * - 1
+     - EV_COMPLETION
+     - Fills that complete an in-flight entry, sent or still queued.
+     - 0 to 1
+   * - 2
+     - EV_CANDIDATE
+     - Candidates picked, prefetch and evaluate-only.
+     - 0 to 2
+   * - 3
+     - EV_DEPTH_DROP
+     - Fills of a depth-4 entry that had an eligible word.
+     - 0 to 1
+   * - 4
+     - EV_STAGING_DROP
+     - Candidates dropped at a full staging buffer while the ring had room.
+     - 0 to 2
+   * - 5
+     - EV_RING_DROP
+     - Candidates dropped while the ring held 256 entries.
+     - 0 to 2
+   * - 6
+     - EV_TLB_HIT
+     - TLB lookups that hit.
+     - 0 to 1
+   * - 7
+     - EV_TLB_MISS
+     - TLB lookups that missed. The candidate is dropped.
+     - 0 to 1
+   * - 8
+     - EV_TLB_REQUEST
+     - Transfers on the TLB request port.
+     - 0 to 1
+   * - 9
+     - EV_TLB_FAULT
+     - Fault responses for an outstanding page that was not cancelled.
+     - 0 to 1
+   * - 10
+     - EV_FILTER_HIT
+     - Candidates dropped by the issued-line filter.
+     - 0 to 1
+   * - 11
+     - EV_FILTER_LOST_LOOKUP
+     - Filter lookups lost to an insert that had waited eight cycles.
+     - 0 to 1
+   * - 12
+     - EV_FILTER_LOST_INSERT
+     - Filter inserts dropped at a full write buffer.
+     - 0 to 1
+   * - 13
+     - EV_INFLIGHT_HIT
+     - Prefetch candidates dropped because a valid in-flight entry holds
+       their line.
+     - 0 to 1
+   * - 14
+     - EV_INFLIGHT_FULL
+     - Cycles in which a prefetch candidate waits at I2 for a free entry.
+     - 0 to 1
+   * - 15
+     - EV_PREFETCH
+     - Transfers on the prefetch port.
+     - 0 to 1
+   * - 16
+     - EV_TIMEOUT
+     - In-flight entries freed by timeout.
+     - 0 to 1 for each entry
+   * - 17
+     - EV_EVAL_ONLY
+     - Evaluate-only candidates passed to the slot filter.
+     - 0 to 1
+   * - 18
+     - EV_EVAL_DELAY_DROP
+     - Evaluate-only lines dropped at a full delay queue.
+     - 0 to 1
+   * - 19
+     - EV_DEMAND
+     - Demand accesses taken.
+     - 0 to 1
+   * - 20
+     - EV_RPT_HIT
+     - Demand lookups that hit in the recent-prefetch table, each a credit.
+     - 0 to 1
+   * - 21
+     - EV_RPT_LOST_LOOKUP
+     - Demand lookups lost to a log that had waited eight cycles.
+     - 0 to 1
+   * - 22
+     - EV_RPT_LOST_LOG
+     - Logs dropped at a full write buffer.
+     - 0 to 1
+   * - 23
+     - EV_CREDIT_DROP
+     - Credits dropped at a full credit queue.
+     - 0 to 1
+   * - 24
+     - EV_ROUND
+     - Learning rounds ended.
+     - 0 to 1
+   * - 25
+     - EV_REQUEST_DISCARD
+     - Requests removed from the request queue by a TLB flush or a BIST
+       start.
+     - up to 8
+   * - 26
+     - EV_TLB_RESP_DISCARD
+     - TLB responses taken and discarded, for a cancelled page or for no
+       outstanding page.
+     - 0 to 1
+
+Several entries can time out in one cycle, and a discard empties the request
+queue at once, so those two counters can step by more than one. A candidate
+that waits in a stage is counted once, when its stage completes.
+
+When traffic has stopped and all in-flight entries are free, in a run without
+TLB flush or BIST, these sums hold:
+
+- ``EV_CANDIDATE = EV_STAGING_DROP + EV_RING_DROP + EV_TLB_HIT + EV_TLB_MISS``
+- ``EV_TLB_HIT = EV_FILTER_HIT + EV_EVAL_ONLY + EV_INFLIGHT_HIT + EV_PREFETCH``
+- ``EV_PREFETCH = EV_COMPLETION + EV_TIMEOUT``
+
+
+Resets
+======
+
+Each reset input passes two synchronizer flops in its domain, clocked by
+``clk`` for ``rst_n`` and by ``ctrl_clk`` for ``ctrl_rst_n``. Count the rising
+edges of that clock from the change of the reset input, edge 1 being the first
+edge after it.
+
+Assertion. The synchronized reset is asserted from edge 2. The handshake
+outputs fall just after edge 2, are low at edge 3 and at each later edge until
+release, so no transfer takes place from edge 3 on. The domain's flops take
+their reset values at edge 3. A transfer at edge 2 or earlier completes at the
+port, and what it carried may be lost to the reset. This is also the one case
+in which ``pf_valid``, ``tlb_req_valid``, ``axi_bvalid`` or ``axi_rvalid``
+falls without a transfer.
+
+Release. The synchronized reset is released from edge 2, and edge 3 is the
+first edge at which the domain works. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are high at edge 3, so the first AXI beat can transfer there.
+
+A reset input that changes within the setup window of edge 1 may be taken one
+edge later. A reset pulse must include at least one rising edge of its domain's
+clock, and ``clk`` must run, with ``ctrl_phase`` alternating, during each
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - Core reset alone (``rst_n``)
+     - Control reset alone (``ctrl_rst_n``)
+   * - Cleared
+     - The pipeline, all tables, the in-flight table, counters,
+       BIST_RESULT, BIST_DONE, PHASE_ERROR, FLUSH_BUSY, the filter's epoch
+       counter.
+     - CTRL, TIMEOUT, ROUND, LEARN and FILTER_AGE return to their reset
+       values. A write or read in progress is dropped without a response.
+   * - Kept
+     - CTRL, TIMEOUT, ROUND, LEARN, FILTER_AGE. ``ctrl_clk`` keeps running.
+     - The pipeline, tables and counters. A BIST run or TLB flush under way
+       goes on.
+   * - Ports during the reset
+     - ``pf_valid``, ``tlb_req_valid`` and ``tlb_resp_ready`` are low. Fills
+       and demand accesses are ignored. The AXI port answers, with SLVERR for
+       counters. STATUS reads 0x40.
+     - No AXI transfer. The core ports work as before, with the reset values
+       of the configuration.
+   * - After release
+     - Startup (below). Until RUNNING is 1 the core ports stay as during the
+       reset.
+     - The AXI port takes the first beat at edge 3.
+
+A request that the L2 took before a core reset may still be filled after it.
+Fills are ignored until RUNNING is 1, which comes at least ``256 + TIMEOUT``
+cycles after the reset, so with ``TIMEOUT`` set by the rule below no such fill
+is taken for a demand fill. TLB responses held back during the reset are taken
+once RUNNING is 1 and discarded, because the block no longer tracks their
+requests.
+
+The core domain is in reset from its edge 2 after ``rst_n`` falls to its edge 2
+after ``rst_n`` rises. A counter access whose B or R beat is loaded inside that
+time gets SLVERR, and one outside it gets OKAY. Within one ``ctrl_clk`` cycle
+of either end the outcome is free.
+
+
+Startup and BIST timing
+=======================
+
+After a core reset, the block writes zeros through all macro rows (256
+cycles), waits ``TIMEOUT`` cycles and then sets RUNNING. RUNNING rises between
+``256 + TIMEOUT`` and ``264 + TIMEOUT`` cycles after the core's edge 2 of
+release. While RUNNING is 0, fills and demand accesses are ignored,
+``tlb_resp_ready`` is low and no new beat is loaded into the prefetch or TLB
+request port. A beat already offered stays until it transfers.
+
+A BIST start, while RUNNING is 1, has these effects by the time its B beat
+transfers:
+
+- RUNNING is 0 and BIST_BUSY is 1, and BIST_RESULT is clear.
+- The queues, the in-flight table, the TLB contents, the write buffers, the
+  credit and delay queues and the stale flags are cleared, and the chase mask
+  is all ones. Unsent requests are removed from the request queue and counted
+  in EV_REQUEST_DISCARD. Counters and configuration are kept.
+- A beat already offered on the prefetch or TLB request port stays until it
+  transfers. Its in-flight entry or miss-queue entry is gone, so a fill or
+  response for it later matches nothing.
+
+The March C- test then takes 2,560 cycles (at most 2,568). BIST_BUSY falls,
+BIST_DONE rises and BIST_FAIL shows the result at its end. The block then waits
+``TIMEOUT`` cycles from the later of the end of the test and the first edge at
+which ``pf_valid`` is low, and RUNNING rises within 8 cycles after that wait.
+All macro rows are zero afterwards, as after startup.
+
+
+In-flight timeout
+=================
+
+The fill latency of a prefetch request is the number of ``clk`` cycles from
+the edge at which it transfers on the prefetch port to the edge at which
+``fill_valid`` is sampled high with its line. An in-flight entry whose request
+transferred at edge ``h`` is freed by timeout at edge ``h + TIMEOUT``, unless a
+fill has completed it by then.
+
+- A fill with latency up to ``TIMEOUT - 2`` completes the entry.
+- A fill with latency ``TIMEOUT - 1`` meets the timeout in the same cycle. The
+  fill wins: the entry completes, and no timeout is counted.
+- A fill with latency ``TIMEOUT`` or more matches nothing, is scanned as a
+  demand fill at depth 0, and its chain can pass depth four.
+
+You must therefore program ``TIMEOUT`` above the L2's longest fill latency of a
+prefetch that it accepts. The reset value, 2,048 cycles, covers an L2 whose
+prefetch fills take at most 2,047 cycles. A larger value costs in-flight
+entries when the L2 drops requests (see Latency and throughput) and lengthens
+the startup wait. After a core reset, fills are ignored until one timeout has
+passed, as given under Startup.
+
+The timer starts at the transfer, not at allocation, so a request held back by
+a low ``pf_ready`` never expires before it is sent. Each entry compares its
+timer with the current TIMEOUT, so a lowered value takes effect at once for
+all entries.
+
+
+Where requests meet
+===================
+
+This section gives the outcome wherever two requests can meet on one line,
+page, row or register. Stage names are those of the specification's pipeline.
+
+Two candidates for one line
+---------------------------
+
+At I2 a candidate is checked against the issued-line filter first. The filter
+lookup searches the macro row read at I1 and the write buffer as it stands at
+I2, and an insert made at I2 is in the write buffer one cycle later. A
+prefetch candidate that passes the filter is then checked against the valid
+in-flight entries, and an entry allocated at I2 is visible to the next cycle's
+match.
+
+- Two prefetch candidates for one line, from one fill or from different
+  fills: the first allocates and sends one request. The later one is dropped
+  and counted in EV_FILTER_HIT, or in EV_INFLIGHT_HIT when the first one's
+  insert or the later one's lookup was lost, or the filter entry has aged.
+  The in-flight table never holds two entries for one line.
+- An evaluate-only candidate and a prefetch candidate for one line: the
+  evaluate-only one is not inserted and does not allocate, so the prefetch
+  candidate is sent whatever the order. The evaluate-only one is logged too,
+  unless it comes after the prefetch candidate's insert and is dropped by the
+  filter.
+- Two evaluate-only candidates for one line: both are logged, and the later
+  log replaces the earlier one in the recent-prefetch table.
+
+A fill and a candidate for one line in the same cycle
+-----------------------------------------------------
+
+The completion match at F2 and the in-flight match at I2 both see the table as
+it stood at the start of the cycle.
+
+- A fill completes an entry in the cycle in which a candidate for the same
+  line is at I2: the candidate is dropped (EV_INFLIGHT_HIT, or EV_FILTER_HIT
+  if the filter holds the line), and the entry completes. No second request
+  is sent.
+- A candidate allocates in the cycle in which a fill of its line, with no
+  entry, is at F2: the fill is a demand fill, and the candidate allocates and
+  sends its request. The L2 will most likely drop it, and the entry then
+  expires.
+- An entry is freed in a cycle, by a fill or a timeout: a candidate for its
+  line at I2 in that cycle is dropped. The entry can be allocated again from
+  the next cycle.
+
+A timeout racing a fill
+-----------------------
+
+When the fill's F2 cycle is the cycle in which the entry's timer reaches
+TIMEOUT, the fill wins, as given under In-flight timeout. The entry completes,
+EV_COMPLETION counts and EV_TIMEOUT does not.
+
+A fill for an entry whose request is still queued
+-------------------------------------------------
+
+The fill completes the entry like any other: EV_COMPLETION counts, the
+completion is logged for learning, and the fill gives candidates at the
+entry's depth plus one. The entry is marked complete and stays allocated. Its
+request is still sent, it counts in EV_PREFETCH, and the entry is freed at
+that transfer without starting a timer. The measured prefetch latency is not
+updated. While the entry is complete, later candidates for its line are
+dropped and fills of its line match nothing. If the L2 fetches the line again
+for this request, that fill is a demand fill.
+
+Two fills of one line
+---------------------
+
+A fill completes an entry and frees it (or marks it complete) at the end of
+its F2 cycle. A second fill of the same line one cycle later or after matches
+nothing and is a demand fill.
+
+A demand access and the log of its line
+---------------------------------------
+
+A demand access credits a completed prefetch only if it finds the line's log.
+With ``f`` the edge at which the completing fill is sampled and ``d`` the edge
+at which the demand access is sampled:
+
+- ``d >= f + 4``: the lookup finds the log, unless the lookup or the log was
+  lost (EV_RPT_LOST_LOOKUP, EV_RPT_LOST_LOG) or a later log has replaced it.
+- ``d <= f``: no credit. The prefetch was late.
+- ``f < d < f + 4``: either outcome is allowed.
+
+An evaluate-only line is logged ``pf_latency`` cycles after it passes I2,
+where ``pf_latency`` is the latency of the last completed prefetch plus one
+(64 after a reset or BIST). A demand access sampled before that does not credit
+it, and one sampled at least ``pf_latency + 4`` cycles after I2 finds it under
+the same exceptions.
+
+A lookup that hits a pending write
+----------------------------------
+
+Lookups search the write buffer as well as the macro row. A demand lookup
+whose line waits in the recent-prefetch table's write buffer hits and gives a
+credit. A filter lookup whose line waits in the filter's write buffer hits,
+subject to the same age rule as a stored entry, and the candidate is dropped.
+A lookup hits when its line is in the macro row or in any entry of the write
+buffer.
+
+When a write has waited eight cycles, it takes its bank in the next cycle in
+which a lookup wants the same bank. That lookup is not done. A demand lookup
+counts in EV_RPT_LOST_LOOKUP and gives no credit, and a filter lookup counts in
+EV_FILTER_LOST_LOOKUP and lets the candidate on to the in-flight check.
+
+A credit for a row being swept
+------------------------------
+
+The sweep has the score table to itself for its 256 cycles. A credit that
+arrives during the sweep waits in the credit queue, merged with others for the
+same signature, and is written after the sweep. It counts toward the next
+round whether its row has been swept yet or not. The credit write in progress
+when the round ends is finished first and counts toward the ending round.
+Credits queued when the round ends also count toward the next round. While the
+queue holds eight signatures, a credit for a ninth is dropped and counted.
+
+A credit for a signature whose entry is being written goes into a new queue
+entry. A fill reads its chase-mask row as it stood at the start of its F3
+cycle, so a row rewritten by the sweep applies from the next fill.
+
+Register writes that change the running pipeline
+------------------------------------------------
+
+- ROUND: the round ends at the first demand access that brings the round's
+  count to the current ROUND value or above.
+- TIMEOUT: applies at once to all entries, as given under In-flight timeout.
+- FILTER_AGE: applies at once to all lookups.
+- LEARN: applies from the next row swept.
+- CTRL.ENABLE: applies to fills sampled at or after the edge at which the
+  write's B beat transfers. Fills sampled between the write's last beat and
+  that edge may be taken or not.
+
+A TLB response for a page being looked up
+-----------------------------------------
+
+A refill reads the set in the cycle after the response transfers and writes it
+in the next, and lookups wait during those two cycles. A candidate whose T1
+read came before the write misses and is dropped. Its page is still
+outstanding, so no second request is sent. A candidate whose T1 read comes
+after the write hits, so the page is not requested again.
+
+A second miss to an outstanding page
+------------------------------------
+
+A miss to a page that is waiting or outstanding drops the candidate
+(EV_TLB_MISS) and sends no request. This holds for two candidates of one page
+in consecutive cycles as well. A miss that finds the miss queue full also drops
+the candidate and sends no request. A page whose response carried a fault is no
+longer outstanding, so a later miss sends a new request.
+
+A TLB response after a flush
+----------------------------
+
+A TLB flush cancels the outstanding requests and removes the waiting pages
+that were not yet offered. A request already offered on the port stays until it
+transfers and is then cancelled too.
+
+- A response for a cancelled page is taken, discarded and counted in
+  EV_TLB_RESP_DISCARD. It installs nothing, whether it carries a fault or not.
+- A miss to a cancelled page sends no request until that page's response has
+  arrived. The next miss after that sends a new request.
+- A response for a page with no outstanding request, cancelled or not, is
+  discarded in the same way.
+- A refill in progress when the flush arrives is finished and then cleared by
+  the flush.
+- Candidates read at T1 up to the flush, and the translated candidates not
+  yet loaded into the prefetch port register, are discarded. Requests removed
+  from the request queue free their entries and count in EV_REQUEST_DISCARD.
+  Discards before the request queue are not counted. A request already offered
+  on the prefetch port stays and is sent.
+- FLUSH_BUSY is 1 from the command until the flush has written all 64 sets (64
+  cycles) and all cancelled requests have been answered.
+
+Once the B beat of the TLB_FLUSH write has transferred, no request loaded into
+the prefetch port afterwards uses a translation from before the flush.
+
+An AXI write and read to one register
+-------------------------------------
+
+When the AR beat of a read transfers at the same edge as the later of the AW
+and W beats of a write to the same register, the read returns the old value.
+A read whose AR transfers at least one edge after the write's last beat returns
+the new value. Writes to COMMAND and to read-only registers change no value
+that a read returns, apart from the status that a command sets.
+
+BIST against traffic
+--------------------
+
+A BIST start in mid-traffic stops the pipeline as given under Startup and BIST
+timing. No prefetch request is loaded into the port from the B beat of the
+BIST_START write until RUNNING is 1 again, and none afterwards comes from a
+candidate made before the test. Fills, demand accesses and TLB responses
+offered during the test are ignored or wait, and the responses are discarded
+when RUNNING returns. A TLB flush in progress ends with the BIST start, and
+FLUSH_BUSY falls.
+
+Commands during a reset
+-----------------------
+
+- During a core reset, COMMAND writes are answered OKAY. BIST_START and
+  TLB_FLUSH are ignored, because RUNNING is 0, and CLEAR_PHASE_ERROR has no
+  effect, because the reset holds PHASE_ERROR clear.
+- During a control reset, no AXI transfer takes place, so no command can be
+  written. A command whose B beat transferred before the reset is carried out,
+  and the reset does not stop a BIST run or TLB flush under way.
+- A core reset during a BIST run or TLB flush ends it. BIST_RESULT and
+  BIST_DONE are cleared and startup runs.

@@ -1,0 +1,864 @@
+=========================
+glomma_cdp specification
+=========================
+
+glomma_cdp is a content-directed pointer prefetcher. One copy sits beside each
+L2 cache of the 48-core server processor. It watches the fills of its L2, finds
+the words of the line that look like virtual addresses close to the line's own
+address, learns which word slots of which load signatures lead to timely
+prefetches, translates the chosen pointers through a small TLB and sends
+prefetch requests for their lines back to the L2. The fills of prefetched lines
+are scanned in turn, down to a recursion depth of four.
+
+The block is hardened once in ASAP7 as one flat partition, ``glomma_cdp``, and
+the same layout is placed 48 times. The core clock runs at 1.06 GHz (943 ps).
+Timing figures in this document are at the slow corner (SS, 0.63 V, 100 C)
+unless they say otherwise. The ports, the registers and the outcome of each
+race that can be seen from the ports are specified in the interface
+specification. What follows describes how the block is built.
+
+The learning method is the offset-evaluation method of the Best-Offset
+Prefetcher slides (BOP: yet another data prefetcher), sections "New method for
+evaluating offsets", "Turn prefetch off if best offset score is too low" and
+"Offset evaluation continues while prefetch is off". Here the offsets are the
+eight word slots of a line, scored separately for each of 256 load signatures.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 18 16
+
+   * - Unit (instance)
+     - Function
+     - Macros
+     - Placed
+   * - Fill scanner (``u_fill_scan``)
+     - Registers each fill, checks the eight words and picks up to two
+       candidates a fill.
+     - none
+     - West band
+   * - Slot filter (``u_slot_filter``)
+     - Recent-prefetch table, credit queue, score table, learning rounds,
+       chase mask (256 rows of 8 bits in flops), delay queue for
+       evaluate-only lines.
+     - 3 x fakeram7_256x32
+     - North edge of the west half
+   * - Candidate queue (``u_cand_queue``)
+     - 256-entry ring of candidates with a four-entry staging buffer.
+     - 2 x fakeram7_128x64
+     - South edge, west of the TLB
+   * - Prefetch TLB (``u_tlb``)
+     - 512 entries, 8-way, 64 sets, tree pseudo-LRU in flops, four-entry miss
+       queue to the core's second-level TLB.
+     - 2 x fakeram7_64x256
+     - South edge, either side of the line under the notch's inner corner
+   * - Tracker (``u_tracker``)
+     - In-flight table (``INFLIGHT_ENTRIES`` entries in flops), issued-line
+       filter, depth limit, eight-entry request queue and the prefetch port.
+     - 2 x fakeram7_256x34
+     - Around the notch's inner corner
+   * - Control (``u_ctrl``, ``u_counters``, ``u_clock_div``)
+     - AXI4-Lite registers, 27 event counters, control clock gate, reset
+       synchronizers, command pulses.
+     - none
+     - South edge, east part
+   * - BIST (``u_bist``)
+     - Startup sequencer, table initialization and March C- on all nine
+       macros. The BIST muxes sit in each macro wrapper.
+     - none
+     - Beside Control
+
+All nine macros are reached through one wrapper, ``cdp_sram``, whose macro
+instance is ``u_macro``. Clock gates and reset synchronizers also sit behind
+wrappers (``cdp_clock_gate`` and ``cdp_reset_sync``).
+
+
+Candidates
+==========
+
+A fill carries 512 bits, read as eight 64-bit words. Word ``w`` is
+``fill_data[64w+63:64w]`` and its slot is ``w``. A word is eligible when all
+three of these hold:
+
+- bits 63:48 are zero (a user-space address),
+- bits 47:36 equal bits 47:36 of the line's virtual address (``vhi``),
+- bits 47:20 are not all zero, which drops zero and small integers.
+
+The candidate's virtual line is bits 47:6 of the word.
+
+For a demand fill, ``vhi`` is ``fill_vpage[35:24]``, the signature is
+``fill_sig`` and the candidates have depth 1. A fill that completes an
+in-flight entry is a prefetch fill. The L2 cannot know the virtual page of a
+line that was requested by physical address, so ``vhi``, the signature and the
+depth come from the entry, and the candidates have the entry's depth plus one.
+An entry at depth 4 gives no candidates, and such a fill counts once in
+EV_DEPTH_DROP when it had an eligible word.
+
+The pick takes the first two eligible words at slots ``start``,
+``start + 1`` and onwards (modulo 8), where ``start`` is a 3-bit counter that
+advances by one on every fill taken and restarts at 0 after a reset or a BIST
+run. The pick ignores the chase mask, so all
+slots are scored at the same rate. A picked candidate whose slot bit in the
+signature's chase-mask row is 0 is marked evaluate-only. A stopped signature
+has an all-zero row, so all its candidates are evaluate-only and it sends no
+request.
+
+
+Pipeline
+========
+
+One fill is scanned and one prefetch is issued per cycle. Cycle 1 ends at the
+clock edge that samples ``fill_valid``, and each stage registers its result at
+the end of its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 68
+
+   * - Cycle
+     - Stage
+     - Unit
+     - Work
+   * - 1
+     - F1
+     - Fill scanner
+     - Fill port registers at the west edge.
+   * - 2
+     - F2
+     - Fill scanner, tracker
+     - Upper-bits-zero and not-small checks of the eight words. The fill's
+       physical line goes to the tracker for the completion match.
+   * - 3
+     - F3
+     - Fill scanner, slot filter
+     - Compare of bits 47:36 with ``vhi`` (from the fill or from the matched
+       entry), chase-mask read by signature, pick of two, depth.
+   * - 4
+     - Q1
+     - Candidate queue
+     - Enqueue, with a bypass to the dequeue when the queue is empty.
+   * - 5
+     - T1
+     - TLB
+     - Set read from both 64x256 macros.
+   * - 6
+     - T2
+     - TLB
+     - Way compare and physical line. A miss drops the candidate and queues a
+       TLB request.
+   * - 7
+     - I1
+     - Tracker
+     - Issued-line filter read.
+   * - 8
+     - I2
+     - Tracker
+     - Filter compare, in-flight match and allocation in one cycle, filter
+       insert queued. An evaluate-only candidate goes to the slot filter.
+   * - 9
+     - I3
+     - Tracker
+     - Request-queue enqueue, with a bypass when the queue is empty.
+   * - 10
+     - I4
+     - Tracker
+     - Prefetch port register. ``pf_valid`` is high from the end of this
+       cycle.
+
+The fill-to-request latency without contention is 10 cycles against a bound of
+11. The spare cycle is kept for a repeater stage on the path from the west band
+to the centre, in case placement needs one.
+
+The fill side never stalls. When ``pf_ready`` stays low the request queue
+fills, the tracker stops allocating, and the stall reaches back through I2, the
+TLB stages and the head of the candidate queue. The candidate queue then grows
+until it drops candidates.
+
+The in-flight match and allocation must finish in one cycle, so that two
+candidates for one line in consecutive cycles never both allocate. The free
+entry is chosen from the registered valid vector, and the new entry is written
+at the end of I2, where the next candidate's match sees it. The sizing
+parameter ``INFLIGHT_ENTRIES`` sets the width of this compare, and I2 must
+close at 943 ps at the chosen size.
+
+One prefetch a cycle is sustained while each entry's round trip, from
+allocation to the completing fill, is at most ``INFLIGHT_ENTRIES`` cycles and
+the L2 drops none. Each prefetch fill also takes a cycle of the fill port, and
+a chain ends at depth four, so a closed loop of fills runs slightly under one
+prefetch a cycle once the queued candidates are used up (at most 30 prefetches
+for 31 fills). The rate is therefore measured over a window in which the
+candidate queue holds work throughout.
+
+
+Memories
+========
+
+The kit's macros have one read-write port each, so no macro can be read and
+written in the same cycle. The conflict rules below decide these cases, and
+each lookup, log or insert that is lost is counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 30 17 36
+
+   * - Table
+     - Organization
+     - Per cycle
+     - Conflict rule
+   * - Recent-prefetch table (``u_rpt0``, ``u_rpt1``)
+     - 512 direct-mapped entries in two banks. Entry: valid, tag
+       ``pline[28:9]`` (20 bits), slot (3), signature (8).
+     - One demand lookup, one log
+     - The lookup takes the bank. A log waits in an eight-entry write buffer
+       that lookups also search. A log that has waited eight cycles takes its
+       bank ahead of the lookup, which then counts as a lost lookup and a
+       miss. A log that finds the buffer full is dropped.
+   * - Score table (``u_score``)
+     - One row a signature, eight 4-bit saturating scores, slot ``s`` at bits
+       ``4s+3:4s``. A stale flag a row in flops.
+     - One credit into the credit queue. A two-cycle read-modify-write.
+     - The eight-entry credit queue merges credits for a signature that it
+       already holds, so one write adds several increments. A full queue
+       drops the credit. A learning sweep has the macro to itself.
+   * - Candidate queue (``u_bank0``, ``u_bank1``)
+     - 256-entry ring, even entries in one bank and odd in the other, and a
+       four-entry staging buffer.
+     - One enqueue and one dequeue sustained, a second enqueue while there is
+       room
+     - The dequeue takes the bank. Enqueues pass the staging buffer, which
+       also serves the dequeue when the banks hold nothing older. Order is
+       kept. A candidate that finds the staging buffer full is dropped.
+   * - Prefetch TLB (``u_ways_low``, ``u_ways_high``)
+     - 64 sets, ways 0 to 3 in one macro and 4 to 7 in the other. Each way is
+       64 bits: valid (bit 63), tag ``vpage[35:6]`` (62:33), physical page
+       (32:5), five spare bits.
+     - One lookup in both macros
+     - A refill is a read-modify-write of one row and stalls lookups for two
+       cycles. A TLB flush writes zero rows for 64 cycles and stalls lookups.
+   * - Issued-line filter (``u_bank0``, ``u_bank1`` in ``u_issue_filter``)
+     - 512 direct-mapped entries in two banks. Entry: valid, tag
+       ``pline[33:9]`` (25 bits), epoch (8).
+     - One lookup, one insert
+     - As the recent-prefetch table. A lost lookup lets the candidate on to
+       the in-flight check.
+
+Both hashed tables use row ``pline[8:1]`` and choose the bank by
+``pline[0] ^ pline[6] ^ pline[12] ^ pline[18]``. Bit 0 alone would put all
+accesses in one bank when the nodes are aligned to 128 bytes or more, and the
+write buffers would then lose nearly everything. At one prefetch a cycle both
+banks of the filter are busy every cycle, so some inserts are lost. The
+sustained workload reports that rate.
+
+The candidate queue's 1R1W behaviour is built in its wrapper from the two
+single-port banks. A dequeue and an enqueue that fall in the same bank realign
+the banks through the staging buffer. A drop counts as a ring drop when the
+ring holds 256 entries at that moment and as a staging drop otherwise.
+
+
+Slot filter and learning
+========================
+
+The recent-prefetch table records lines whose prefetch has completed. The
+tracker sends a log (line, slot, signature) for each fill that completes an
+in-flight entry. A demand access whose line is found in the table, or in its
+write buffer, was served by a timely prefetch, so it credits the entry's slot
+and signature. The entry stays after a hit. A demand access that comes before
+the prefetch's fill finds nothing, because the L2 merges it with the prefetch
+and the prefetch was late.
+
+Credits pass the eight-entry credit queue into the score table. Each entry
+holds a signature and a saturating increment for each slot. A credit for a
+signature that has an entry is merged into it. The entry at the head leaves
+the queue when its read-modify-write starts, so a credit that arrives during
+the write goes into a new entry. When a row's stale flag is set, the write
+starts from zero instead of the stored scores and clears the flag.
+
+A learning round ends after ``ROUND`` demand accesses (never fewer than 1,024).
+The score table is then swept row by row, reading only, in 256 cycles. For
+each row:
+
+- a stale row counts as all zeros,
+- ``best`` is the highest score of the row,
+- a slot is kept when its score is at least ``best - MARGIN`` (saturating at
+  zero) and at least ``THRESHOLD``,
+- the chase-mask row becomes the set of kept slots, which is empty when
+  ``best`` is under ``THRESHOLD`` (the signature stops),
+- the stale flag is set, so that the next round starts from zero.
+
+The sweep has the score macro to itself. The credit write in progress when the
+round ends is finished first and belongs to the ending round. Credits still
+queued, or arriving during the sweep, are written after the sweep and count
+toward the next round. Demand accesses during the sweep count toward
+the next round. After a reset and after a BIST run, the chase mask is all ones
+and the stale flags are clear.
+
+Evaluate-only candidates keep a slot scored while its bit is masked, as
+the reference method keeps evaluating offsets while prefetching is off. Such a
+candidate is translated (a TLB miss sends a request like any other) and looked
+up in the issued-line filter, but not inserted there. At I2, unless the
+filter holds its line, the physical line goes to the slot filter with its slot
+and signature. It gets no in-flight entry and no request.
+
+A real prefetch is logged only when its fill arrives, so an evaluate-only line
+is held back for as long as a prefetch would have taken. It waits in a
+16-entry delay queue for ``pf_latency`` cycles, the time from handshake to
+completion of the last completed prefetch (64 after reset and after BIST), and
+is then
+logged like a completion. Each entry keeps the latency that was current when
+it entered, and entries leave in order. A completion log takes the write
+buffer ahead of the delay queue in the same cycle, and the head of the delay
+queue waits while the write buffer is full. A full delay queue drops the new
+line and counts it.
+
+
+Prefetch TLB
+============
+
+A candidate's virtual page is ``vline[41:6]`` (virtual address bits 47:12).
+The set is ``vpage[5:0]`` and the tag ``vpage[35:6]``. T1 reads the set from
+both macros, and T2 compares the eight ways. On a hit the physical line is
+``{ppage, vline[5:0]}`` and the tree pseudo-LRU of the set is updated.
+
+On a miss the candidate is dropped. Its page is queued in the four-entry miss
+queue unless the page is already there, waiting or outstanding, or the queue is
+full. Queued pages are sent in order on the TLB request port. The core's TLB
+answers each request once, in any order, with the page that was asked for. A
+response that matches an outstanding page either installs the translation, or,
+when it carries a fault, is counted and installs nothing. The refill writes the
+lowest-numbered invalid way of the set, or else the way named by the
+pseudo-LRU. A page stays outstanding until its refill has been written, so a
+candidate that missed just before the refill does not send a second request. A
+response that matches no outstanding page is accepted and discarded.
+
+A TLB flush command clears all valid bits by writing zero rows for
+64 cycles, and also resets the pseudo-LRU. Outstanding requests are marked
+cancelled, and waiting pages that were not yet offered are removed. A
+cancelled page gets no new request until its response has arrived and been
+discarded. The tracker discards the translated candidates not yet loaded into
+the prefetch port register, and frees the in-flight entries of the discarded
+requests. ``FLUSH_BUSY`` stays high until the sweep is done and no cancelled
+request is outstanding.
+
+
+Tracker and issue
+=================
+
+An in-flight entry holds valid, sent and complete flags, the physical line,
+``vhi`` (12 bits), signature, depth, slot and a 16-bit timer. At I2 a
+candidate is handled in this order:
+
+1. A match in the issued-line filter that is not older than ``FILTER_AGE``
+   epochs drops the candidate.
+2. An evaluate-only candidate goes to the slot filter and stops here.
+3. A match with any valid in-flight entry drops the candidate.
+4. Otherwise the candidate allocates a free entry, its line is queued for
+   insertion into the filter, and its request enters the request queue.
+   When no entry is free the candidate waits at I2.
+
+The filter's epoch counter advances every 1,024 cycles and wraps at 256. An
+insert stores the current epoch, and a stored match counts only while
+``(epoch_now - epoch_stored) mod 256`` is at most ``FILTER_AGE``. An evicted
+line can therefore be prefetched again once its filter entry has aged.
+
+The fill's physical line is compared at F2 with the valid entries that are not
+complete. A match is a completion. The tracker returns ``vhi``, signature and
+depth to the scanner for F3, sends the completion log to the slot filter and
+then either frees the entry (when its request was sent) or marks it complete
+(when the request is still queued). A complete entry is freed at the handshake
+of its request, so an entry is never reused while its old request is still in
+the request queue. When a fill completes a sent entry, the time from the
+handshake to that completion becomes ``pf_latency``. An entry completed before
+its handshake leaves ``pf_latency`` as it was.
+
+An entry's timer starts at the handshake on the prefetch port, not at
+allocation, so a long ``pf_ready`` stall expires nothing. A sent entry that no
+fill completes within ``TIMEOUT`` cycles is freed and counted. This covers the
+prefetches that the L2 drops because it already holds the line, which no port
+reports. The L2 must fill each prefetch that it accepts within ``TIMEOUT``
+cycles. The interface specification gives the exact rule.
+
+The request queue holds eight entries. The prefetch port register loads from
+its head whenever the port is empty or ``pf_ready`` is high at the same edge,
+and the pipeline is running.
+
+
+Control
+=======
+
+Control holds the AXI4-Lite slave, the configuration registers, the command
+register and the read mux for the event counters, all on ``ctrl_clk``. The
+configuration values go to the core domain as ordinary timed paths, since the
+two clocks come from one root. Commands are held as levels in the control
+domain and turned into one-cycle pulses in the core domain by ``u_bist_pulse``,
+``u_flush_pulse`` and ``u_clear_pulse``. The 27 event counters are 32 bits,
+wrap, and live in the core domain. A core reset clears them and a BIST run does
+not.
+
+``u_clock_div`` makes ``ctrl_clk`` from ``clk`` through one clock gate. Its
+phase register has no reset, so ``ctrl_clk`` keeps running through a core
+reset. A sticky error bit is set when ``ctrl_phase`` holds the same value in
+two consecutive core cycles.
+
+
+BIST and startup
+================
+
+After the core reset ends, the BIST engine writes zeros into all rows of the
+nine macros (256 cycles) while the pipeline is held in flush. It then waits
+``TIMEOUT`` cycles, so that no fill of a prefetch issued before the reset is
+taken for a demand fill at depth zero, and then the pipeline runs.
+``STATUS.RUNNING`` shows this. While the pipeline is not running, fills and
+demand accesses are ignored, ``tlb_resp_ready`` is low, and no new beat is
+loaded into the prefetch or TLB request port. A beat already offered stays
+until its handshake.
+
+A BIST run is started from the COMMAND register while the pipeline runs. At
+once the pipeline stops and is flushed: the queues, the in-flight table, the
+TLB valids and pseudo-LRU, the credit queue, the write buffers, the delay queue
+and the stale flags are cleared, the chase mask is set to all ones, and the
+unsent requests are discarded. Counters and configuration are kept. March C-
+then runs on all nine macros in parallel over 256 addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12
+
+   * - Element
+     - Operations at each address
+     - Order
+   * - 1
+     - write 0
+     - up
+   * - 2
+     - read 0, write 1
+     - up
+   * - 3
+     - read 1, write 0
+     - up
+   * - 4
+     - read 0, write 1
+     - down
+   * - 5
+     - read 1, write 0
+     - down
+   * - 6
+     - read 0
+     - up
+
+That is 2,560 operations. Each wrapper ignores addresses at or above its
+depth and compares read data in the next cycle. A mismatch sets the macro's bit
+in ``BIST_RESULT``. The test leaves all rows zero, which is also the
+initialized state. The engine then waits ``TIMEOUT`` cycles from the later of
+the end of the test and the moment the prefetch port holds no beat, and the
+pipeline runs again.
+
+A BIST start while the pipeline is not running is ignored, which covers a
+start during startup, during a test and during the wait that follows it.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 38
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk
+     - Port ``clk``
+     - 943 ps
+     - All units but the control registers
+   * - ctrl_clk
+     - ``clk`` through the clock gate in ``u_clock_div``
+     - 1,886 ps
+     - AXI4-Lite port, configuration registers, counter read mux
+   * - scan_clk
+     - Port ``clk`` in the shift mode
+     - 10 ns
+     - All scan flops
+
+The chip's clock controller divides the core clock by two for the control
+fabric and gives the block that clock's phase on ``ctrl_phase``, high in every
+core cycle that ends on a rising edge of the divided clock. The kit's ICG
+latches its enable while the clock is low and passes the next rising edge, so
+the enable must be high in the core cycle before each fabric edge. The enable
+is therefore the inverse of ``ctrl_phase`` registered on ``clk``, and
+``ctrl_clk`` rises on the same core edges as the fabric's clock. The SDC
+defines ``ctrl_clk`` as a generated clock on the gate's output with
+``-edges {1 2 5}``. It is synchronous to ``clk``, and paths between the two
+are timed like any other.
+
+``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
+are active low. Each passes a synchronizer of two plain flops in its
+domain (``stage1_q``, ``stage2_q``), with the raw reset on the first stage's D
+input and no asynchronous clear. Both edges of the reset are therefore
+synchronized, and the design has no asynchronous reset anywhere. All flops
+take their domain's synchronized reset as a synchronous, active-low reset.
+
+The handshake outputs (``pf_valid``, ``tlb_req_valid``, ``tlb_resp_ready``,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+``axi_rvalid``) leave a flop and are then ANDed with their domain's
+synchronized reset. They fall at the second edge after the reset input falls,
+one edge before the domain's flops take their reset values, so no port accepts
+or offers a transfer while the logic behind it is in reset.
+
+A core reset alone clears the pipeline, all tables (which are initialized
+again) and the counters, and keeps the configuration. ``ctrl_clk`` keeps
+running, and the AXI port answers as usual, except that counter accesses get
+SLVERR while the core is in reset. A control reset alone returns the
+configuration to its reset values while the pipeline goes on with them, and
+the AXI port accepts nothing until the reset ends. The interface specification
+gives the edges.
+
+
+Modes and scan
+==============
+
+The block is signed off in two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Description
+   * - func
+     - Functional operation with BIST. ``clk`` at 943 ps, ``ctrl_clk``
+       generated from it, ``scan_en`` low.
+   * - shift
+     - Scan shift at 100 MHz. The chip's clock controller puts the tester's
+       clock on ``clk``, ``scan_en`` is high and forces the clock gates open
+       through their SE pins, and ``scan_clk`` is the only clock.
+
+The block has one clock root in each mode. Full scan uses the kit's SDFH flops,
+which have only an inverting output, so a chain can invert. The layout flow
+swaps them in and stitches 16 chains by location after global placement,
+balanced to within one flop, from ``scan_in[i]`` to ``scan_out[i]``. The four
+reset synchronizer flops stay off the chains, so that a test controls each
+domain's reset from its pin and not from shifted data.
+
+
+Floorplan
+=========
+
+The outline is an L: a bounding box W x H whose north-east quadrant, W/2 x H/2,
+is cut out for the L2's miss-handling block. The die is a polygon of this
+shape, not a rectangle with blockages, and the core is the same polygon inset
+2.16 um (eight rows) on each side, for the pins and the ends of the rails.
+
+The data flows from the west edge to the notch, and the units are placed in
+that order. The fill registers and the scanner's compare and pick fill a band
+along the west edge, and only two candidates and the fill's physical line
+(about 150 bits) cross to the centre. The recent-prefetch and score tables
+stand along the north edge of the west half, near the demand pins on the
+notch's west wall. The candidate queue sits on the south edge west of the
+TLB. The TLB macros stand on the south edge either side of the line under the
+notch's inner corner, with the way compare in the channel between them. The
+tracker, the filter logic and the request queue sit around the inner corner,
+near both walls of the notch. Control and BIST take the south-east corner.
+
+.. code-block:: text
+
+     y = H   +------+-------------------------+
+             |      | rpt0  rpt1  score       |
+             |      |    slot filter logic    |  dmd_* on this wall
+             | fill |                         |
+             | band |         tracker         |  (notch: L2 miss handling)
+     y = H/2 |      |           inner corner  +-----------------------------+
+             |      |  tracker, request queue    pf_* on the wall above     |
+   fill_* on |      |                       filter0  filter1                |
+   this edge |      | queue | TLB low | TLB high |        control, BIST     |
+     y = 0   +------+-------+---------+----------+--------------------------+
+            x = 0                    W/2                                    W
+                    south edge: tlb_*, axi_*, clk, ctrl_phase, resets, scan_*
+
+The kit's fakeram macros have all their signal pins on one side edge, on M4,
+which is the west edge in R0. Macros are placed only in R0 or MY, turned so
+that the pin edge faces the logic that uses it. No macro stands at the inner
+corner, where the loop's logic and its extra power straps need the room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 10 18
+
+   * - Instance
+     - Size (um)
+     - Place
+     - Orient.
+     - Pin edge faces
+   * - u_slot_filter/u_rpt0
+     - 8.36 x 42
+     - North edge, west half
+     - MY
+     - East, slot filter logic
+   * - u_slot_filter/u_rpt1
+     - 8.36 x 42
+     - East of u_rpt0
+     - R0
+     - West, slot filter logic
+   * - u_slot_filter/u_score
+     - 8.36 x 42
+     - East of u_rpt1, back to back
+     - MY
+     - East, credit and sweep logic
+   * - u_cand_queue/u_bank0, u_bank1
+     - 16.72 x 21.6
+     - South edge, stacked, west of the TLB
+     - MY
+     - East, queue logic
+   * - u_tlb/u_ways_low
+     - 33.25 x 46.8
+     - South edge, west of x = W/2
+     - MY
+     - East, way compare
+   * - u_tlb/u_ways_high
+     - 33.25 x 46.8
+     - South edge, east of x = W/2
+     - R0
+     - West, way compare
+   * - u_tracker/u_issue_filter/u_bank0
+     - 8.93 x 42
+     - South arm, below the notch, east of the TLB
+     - MY
+     - East, filter logic
+   * - u_tracker/u_issue_filter/u_bank1
+     - 8.93 x 42
+     - East of u_bank0
+     - R0
+     - West, filter logic
+
+Each macro has a 2 um halo on all sides, which keeps the pin edge clear for
+pin access and leaves the hold buffers just outside it. Facing pin edges are at
+least 10 um apart. The floorplan script finds the macros and the pins by query
+and places them by these rules, so the same script serves the frozen outline.
+
+The pins go on M4 along vertical edges and on M5 along horizontal edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``fill_*``
+     - 597
+   * - Notch west wall (x = W/2, north half)
+     - ``dmd_*``
+     - 35
+   * - Notch south wall (y = H/2, east half)
+     - ``pf_*``
+     - 36
+   * - South
+     - ``tlb_*``, ``axi_*``, ``clk``, ``ctrl_phase``, ``rst_n``,
+       ``ctrl_rst_n``, ``scan_*``
+     - 248
+
+At the planned 180 um side, the 597 fill pins at 0.192 um (every fourth M4
+track) take 115 um of the west edge.
+
+
+Power grid and bumps
+====================
+
+Supply comes from package bumps on a 50 um grid over the block, VDD and VSS
+alternating in a checkerboard. The bump map is anchored at the south-west
+corner of the die. Bumps stand at local (25 + 50i, 25 + 50j) um wherever
+that point lies inside the L at least 5 um from its edges, and a bump is VDD
+when i + j is even. The notch belongs to the L2's miss-handling block and has
+no bumps of this block. At the planned outline this gives 12 bumps, six of each
+net, with one at (75, 75) um close to the inner corner. The bump points are
+given to sign-off as power sources on the M9 strap of their net under each
+bump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - Rails along the rows. They stop at the macro halos.
+   * - M5, M6, M7
+     - Straps over the whole L. The M5 straps also pick up the macros' M4
+       supply pins. The inner corner gets extra M7 straps from the first grid.
+   * - M8, M9
+     - Power only. A VDD and a VSS strap run under each bump row (M8) and
+       each bump column (M9), and each bump lands on the strap of its net.
+       The inner corner gets extra M8 straps.
+
+Signals route on M1 to M7. Via cut pitches follow the kit's rules. The virus
+current gathers at the inner corner, where the loop's logic and clock buffers
+crowd beside the notch that has no bumps of the block. That is why the
+extra straps are there from the first grid and why the clock buffers are
+spread out of that corner. Hot spots found later are cleared with more straps
+and vias, and timing is closed again afterwards.
+
+
+Clock tree
+==========
+
+The tree has one root at ``clk``, which enters on the south edge in the channel
+between the TLB macros, under the inner corner. It is built on M5 to M7, with a
+non-default rule (double width and spacing) on the trunk levels. The skew bound
+given to the tree builder is 60 ps, which leaves 20 ps of the 80 ps target for
+extraction and corners. The macros' clock pins hang on the register tree, not
+on a separate tree.
+
+The ``ctrl_clk`` gate (``u_clock_div/u_gate/u_cell``) sits beside Control and
+is a node of the ``clk`` tree. The tree is balanced through it, because the
+paths between the two domains are timed as synchronous and need the same
+skew bound. Clock buffers are kept out of the inner corner.
+
+
+Sizes and margins
+=================
+
+Nothing here has been measured yet. The figures below are plans or
+estimates until the first synthesis and the first full pass.
+
+Outline
+-------
+
+The planned size is about 50,000 cells with about 8,500 flops. After the scan
+swap each flop is an SDFHx1 of 1.35 x 0.27 um (0.3645 um2), which gives
+3,100 um2. The other 41,500 cells average about 0.085 um2, between a NAND2xp5
+and an AO21x1, which gives 3,530 um2. An allowance of 10% for the clock tree,
+hold buffers and repair brings the standard cells to about 7,290 um2.
+
+The nine macros take 5,637.9 um2 by the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram7_256x32
+     - 3
+     - 8.36 x 42
+     - 1,053.4
+   * - fakeram7_128x64
+     - 2
+     - 16.72 x 21.6
+     - 722.3
+   * - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+     - 3,112.2
+   * - fakeram7_256x34
+     - 2
+     - 8.93 x 42
+     - 750.1
+   * - Total
+     - 9
+     -
+     - 5,637.9
+
+Utilization is the area of standard cells (without fill and decap), taps and
+macros over the area of the L-shaped core, measured on the routed layout.
+Sign-off's utilization figure divides by the bounding box, so the project's
+script measures this one. At the 53% target, 12,930 um2 needs an L of
+24,400 um2. The L is three quarters of its bounding box, so W x H is
+32,500 um2, a square of about 180 um with a 90 um notch. The die adds
+2.16 um on each side, about 184 um across.
+
+The outline is not frozen yet. It is fixed at RTL freeze from the first full
+pass, so that the routed layout lands at 53%, with its corner points on the
+grid that the bump map needs (see the integration notes). Sizing from the
+synthesized area alone would leave the routed layout near 57% after the scan
+swap, the hold buffers and the tree, which is why the first trial sizes from
+the scan-flop netlist with the allowance above.
+
+In-flight size
+--------------
+
+``INFLIGHT_ENTRIES`` is planned at 32 and may be set from 24 to 48. It is set
+after the first synthesis to the value that brings the cell count nearest
+50,000. At 32 entries the estimate is 38,000 to 45,000 cells, of which the
+in-flight table is about 7,000 (about 220 a entry) and the chase mask about
+4,500. At 48 entries the estimate reaches about 48,500, so the rule may well
+choose the largest size, and I2 must close there. If the count is still off,
+the planned size is corrected and the first synthesis record says so.
+
+Port budgets
+------------
+
+Every input is driven by BUFx2_ASAP7_75t_R and every output is loaded with
+5 fF. The external delays are the specification's (west 425 ps, because the
+fill bus crosses the L2's data array, notch 330 ps, TLB 515 ps, because the
+core is far, AXI 755 ps on ``ctrl_clk``). Valid and data inputs are
+registered at the port, so inside the block it needs only a short wire and a
+flop setup.
+
+The ready inputs of the channels on which the block sends are not registered.
+Each drives its output register's load enable, because a sender must choose
+its next beat from ready at the same edge or a beat is lost or sent twice.
+With 30 ps of setup uncertainty the time left inside is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Ready input
+     - Period
+     - External delay
+     - Left inside
+   * - ``pf_ready``
+     - 943 ps
+     - 330 ps
+     - 583 ps
+   * - ``tlb_req_ready``
+     - 943 ps
+     - 515 ps
+     - 398 ps
+   * - ``axi_bready``, ``axi_rready``
+     - 1,886 ps
+     - 755 ps
+     - 1,101 ps
+
+``tlb_req_ready`` has the least room, so the TLB request register stands at
+the south edge next to its pins. The minimum input delay is zero while the port
+flops sit at the end of the tree's insertion delay, so the input paths need
+hold buffers near its port register. The 10% allowance includes them.
+
+IR drop
+-------
+
+Static IR drop must stay within 3% per rail at 1.25 times the power-virus
+power. Static drop scales with current, so the limit at the virus power itself,
+which sign-off judges, is 3 / 1.25 = 2.4%. This is the block's share, from
+the bumps to the cell rails.
+
+For IR analysis each macro counts at a fixed power: 2.0 mW for each 64x256,
+1.5 mW for each 128x64 and 1.0 mW for each 256x32 or 256x34, 12.0 mW for the
+nine. Sign-off adds these figures to the macro's Liberty power, and the kit's
+fakeram Liberty charges about 3 mW a macro at each clock edge, which would
+count 38.8 mW. The flow and sign-off therefore read a run-time copy of each
+fakeram Liberty, made by a script from the kit's file, with its power groups
+removed and its timing kept. Macro power is then exactly 12.0 mW.
+
+Threshold voltage
+-----------------
+
+At most 32% of the standard-cell instances of the routed netlist may be SLVT,
+counted without fill and tap cells. Repair may swap in SLVT cells, and the
+project's script counts them on each routed run.
+
+Estimates
+---------
+
+The kit's fakeram models are typical only. Macro timing at the slow corner is
+taken from them with a 10% derate, so the macro path figures (the T1 read into
+the T2 compare, the filter and score reads) are estimates, and so is the
+timing of the macro clock pins. The cell area and the outline above are also
+estimates until the first full pass.
