@@ -138,8 +138,9 @@ checks are sign-off's.
        clearing sweep of 512 cycles loses nearly every credit made during it.
      - Minor
      - Credits for one signature merge in the queue. A stale flag for each row
-       lets the sweep only read (256 cycles). A round is at least 1,024
-       demand accesses.
+       lets the sweep only read, and credit writes take turns with its reads,
+       so it lasts 256 to about 768 cycles and credits keep being written
+       during it. A round is at least 1,024 demand accesses.
      - ``+test=learning`` counts dropped credits and checks scores against
        the reference model.
    * - M3
@@ -227,5 +228,5 @@ checks are sign-off's.
      - The flush cancels the outstanding requests, their responses are
        discarded, and those pages get no new request until then. Translated
        prefetches not yet offered are discarded. FLUSH_BUSY stays high until
-       this is done.
+       every cancelled request has been answered.
      - ``+test=tlb``.

@@ -150,15 +150,13 @@ A late fill would be scanned as a new demand fill, and its pointer chain could
 run past the depth limit. A value far above the real latency costs in-flight
 entries whenever the L2 drops prefetches to lines that it holds.
 
-To invalidate the block's TLB, write TLB_FLUSH to COMMAND while RUNNING is 1,
-and poll STATUS until FLUSH_BUSY is 0. The flush waits for all cancelled
-requests to be answered, so the core's TLB must answer each request that it
-has taken. A flush written while RUNNING is 0 is ignored, because the TLB is
-already empty then. If you invalidate translations while a BIST run or startup
-is under way, write TLB_FLUSH again once RUNNING is 1.
+To invalidate the block's TLB, write TLB_FLUSH to COMMAND at any time after
+the core reset has ended, and poll STATUS until FLUSH_BUSY is 0. The flush
+waits for all cancelled requests to be answered, so the core's TLB must answer
+each request that it has taken.
 
-To run the memory test, write BIST_START while RUNNING is 1. The pipeline stops
-for about 2,560 cycles plus one timeout. BIST_DONE and BIST_FAIL give the
+To run the memory test, write BIST_START while BIST_BUSY is 0. The pipeline
+stops for about 2,565 cycles plus one timeout. BIST_DONE and BIST_FAIL give the
 result, and BIST_RESULT names the failing macros.
 
 
@@ -166,9 +164,9 @@ Scan
 ====
 
 Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location and balanced to within one flop. With about 8,500 flops that is
-about 530 flops a chain, so a load at the 100 MHz shift clock takes about
-5.3 us. ``scan_en`` is high during shift, which forces the clock gates open,
+location and balanced to within one flop. With about 12,800 flops that is
+about 800 flops a chain, so a load at the 100 MHz shift clock takes about
+8 us. ``scan_en`` is high during shift, which forces the clock gates open,
 and low in functional operation. The kit's scan flops have only an inverting
 output, so a chain can invert. The chain order and each chain's polarity come
 with the netlist.

@@ -263,7 +263,7 @@ each input and output has 2.0 ns.
      - 32
      - ctrl_clk
      - out 755 ps
-     - Read data.
+     - Read data. It has no reset and is unknown until the first read.
    * - ``axi_rresp``
      - out
      - 2
@@ -340,15 +340,18 @@ TLB requests and responses
 
 The block sends one request for each page that it misses on, never two at
 once for one page, and has at most four requests outstanding. Both limits count
-the requests sent since the last core reset or BIST start. Requests from before
-that are no longer tracked, and their responses are discarded. The core's TLB
+every request sent since the last core reset, including those cancelled by a
+TLB flush or a BIST start, which stay outstanding until they are answered.
+Requests from before a core reset are no longer tracked, and their responses
+are discarded. The core's TLB
 must answer each request once, in any order, with ``tlb_resp_vpage``
 equal to the page that was asked for. Until it has answered, the request is
 outstanding.
 
-``tlb_resp_ready`` is low while ``STATUS.RUNNING`` is 0. While it is 1,
-``tlb_resp_ready`` is high except in the two cycles after each transfer, while
-a refill is written. A response offered while ready is low waits for it.
+``tlb_resp_ready`` is low while ``STATUS.RUNNING`` is 0 and rises one cycle
+after RUNNING does. While RUNNING is 1, ``tlb_resp_ready`` is low in the cycle
+after each transfer and high otherwise, so the block takes at most one response
+every other cycle. A response offered while ready is low waits for it.
 
 AXI4-Lite
 ---------
@@ -361,8 +364,9 @@ and cache signals.
   A held beat stays until the write's B beat transfers, so one write is in
   progress at a time.
 - A write takes effect at the first edge after the later of its AW and W
-  transfers. ``axi_bvalid`` rises at that edge, or for a COMMAND write up to
-  three edges later, once the core domain has taken the command.
+  transfers, and ``axi_bvalid`` rises at that edge. This holds for COMMAND
+  as well. The core domain acts on a command two core cycles later (see
+  Registers).
 - ``axi_arready`` is high while no read is in progress. ``axi_rvalid`` rises
   at the first edge after the AR transfer, with the data that the register
   holds just before that edge.
@@ -370,7 +374,7 @@ and cache signals.
   following edge.
 
 Read and write responses are independent, and a read can be in progress while
-a write is.
+a write is. ``axi_bresp`` and ``axi_rresp`` reset to OKAY.
 
 
 Latency and throughput
@@ -391,7 +395,7 @@ Latency and throughput
    * - Fill-to-request latency without contention
      - 10 cycles planned, at most 11.
    * - TLB responses taken
-     - One every three cycles at most.
+     - One every other cycle at most.
    * - AXI
      - One write and one read in progress at a time.
 
@@ -460,7 +464,7 @@ does not define read as 0 and ignore writes.
    * - 0x008
      - STATUS
      - RO
-     - 0x40 in core reset
+     - 0x42 in core reset
      - Bit 0 RUNNING, bit 1 BIST_BUSY, bit 2 BIST_DONE, bit 3 BIST_FAIL (any
        bit of BIST_RESULT), bit 4 PHASE_ERROR (sticky), bit 5 FLUSH_BUSY,
        bit 6 CORE_RESET (the core domain is in reset).
@@ -515,28 +519,34 @@ Access rules:
   the counters while the core domain is out of reset.
 - A read or write of a counter while the core domain is in reset gets SLVERR,
   and a read returns 0.
-- A write takes effect before its B beat transfers. A fill sampled at or after
-  the edge of that transfer sees the new configuration, and a STATUS read
-  whose AR transfers at or after that edge shows a command under way
-  (RUNNING at 0 and BIST_BUSY at 1 after BIST_START, FLUSH_BUSY at 1 after
-  TLB_FLUSH, until the work is done).
-- BIST_START and TLB_FLUSH act only while RUNNING is 1 and are otherwise
-  ignored. When both are written together, the BIST run is carried out and the
-  TLB flush is not, because the BIST run clears the TLB as well.
+- A configuration write takes effect at the edge at which ``axi_bvalid``
+  rises, so a fill sampled after that edge sees the new value.
+- A command acts in the core domain at the second core edge after
+  ``axi_bvalid`` rises, which is the first edge at which the B beat can
+  transfer. A STATUS read whose AR transfers at or after the B transfer shows
+  the command's effect (RUNNING at 0 and BIST_BUSY at 1 after BIST_START).
+- BIST_START is ignored while BIST_BUSY is 1, that is during startup and
+  during a test. It acts at any other time out of core reset, including the
+  wait before RUNNING rises. TLB_FLUSH acts whenever the core domain is out of
+  reset. When both are written together, both act, and the BIST run clears
+  the TLB in any case.
 - CLEAR_PHASE_ERROR clears PHASE_ERROR. The bit sets again at once if
   ``ctrl_phase`` is still wrong.
 
-BIST_DONE is set when a test ends and stays set until the next BIST start or
-core reset. BIST_BUSY is high from the start of a test to its end. RUNNING is
-0 during a test and during the wait after it.
+BIST_BUSY is high during the startup clear and from the start of a test to
+its end, each time including five drain cycles. BIST_DONE is set when a test
+ends and stays set until the next BIST start or core reset. RUNNING is 0 while
+BIST_BUSY is 1 and during the wait that follows.
 
 
 Event counters
 ==============
 
 Counters are cleared by a core reset and kept through a BIST run and a control
-reset. An event counts in the cycle in which it happens, by the increment
-shown.
+reset. Each event is registered in its unit and again at the counters, so a
+counter includes an event from the second core edge after the edge that ends
+the event's cycle (for a transfer, the edge of the transfer). Fills and
+candidates count at the end of their F3 cycle.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +624,7 @@ shown.
    * - 16
      - EV_TIMEOUT
      - In-flight entries freed by timeout.
-     - 0 to 1 for each entry
+     - 0 to 1
    * - 17
      - EV_EVAL_ONLY
      - Evaluate-only candidates passed to the slot filter.
@@ -651,16 +661,17 @@ shown.
      - EV_REQUEST_DISCARD
      - Requests removed from the request queue by a TLB flush or a BIST
        start.
-     - up to 8
+     - 0 to 1
    * - 26
      - EV_TLB_RESP_DISCARD
-     - TLB responses taken and discarded, for a cancelled page or for no
-       outstanding page.
+     - TLB responses taken and discarded, for a cancelled page, for no
+       outstanding page, or read in the cycle in which a TLB flush acts.
      - 0 to 1
 
-Several entries can time out in one cycle, and a discard empties the request
-queue at once, so those two counters can step by more than one. A candidate
-that waits in a stage is counted once, when its stage completes.
+At most one entry is freed by timeout in a cycle, and the request queue
+discards one request a cycle. A candidate that waits in a stage is counted
+once, when its stage completes, except that EV_INFLIGHT_FULL counts each
+cycle of the wait.
 
 When traffic has stopped and all in-flight entries are free, in a run without
 TLB flush or BIST, these sums hold:
@@ -715,7 +726,7 @@ reset.
    * - Ports during the reset
      - ``pf_valid``, ``tlb_req_valid`` and ``tlb_resp_ready`` are low. Fills
        and demand accesses are ignored. The AXI port answers, with SLVERR for
-       counters. STATUS reads 0x40.
+       counters. STATUS reads 0x42.
      - No AXI transfer. The core ports work as before, with the reset values
        of the configuration.
    * - After release
@@ -724,45 +735,57 @@ reset.
      - The AXI port takes the first beat at edge 3.
 
 A request that the L2 took before a core reset may still be filled after it.
-Fills are ignored until RUNNING is 1, which comes at least ``256 + TIMEOUT``
-cycles after the reset, so with ``TIMEOUT`` set by the rule below no such fill
-is taken for a demand fill. TLB responses held back during the reset are taken
-once RUNNING is 1 and discarded, because the block no longer tracks their
+Fills are ignored until RUNNING is 1, which comes ``263 + TIMEOUT`` cycles
+after the reset is released, so with ``TIMEOUT`` set by the rule below no such
+fill is taken for a demand fill. TLB responses held back during the reset are
+taken once RUNNING is 1 and discarded, because the block no longer tracks their
 requests.
 
-The core domain is in reset from its edge 2 after ``rst_n`` falls to its edge 2
-after ``rst_n`` rises. A counter access whose B or R beat is loaded inside that
-time gets SLVERR, and one outside it gets OKAY. Within one ``ctrl_clk`` cycle
-of either end the outcome is free.
+A counter access gets SLVERR when its ``axi_bvalid`` or ``axi_rvalid`` rises
+at a core edge from edge 3 after ``rst_n`` falls to edge 2 after ``rst_n``
+rises, both included, and OKAY at any other edge. A STATUS read whose
+``axi_rvalid`` rises at one of those edges returns 0x42, except at edge 3
+after ``rst_n`` falls, where bits 5:0 still show their values from before the
+reset.
 
 
 Startup and BIST timing
 =======================
 
 After a core reset, the block writes zeros through all macro rows (256
-cycles), waits ``TIMEOUT`` cycles and then sets RUNNING. RUNNING rises between
-``256 + TIMEOUT`` and ``264 + TIMEOUT`` cycles after the core's edge 2 of
-release. While RUNNING is 0, fills and demand accesses are ignored,
-``tlb_resp_ready`` is low and no new beat is loaded into the prefetch or TLB
-request port. A beat already offered stays until it transfers.
+cycles), lets the writes drain (5 cycles), waits ``TIMEOUT`` cycles and then
+sets RUNNING. Count the core edges from the rise of ``rst_n`` as under Resets.
+BIST_BUSY falls at edge 263, and RUNNING rises at edge ``263 + TIMEOUT``, where
+a TIMEOUT of 0 counts as 1. The first fill and demand access can be taken at
+edge ``264 + TIMEOUT`` and the first TLB response at edge ``265 + TIMEOUT``.
+While RUNNING is 0, fills and demand accesses are ignored, ``tlb_resp_ready``
+is low and no new beat is loaded into the prefetch or TLB request port. A beat
+already offered stays until it transfers.
 
-A BIST start, while RUNNING is 1, has these effects by the time its B beat
-transfers:
+A BIST start acts at core edge ``s``, the second core edge after the
+``axi_bvalid`` of its COMMAND write rises, which is the first edge at which the
+B beat can transfer. It has these effects:
 
-- RUNNING is 0 and BIST_BUSY is 1, and BIST_RESULT is clear.
-- The queues, the in-flight table, the TLB contents, the write buffers, the
-  credit and delay queues and the stale flags are cleared, and the chase mask
-  is all ones. Unsent requests are removed from the request queue and counted
-  in EV_REQUEST_DISCARD. Counters and configuration are kept.
-- A beat already offered on the prefetch or TLB request port stays until it
-  transfers. Its in-flight entry or miss-queue entry is gone, so a fill or
-  response for it later matches nothing.
+- RUNNING falls and BIST_BUSY rises at edge ``s``, and BIST_RESULT and
+  BIST_DONE are cleared.
+- From edge ``s + 1`` the queues, the in-flight table, the TLB valid bits and
+  pseudo-LRU, the write buffers, the credit and delay queues, the stale flags,
+  the filter's epoch counter and the pick start slot are cleared, and the
+  chase mask is all ones. A fill sampled at edge ``s`` is cleared with the
+  pipeline. Unsent requests are removed from the request queue, one a cycle,
+  and counted in EV_REQUEST_DISCARD. Counters, configuration and the measured
+  prefetch latency are kept.
+- A prefetch or TLB request can still be loaded into its port register at
+  edge ``s``. A beat offered on either port stays until it transfers. Its
+  in-flight entry is gone, so a fill for it later matches nothing, and a TLB
+  request is cancelled, so its response is discarded.
 
-The March C- test then takes 2,560 cycles (at most 2,568). BIST_BUSY falls,
-BIST_DONE rises and BIST_FAIL shows the result at its end. The block then waits
-``TIMEOUT`` cycles from the later of the end of the test and the first edge at
-which ``pf_valid`` is low, and RUNNING rises within 8 cycles after that wait.
-All macro rows are zero afterwards, as after startup.
+The March C- test takes 2,560 cycles and its drain 5 more. BIST_BUSY falls,
+BIST_DONE rises and BIST_FAIL shows the result at edge ``s + 2,565``. The block
+then waits ``TIMEOUT`` cycles from the later of that edge and the edge ``h`` at
+which a beat still offered on the prefetch port transfers. RUNNING rises at
+edge ``max(s + 2,565, h) + TIMEOUT``. All macro rows are zero afterwards, as
+after startup.
 
 
 In-flight timeout
@@ -778,7 +801,8 @@ fill has completed it by then.
 - A fill with latency ``TIMEOUT - 1`` meets the timeout in the same cycle. The
   fill wins: the entry completes, and no timeout is counted.
 - A fill with latency ``TIMEOUT`` or more matches nothing, is scanned as a
-  demand fill at depth 0, and its chain can pass depth four.
+  demand fill at depth 0, and its chain can pass depth four. The one
+  exception is an entry still waiting to be freed, as given below.
 
 You must therefore program ``TIMEOUT`` above the L2's longest fill latency of a
 prefetch that it accepts. The reset value, 2,048 cycles, covers an L2 whose
@@ -789,8 +813,13 @@ passed, as given under Startup.
 
 The timer starts at the transfer, not at allocation, so a request held back by
 a low ``pf_ready`` never expires before it is sent. Each entry compares its
-timer with the current TIMEOUT, so a lowered value takes effect at once for
-all entries.
+timer with TIMEOUT, so a new value applies to all entries by the edge at which
+the write's B beat transfers.
+
+At most one entry is freed by timeout at each edge, the lowest-numbered first.
+Other entries that have reached TIMEOUT are freed at the following edges, one
+an edge, and a fill that arrives for such an entry while it waits completes it
+and counts in EV_COMPLETION instead of EV_TIMEOUT.
 
 
 Where requests meet
@@ -851,13 +880,14 @@ A fill for an entry whose request is still queued
 -------------------------------------------------
 
 The fill completes the entry like any other: EV_COMPLETION counts, the
-completion is logged for learning, and the fill gives candidates at the
-entry's depth plus one. The entry is marked complete and stays allocated. Its
-request is still sent, it counts in EV_PREFETCH, and the entry is freed at
-that transfer without starting a timer. The measured prefetch latency is not
-updated. While the entry is complete, later candidates for its line are
-dropped and fills of its line match nothing. If the L2 fetches the line again
-for this request, that fill is a demand fill.
+completion is logged for learning, and the fill gives candidates at the entry's
+depth plus one. The entry is marked complete and stays allocated. Its request
+is still sent, it counts in EV_PREFETCH, and the entry is freed at that
+transfer without starting a timer. The measured prefetch latency is not
+updated. When the fill's F2 cycle ends at the edge of the request's transfer,
+the entry is freed at that edge. While the entry is complete, later candidates
+for its line are dropped and fills of its line match nothing. If the L2 fetches
+the line again for this request, that fill is a demand fill.
 
 Two fills of one line
 ---------------------
@@ -873,16 +903,20 @@ A demand access credits a completed prefetch only if it finds the line's log.
 With ``f`` the edge at which the completing fill is sampled and ``d`` the edge
 at which the demand access is sampled:
 
-- ``d >= f + 4``: the lookup finds the log, unless the lookup or the log was
+- ``d >= f + 3``: the lookup finds the log, unless the lookup or the log was
   lost (EV_RPT_LOST_LOOKUP, EV_RPT_LOST_LOG) or a later log has replaced it.
-- ``d <= f``: no credit. The prefetch was late.
-- ``f < d < f + 4``: either outcome is allowed.
+- ``d <= f + 2``: no credit. For ``d <= f`` the prefetch was late, and for
+  the two edges after ``f`` the log is still on its way to the table.
 
-An evaluate-only line is logged ``pf_latency`` cycles after it passes I2,
-where ``pf_latency`` is the latency of the last completed prefetch plus one
-(64 after a reset or BIST). A demand access sampled before that does not credit
-it, and one sampled at least ``pf_latency + 4`` cycles after I2 finds it under
-the same exceptions.
+An evaluate-only line waits in the delay queue until ``pf_latency`` cycles have
+passed since it entered, where ``pf_latency`` is the fill latency of the last
+completed prefetch plus one (64 after a core reset, kept through a BIST run).
+The current value is used, not the one at entry. With ``i`` the edge that ends
+the line's I2 cycle and ``P`` that value, a demand access sampled at edge
+``i + P + 2`` or later finds the line under the same exceptions, and one
+sampled earlier does not. Lines leave the delay queue in order, one a cycle,
+and the head waits one cycle for each completion log sent in the cycle in which
+it could leave, which moves these edges later.
 
 A lookup that hits a pending write
 ----------------------------------
@@ -902,16 +936,19 @@ EV_FILTER_LOST_LOOKUP and lets the candidate on to the in-flight check.
 A credit for a row being swept
 ------------------------------
 
-The sweep has the score table to itself for its 256 cycles. A credit that
-arrives during the sweep waits in the credit queue, merged with others for the
-same signature, and is written after the sweep. It counts toward the next
-round whether its row has been swept yet or not. The credit write in progress
-when the round ends is finished first and counts toward the ending round.
-Credits queued when the round ends also count toward the next round. While the
-queue holds eight signatures, a credit for a ninth is dropped and counted.
+The score macro does one thing a cycle. A credit's write has first call on it.
+Otherwise, while a sweep runs and the credit queue holds work, sweep reads and
+credit reads take turns, so a sweep lasts 256 cycles without credits and up to
+about 768 cycles when credits keep arriving. A credit whose write reaches a row
+before the sweep reads that row counts toward the ending round. A credit whose
+write comes after counts toward the next round, because the sweep marks the
+row stale. The chase-mask row is written three cycles after the sweep reads
+the row, and EV_ROUND counts when row 255 is written.
 
-A credit for a signature whose entry is being written goes into a new queue
-entry. A fill reads its chase-mask row as it stood at the start of its F3
+A credit merges into the queue entry of its signature unless that entry is
+being read for its write in the same cycle, and then it takes a new entry. A
+credit that would need a ninth entry after the cycle's read is dropped and
+counted. A fill reads its chase-mask row as it stood at the start of its F3
 cycle, so a row rewritten by the sweep applies from the next fill.
 
 Register writes that change the running pipeline
@@ -919,21 +956,21 @@ Register writes that change the running pipeline
 
 - ROUND: the round ends at the first demand access that brings the round's
   count to the current ROUND value or above.
-- TIMEOUT: applies at once to all entries, as given under In-flight timeout.
+- TIMEOUT: applies to all entries, as given under In-flight timeout.
 - FILTER_AGE: applies at once to all lookups.
 - LEARN: applies from the next row swept.
-- CTRL.ENABLE: applies to fills sampled at or after the edge at which the
-  write's B beat transfers. Fills sampled between the write's last beat and
-  that edge may be taken or not.
+- CTRL.ENABLE: applies to fills sampled after the edge at which
+  ``axi_bvalid`` rises.
 
 A TLB response for a page being looked up
 -----------------------------------------
 
 A refill reads the set in the cycle after the response transfers and writes it
-in the next, and lookups wait during those two cycles. A candidate whose T1
-read came before the write misses and is dropped. Its page is still
-outstanding, so no second request is sent. A candidate whose T1 read comes
-after the write hits, so the page is not requested again.
+in the next, and lookups wait during those two cycles. A response that is
+discarded or carries a fault holds lookups for the first of these cycles only.
+A candidate whose T1 read came before the write misses and is dropped. Its page
+is still outstanding, so no second request is sent. A candidate whose T1 read
+comes after the write hits, so the page is not requested again.
 
 A second miss to an outstanding page
 ------------------------------------
@@ -947,9 +984,11 @@ longer outstanding, so a later miss sends a new request.
 A TLB response after a flush
 ----------------------------
 
-A TLB flush cancels the outstanding requests and removes the waiting pages
-that were not yet offered. A request already offered on the port stays until it
-transfers and is then cancelled too.
+A TLB flush acts at one core edge, the first at which the B beat of its write
+can transfer. At that edge all valid bits are cleared, the outstanding
+requests are cancelled and the waiting pages that were not yet offered are
+removed. The pseudo-LRU state is kept. A request already offered on the port
+stays until it transfers and is cancelled too.
 
 - A response for a cancelled page is taken, discarded and counted in
   EV_TLB_RESP_DISCARD. It installs nothing, whether it carries a fault or not.
@@ -957,18 +996,24 @@ transfers and is then cancelled too.
   arrived. The next miss after that sends a new request.
 - A response for a page with no outstanding request, cancelled or not, is
   discarded in the same way.
-- A refill in progress when the flush arrives is finished and then cleared by
-  the flush.
-- Candidates read at T1 up to the flush, and the translated candidates not
-  yet loaded into the prefetch port register, are discarded. Requests removed
-  from the request queue free their entries and count in EV_REQUEST_DISCARD.
-  Discards before the request queue are not counted. A request already offered
-  on the prefetch port stays and is sent.
-- FLUSH_BUSY is 1 from the command until the flush has written all 64 sets (64
-  cycles) and all cancelled requests have been answered.
+- A response for an outstanding page taken at either of the two edges before
+  the flush installs nothing. Taken at the edge just before, it counts in
+  EV_TLB_RESP_DISCARD. Taken two edges before, it counts in EV_TLB_FAULT if
+  it carries a fault and nowhere otherwise.
+- Candidates whose way compare (T2) came before the flush edge and that have
+  not entered the request queue are discarded without being counted. A
+  candidate compared after it misses like any other.
+- Requests in the request queue at the flush are removed one a cycle, and each
+  frees its entry and counts in EV_REQUEST_DISCARD. No request is loaded into
+  the prefetch port at the flush edge or while they are removed. A request
+  already offered on the prefetch port stays and is sent.
+- The issued-line filter keeps the lines of the removed requests, so those
+  lines are not requested again until their filter entries have aged.
+- FLUSH_BUSY is 1 while any cancelled request is outstanding. With no request
+  outstanding at the flush it does not rise.
 
-Once the B beat of the TLB_FLUSH write has transferred, no request loaded into
-the prefetch port afterwards uses a translation from before the flush.
+No request loaded into the prefetch port at or after the flush edge uses a
+translation from before the flush.
 
 An AXI write and read to one register
 -------------------------------------
@@ -983,19 +1028,21 @@ BIST against traffic
 --------------------
 
 A BIST start in mid-traffic stops the pipeline as given under Startup and BIST
-timing. No prefetch request is loaded into the port from the B beat of the
-BIST_START write until RUNNING is 1 again, and none afterwards comes from a
+timing. No prefetch request is loaded into the port after the edge at which the
+test starts until RUNNING is 1 again, and none afterwards comes from a
 candidate made before the test. Fills, demand accesses and TLB responses
 offered during the test are ignored or wait, and the responses are discarded
-when RUNNING returns. A TLB flush in progress ends with the BIST start, and
-FLUSH_BUSY falls.
+when RUNNING returns. The start cancels the outstanding TLB requests, so
+FLUSH_BUSY can stay 1 through the test until their responses have been taken
+after RUNNING returns.
 
 Commands during a reset
 -----------------------
 
 - During a core reset, COMMAND writes are answered OKAY. BIST_START and
-  TLB_FLUSH are ignored, because RUNNING is 0, and CLEAR_PHASE_ERROR has no
-  effect, because the reset holds PHASE_ERROR clear.
+  TLB_FLUSH are ignored, because the reset holds the core domain's command
+  pulses low, and CLEAR_PHASE_ERROR has no effect, because the reset holds
+  PHASE_ERROR clear.
 - During a control reset, no AXI transfer takes place, so no command can be
   written. A command whose B beat transferred before the reset is carried out,
   and the reset does not stop a BIST run or TLB flush under way.

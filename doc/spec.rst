@@ -222,7 +222,8 @@ each lookup, log or insert that is lost is counted.
      - One credit into the credit queue. A two-cycle read-modify-write.
      - The eight-entry credit queue merges credits for a signature that it
        already holds, so one write adds several increments. A full queue
-       drops the credit. A learning sweep has the macro to itself.
+       drops the credit. A credit write has first call on the macro. During
+       a learning sweep, sweep reads and credit reads take turns.
    * - Candidate queue (``u_bank0``, ``u_bank1``)
      - 256-entry ring, even entries in one bank and odd in the other, and a
        four-entry staging buffer.
@@ -231,13 +232,17 @@ each lookup, log or insert that is lost is counted.
      - The dequeue takes the bank. Enqueues pass the staging buffer, which
        also serves the dequeue when the banks hold nothing older. Order is
        kept. A candidate that finds the staging buffer full is dropped.
+       With the dequeue stopped, 262 candidates are held (256 in the ring,
+       four in staging, two in the output buffer).
    * - Prefetch TLB (``u_ways_low``, ``u_ways_high``)
      - 64 sets, ways 0 to 3 in one macro and 4 to 7 in the other. Each way is
        64 bits: valid (bit 63), tag ``vpage[35:6]`` (62:33), physical page
        (32:5), five spare bits.
      - One lookup in both macros
      - A refill is a read-modify-write of one row and stalls lookups for two
-       cycles. A TLB flush writes zero rows for 64 cycles and stalls lookups.
+       cycles. Any other response stalls them for one. The valid bits are
+       also held in flops (64 x 8), which the way compare uses and a TLB
+       flush clears in one cycle.
    * - Issued-line filter (``u_bank0``, ``u_bank1`` in ``u_issue_filter``)
      - 512 direct-mapped entries in two banks. Entry: valid, tag
        ``pline[33:9]`` (25 bits), epoch (8).
@@ -255,7 +260,8 @@ sustained workload reports that rate.
 The candidate queue's 1R1W behaviour is built in its wrapper from the two
 single-port banks. A dequeue and an enqueue that fall in the same bank realign
 the banks through the staging buffer. A drop counts as a ring drop when the
-ring holds 256 entries at that moment and as a staging drop otherwise.
+ring held 256 entries at the start of the cycle and as a staging drop
+otherwise.
 
 
 Slot filter and learning
@@ -272,13 +278,12 @@ and the prefetch was late.
 Credits pass the eight-entry credit queue into the score table. Each entry
 holds a signature and a saturating increment for each slot. A credit for a
 signature that has an entry is merged into it. The entry at the head leaves
-the queue when its read-modify-write starts, so a credit that arrives during
-the write goes into a new entry. When a row's stale flag is set, the write
+the queue when its read-modify-write starts, so a credit that arrives in that
+cycle goes into a new entry. When a row's stale flag is set, the write
 starts from zero instead of the stored scores and clears the flag.
 
 A learning round ends after ``ROUND`` demand accesses (never fewer than 1,024).
-The score table is then swept row by row, reading only, in 256 cycles. For
-each row:
+The score table is then swept row by row, reading only. For each row:
 
 - a stale row counts as all zeros,
 - ``best`` is the highest score of the row,
@@ -288,12 +293,15 @@ each row:
   ``best`` is under ``THRESHOLD`` (the signature stops),
 - the stale flag is set, so that the next round starts from zero.
 
-The sweep has the score macro to itself. The credit write in progress when the
-round ends is finished first and belongs to the ending round. Credits still
-queued, or arriving during the sweep, are written after the sweep and count
-toward the next round. Demand accesses during the sweep count toward
-the next round. After a reset and after a BIST run, the chase mask is all ones
-and the stale flags are clear.
+A credit write has first call on the score macro. Otherwise sweep reads and
+credit reads take turns while credits are queued, so the sweep takes 256
+cycles when no credits arrive and up to about 768 when they keep arriving. A
+credit written to a row before the sweep reads it belongs to the ending round,
+and one written after belongs to the next round, because the row is then
+stale. The chase-mask row is written three cycles after the sweep reads it.
+Demand accesses during the sweep count toward the next round. After a reset
+and after a BIST run, the chase mask is all ones and the stale flags are
+clear.
 
 Evaluate-only candidates keep a slot scored while its bit is masked, as
 the reference method keeps evaluating offsets while prefetching is off. Such a
@@ -305,13 +313,12 @@ and signature. It gets no in-flight entry and no request.
 A real prefetch is logged only when its fill arrives, so an evaluate-only line
 is held back for as long as a prefetch would have taken. It waits in a
 16-entry delay queue for ``pf_latency`` cycles, the time from handshake to
-completion of the last completed prefetch (64 after reset and after BIST), and
-is then
-logged like a completion. Each entry keeps the latency that was current when
-it entered, and entries leave in order. A completion log takes the write
-buffer ahead of the delay queue in the same cycle, and the head of the delay
-queue waits while the write buffer is full. A full delay queue drops the new
-line and counts it.
+completion of the last completed prefetch (64 after a core reset, kept through
+a BIST run), and is then logged like a completion. The head leaves once the
+cycles since it entered reach the current ``pf_latency``, and entries leave in
+order, one a cycle. A completion log goes to the recent-prefetch table ahead of
+the delay queue, whose head waits in any cycle in which a completion log is
+sent. A full delay queue drops the new line and counts it.
 
 
 Prefetch TLB
@@ -328,19 +335,20 @@ full. Queued pages are sent in order on the TLB request port. The core's TLB
 answers each request once, in any order, with the page that was asked for. A
 response that matches an outstanding page either installs the translation, or,
 when it carries a fault, is counted and installs nothing. The refill writes the
-lowest-numbered invalid way of the set, or else the way named by the
-pseudo-LRU. A page stays outstanding until its refill has been written, so a
-candidate that missed just before the refill does not send a second request. A
-response that matches no outstanding page is accepted and discarded.
+way that already holds the page, or else the lowest-numbered invalid way of the
+set, or else the way named by the pseudo-LRU. A page stays outstanding until
+its refill has been written, so a candidate that missed just before the refill
+does not send a second request. A response that matches no outstanding page is
+accepted and discarded.
 
-A TLB flush command clears all valid bits by writing zero rows for
-64 cycles, and also resets the pseudo-LRU. Outstanding requests are marked
-cancelled, and waiting pages that were not yet offered are removed. A
-cancelled page gets no new request until its response has arrived and been
-discarded. The tracker discards the translated candidates not yet loaded into
-the prefetch port register, and frees the in-flight entries of the discarded
-requests. ``FLUSH_BUSY`` stays high until the sweep is done and no cancelled
-request is outstanding.
+A TLB flush command clears all valid bits in one cycle and keeps the
+pseudo-LRU state. Outstanding requests are marked cancelled, and waiting pages
+that were not yet offered are removed. A cancelled page gets no new request
+until its response has arrived and been discarded. A refill not yet written is
+abandoned. The tracker drops the translated candidates that have not reached
+the request queue, and removes the queued requests one a cycle, freeing their
+in-flight entries. The issued-line filter keeps their lines until the entries
+age. ``FLUSH_BUSY`` stays high while any cancelled request is outstanding.
 
 
 Tracker and issue
@@ -356,12 +364,16 @@ candidate is handled in this order:
 3. A match with any valid in-flight entry drops the candidate.
 4. Otherwise the candidate allocates a free entry, its line is queued for
    insertion into the filter, and its request enters the request queue.
-   When no entry is free the candidate waits at I2.
 
-The filter's epoch counter advances every 1,024 cycles and wraps at 256. An
-insert stores the current epoch, and a stored match counts only while
-``(epoch_now - epoch_stored) mod 256`` is at most ``FILTER_AGE``. An evicted
-line can therefore be prefetched again once its filter entry has aged.
+A prefetch candidate waits at I2 while the in-flight table or the request
+queue is full, even when the filter or an in-flight entry would drop it. An
+evaluate-only candidate never waits.
+
+The filter's epoch counter advances every 1,024 cycles and wraps at 256. It is
+cleared by a core reset and by a BIST start. An insert stores the current
+epoch, and a stored match counts only while ``(epoch_now - epoch_stored) mod
+256`` is at most ``FILTER_AGE``. An evicted line can therefore be prefetched
+again once its filter entry has aged.
 
 The fill's physical line is compared at F2 with the valid entries that are not
 complete. A match is a completion. The tracker returns ``vhi``, signature and
@@ -371,14 +383,17 @@ then either frees the entry (when its request was sent) or marks it complete
 of its request, so an entry is never reused while its old request is still in
 the request queue. When a fill completes a sent entry, the time from the
 handshake to that completion becomes ``pf_latency``. An entry completed before
-its handshake leaves ``pf_latency`` as it was.
+its handshake leaves ``pf_latency`` as it was. A core reset sets it to 64, and
+a BIST run keeps it.
 
 An entry's timer starts at the handshake on the prefetch port, not at
 allocation, so a long ``pf_ready`` stall expires nothing. A sent entry that no
 fill completes within ``TIMEOUT`` cycles is freed and counted. This covers the
 prefetches that the L2 drops because it already holds the line, which no port
-reports. The L2 must fill each prefetch that it accepts within ``TIMEOUT``
-cycles. The interface specification gives the exact rule.
+reports. At most one entry is freed by timeout a cycle, the lowest-numbered
+first, and the others wait for the following cycles. The L2 must fill each
+prefetch that it accepts within ``TIMEOUT`` cycles. The interface
+specification gives the exact rule.
 
 The request queue holds eight entries. The prefetch port register loads from
 its head whenever the port is empty or ``pf_ready`` is high at the same edge,
@@ -407,20 +422,22 @@ BIST and startup
 ================
 
 After the core reset ends, the BIST engine writes zeros into all rows of the
-nine macros (256 cycles) while the pipeline is held in flush. It then waits
-``TIMEOUT`` cycles, so that no fill of a prefetch issued before the reset is
-taken for a demand fill at depth zero, and then the pipeline runs.
-``STATUS.RUNNING`` shows this. While the pipeline is not running, fills and
-demand accesses are ignored, ``tlb_resp_ready`` is low, and no new beat is
-loaded into the prefetch or TLB request port. A beat already offered stays
-until its handshake.
+nine macros (256 cycles) while the pipeline is held in flush, followed by five
+drain cycles. It then waits ``TIMEOUT`` cycles, so that no fill of a prefetch
+issued before the reset is taken for a demand fill at depth zero, and then the
+pipeline runs. ``STATUS.RUNNING`` shows this. While the pipeline is not
+running, fills and demand accesses are ignored, ``tlb_resp_ready`` is low, and
+no new beat is loaded into the prefetch or TLB request port. A beat already
+offered stays until its handshake.
 
-A BIST run is started from the COMMAND register while the pipeline runs. At
-once the pipeline stops and is flushed: the queues, the in-flight table, the
-TLB valids and pseudo-LRU, the credit queue, the write buffers, the delay queue
-and the stale flags are cleared, the chase mask is set to all ones, and the
-unsent requests are discarded. Counters and configuration are kept. March C-
-then runs on all nine macros in parallel over 256 addresses.
+A BIST run is started from the COMMAND register. At once the pipeline stops and
+is flushed: the queues, the in-flight table, the TLB valids and pseudo-LRU, the
+credit queue, the write buffers, the delay queue, the stale flags, the filter's
+epoch counter and the pick start slot are cleared, the chase mask is set to all
+ones, and the unsent requests are discarded one a cycle. Counters,
+configuration and ``pf_latency`` are kept. Cancelled TLB requests stay
+outstanding until their responses have been taken after the test. March C- then
+runs on all nine macros in parallel over 256 addresses.
 
 .. list-table::
    :header-rows: 1
@@ -448,15 +465,17 @@ then runs on all nine macros in parallel over 256 addresses.
      - read 0
      - up
 
-That is 2,560 operations. Each wrapper ignores addresses at or above its
-depth and compares read data in the next cycle. A mismatch sets the macro's bit
-in ``BIST_RESULT``. The test leaves all rows zero, which is also the
-initialized state. The engine then waits ``TIMEOUT`` cycles from the later of
-the end of the test and the moment the prefetch port holds no beat, and the
+That is 2,560 cycles, one operation a cycle, followed by five drain cycles in
+which the last compare results arrive. Each wrapper ignores addresses at or
+above its depth and compares read data in the next cycle. A mismatch sets the
+macro's bit in ``BIST_RESULT``. The test leaves all rows zero, which is also
+the initialized state. The engine then waits ``TIMEOUT`` cycles from the later
+of the end of the test and the moment the prefetch port holds no beat, and the
 pipeline runs again.
 
-A BIST start while the pipeline is not running is ignored, which covers a
-start during startup, during a test and during the wait that follows it.
+A BIST start is ignored while the engine is busy, during the startup clear and
+during a test with their drain cycles. A start during the ``TIMEOUT`` wait is
+taken, and the wait is then run again after the new test.
 
 
 Clocks and resets
@@ -782,13 +801,38 @@ the scan-flop netlist with the allowance above.
 In-flight size
 --------------
 
-``INFLIGHT_ENTRIES`` is planned at 32 and may be set from 24 to 48. It is set
-after the first synthesis to the value that brings the cell count nearest
-50,000. At 32 entries the estimate is 38,000 to 45,000 cells, of which the
-in-flight table is about 7,000 (about 220 a entry) and the chase mask about
-4,500. At 48 entries the estimate reaches about 48,500, so the rule may well
-choose the largest size, and I2 must close there. If the count is still off,
-the planned size is corrected and the first synthesis record says so.
+``INFLIGHT_ENTRIES`` may be set from 24 to 48, and is set to the value whose
+synthesized netlist comes nearest 50,000 cells. The first synthesis at 943 ps
+gave these counts, before the scan swap, the clock tree and repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Entries
+     - Cells
+     - Registers
+     - Area (um2, with macros)
+   * - 32
+     - 45,500
+     - 11,840
+     - 12,699
+   * - 40
+     - 48,497
+     - 12,481
+     - 13,157
+   * - 44
+     - 50,229
+     - 12,797
+     - 13,403
+   * - 48
+     - 51,458
+     - 13,113
+     - 13,592
+
+Each entry costs about 370 cells, so 44 entries (50,229 cells) is the nearest
+size, and the design is built with ``INFLIGHT_ENTRIES`` = 44. I2 must close
+at that size.
 
 Port budgets
 ------------

@@ -3,7 +3,7 @@
 module glomma_cdp
   import cdp_pkg::*;
 #(
-  parameter int INFLIGHT_ENTRIES = 32
+  parameter int INFLIGHT_ENTRIES = 44
 ) (
   input logic clk,
   input logic rst_n,
