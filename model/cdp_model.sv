@@ -226,8 +226,8 @@ package cdp_model_pkg;
     longint fill_cycle;
     bit eval_only;
     bit eval_unknown;
-    bit optional;
     bit required;
+    bit expected_drop;
     bit used;
   endclass
 
@@ -289,12 +289,12 @@ package cdp_model_pkg;
     longint pf_latency;
 
     // options of the run
+    bit verbose;
     bit strict;
-    int margin_cycles;
 
     // predicted event counts
     longint count [NUM_EVENTS];
-    int repeats;
+    int depth_drop_unsure;
     int errors;
     string last_error;
 
@@ -302,7 +302,6 @@ package cdp_model_pkg;
       regs = reg_model;
       pages = page_table;
       strict = 0;
-      margin_cycles = 4;
       epoch = 0;
       core_reset();
     endfunction
@@ -316,6 +315,7 @@ package cdp_model_pkg;
     function void core_reset();
       pipeline_flush();
       foreach (count[i]) count[i] = 0;
+      depth_drop_unsure = 0;
     endfunction
 
     // pipeline flush after reset or memory test, counters kept
@@ -351,13 +351,6 @@ package cdp_model_pkg;
       fill_number[epoch] = 0;
     endfunction
 
-    function int resolved_start();
-      for (int s = 0; s < 8; s++) begin
-        if (hyps[epoch] == (8'h1 << s)) return s;
-      end
-      return -1;
-    endfunction
-
     function bit tlb_has(logic [35:0] vpage);
       return tlb_installed.exists(vpage) && tlb_set_count[vpage[5:0]] <= 8;
     endfunction
@@ -377,11 +370,11 @@ package cdp_model_pkg;
       return 0;
     endfunction
 
-    // one expired entry per call check
+    // free sent entries that reached the timeout
     function void expire(longint cycle);
       logic [33:0] expired [$];
       foreach (inflight[line]) begin
-        if (inflight[line].sent && cycle - inflight[line].sent_cycle > regs.effective_timeout() + margin_cycles) begin
+        if (inflight[line].sent && cycle - inflight[line].sent_cycle >= regs.effective_timeout()) begin
           expired.push_back(line);
         end
       end
@@ -407,7 +400,7 @@ package cdp_model_pkg;
       end else if (inflight.exists(pline) && inflight[pline].sent) begin
         longint age;
         age = cycle - inflight[pline].sent_cycle;
-        if (age < regs.effective_timeout() - margin_cycles) begin
+        if (age <= regs.effective_timeout() - 1) begin
           prefetch_fill = 1;
           attributes = inflight[pline].sources;
           if (sure) begin
@@ -429,6 +422,11 @@ package cdp_model_pkg;
         return;
       end
       count[EV_FILL]++;
+      if (verbose) begin
+        $display("  fill number %0d epoch %0d start hypotheses %b prefetch %b sources %0d", fill_number[epoch], epoch,
+                 hyps[epoch], prefetch_fill, attributes.size());
+        foreach (attributes[i]) $display("    source depth %0d sig %h", attributes[i].depth, attributes[i].sig);
+      end
       if (!prefetch_fill) begin
         make_candidates(cycle, pline, 3'd0, vpage[35:24], sig, data, 1);
       end else begin
@@ -436,12 +434,19 @@ package cdp_model_pkg;
         foreach (attributes[i]) begin
           logic [22:0] key;
           key = {attributes[i].depth, attributes[i].vhi, attributes[i].sig};
-          if (!seen.exists(key)) begin
-            seen[key] = 1;
+          if (!seen.exists(key)) seen[key] = 1;
+        end
+        if (seen.size() > 1) depth_drop_unsure++;
+        foreach (attributes[i]) begin
+          logic [22:0] key;
+          key = {attributes[i].depth, attributes[i].vhi, attributes[i].sig};
+          if (seen[key]) begin
+            seen[key] = 0;
             make_candidates(cycle, pline, attributes[i].depth, attributes[i].vhi, attributes[i].sig, data,
-                            attributes.size() == 1);
+                            seen.size() == 1);
           end
         end
+        if (attributes.size() == 0) depth_drop_unsure++;
       end
       fill_number[epoch]++;
     endfunction
@@ -470,6 +475,7 @@ package cdp_model_pkg;
         if (slot_hyps[slot] != 0) begin
           cdp_candidate candidate;
           logic [63:0] word;
+          bit picked_here;
           word = data[64*slot +: 64];
           candidate = new();
           candidate.vline = word[47:6];
@@ -482,10 +488,11 @@ package cdp_model_pkg;
           candidate.fill_cycle = cycle;
           candidate.eval_only = !chase_mask[sig][slot];
           candidate.eval_unknown = !mask_known[sig];
-          candidate.optional = !sure;
           candidate.used = 0;
           candidate.required = 0;
-          if (sure && candidate.eval_only && !candidate.eval_unknown) begin
+          candidate.expected_drop = 0;
+          picked_here = (slot_hyps[slot] & hyps[epoch]) == hyps[epoch];
+          if (sure && picked_here && candidate.eval_only && !candidate.eval_unknown) begin
             bit unsure;
             logic [33:0] eval_line;
             eval_line = {pages.lookup(word[47:12]), word[11:6]};
@@ -493,17 +500,51 @@ package cdp_model_pkg;
               log_eval(cycle + 8, eval_line, slot[2:0], sig);
             end
           end
-          if (strict && sure && !candidate.eval_only && !candidate.eval_unknown) begin
+
+          // TLB and tracker outcome, exact only while candidates meet no queue drops or refill races
+          if (sure && picked_here) begin
+            if (!tlb_has(word[47:12]) || pages.is_fault(word[47:12])) begin
+              count[EV_TLB_MISS]++;
+            end else begin
+              bit unsure;
+              count[EV_TLB_HIT]++;
+              if (filter_holds({pages.lookup(word[47:12]), word[11:6]}, cycle, unsure) ||
+                  !candidate.eval_only && candidate.expected_drop &&
+                  !inflight.exists({pages.lookup(word[47:12]), word[11:6]})) begin
+                count[EV_FILTER_HIT]++;
+              end else if (candidate.eval_only) begin
+                count[EV_EVAL_ONLY]++;
+              end else if (inflight.exists(candidate.pline)) begin
+                count[EV_INFLIGHT_HIT]++;
+              end
+            end
+          end
+          if (!candidate.eval_only || candidate.eval_unknown) begin
             bit unsure;
+            bit held;
             candidate.pline = {pages.lookup(word[47:12]), word[11:6]};
-            candidate.required = tlb_has(word[47:12]) && cycle - tlb_installed[word[47:12]] > 8 &&
-                                 !pages.is_fault(word[47:12]) &&
-                                 !filter_holds(candidate.pline, cycle, unsure) && !unsure &&
-                                 !inflight.exists(candidate.pline);
+            held = filter_holds(candidate.pline, cycle, unsure);
+            candidate.expected_drop = held || unsure || inflight.exists(candidate.pline);
+            if (by_vline.exists(candidate.vline)) begin
+              foreach (by_vline[candidate.vline][i]) begin
+                cdp_candidate other;
+                other = by_vline[candidate.vline][i];
+                if (!other.used && !other.expected_drop && !other.eval_only && cycle - other.fill_cycle < 400) begin
+                  candidate.expected_drop = 1;
+                end
+              end
+            end
+            candidate.required = strict && sure && !candidate.eval_unknown && !candidate.expected_drop &&
+                                 tlb_has(word[47:12]) && cycle - tlb_installed[word[47:12]] > 8 &&
+                                 !pages.is_fault(word[47:12]);
           end
           if (!page_wanted.exists(word[47:12]) || page_wanted[word[47:12]] < cycle) page_wanted[word[47:12]] = cycle;
           by_vline[candidate.vline].push_back(candidate);
           all_candidates.push_back(candidate);
+          if (verbose) begin
+            $display("  candidate %h slot %0d depth %0d sig %h hyps %b eval %b sure %b", candidate.vline, slot,
+                     candidate.depth, sig, candidate.hyps, candidate.eval_only, sure);
+          end
         end
       end
     endfunction
@@ -544,13 +585,18 @@ package cdp_model_pkg;
         return;
       end
       vline = {vpage, pline[5:0]};
+      // required candidates first, then those not expected to be dropped, each oldest first
       if (by_vline.exists(vline)) begin
-        foreach (by_vline[vline][i]) begin
-          cdp_candidate candidate;
-          candidate = by_vline[vline][i];
-          if (candidate.used || candidate.eval_only && !candidate.eval_unknown) continue;
-          if ((candidate.hyps & hyps[candidate.epoch]) == 0) continue;
-          found.push_back(candidate);
+        for (int rank = 0; rank < 3; rank++) begin
+          foreach (by_vline[vline][i]) begin
+            cdp_candidate candidate;
+            int candidate_rank;
+            candidate = by_vline[vline][i];
+            if (candidate.used || candidate.eval_only && !candidate.eval_unknown) continue;
+            if ((candidate.hyps & hyps[candidate.epoch]) == 0) continue;
+            candidate_rank = candidate.required ? 0 : candidate.expected_drop ? 2 : 1;
+            if (candidate_rank == rank) found.push_back(candidate);
+          end
         end
       end
       if (found.size() == 0) begin
@@ -558,8 +604,11 @@ package cdp_model_pkg;
         return;
       end
       if (filter_holds(pline, cycle, unsure)) begin
-        repeats++;
         if (strict) error($sformatf("request %h repeated inside the filter age", pline));
+      end
+      if (verbose) begin
+        $display("  request %h matches a candidate from the fill at %0d, slot %0d, depth %0d", pline,
+                 found[0].fill_cycle, found[0].slot, found[0].depth);
       end
       allowed = '0;
       foreach (found[i]) begin
@@ -575,6 +624,15 @@ package cdp_model_pkg;
         entry.sent_cycle = cycle;
         foreach (found[i]) begin
           if (found[i].epoch == found[0].epoch) entry.sources.push_back(found[i]);
+        end
+
+        // a line met again may come from any candidate made since its last request
+        foreach (by_vline[vline][i]) begin
+          cdp_candidate candidate;
+          candidate = by_vline[vline][i];
+          if (!candidate.used || candidate == found[0] || candidate.eval_only && !candidate.eval_unknown) continue;
+          if (last_request.exists(pline) && candidate.fill_cycle <= last_request[pline]) continue;
+          entry.sources.push_back(candidate);
         end
         inflight[pline] = entry;
       end
@@ -656,10 +714,6 @@ package cdp_model_pkg;
       end
       count[EV_ROUND]++;
       demand_in_round = 0;
-    endfunction
-
-    function void set_masks_unknown();
-      foreach (mask_known[row]) mask_known[row] = 0;
     endfunction
 
     // every candidate made so far can no longer give a request

@@ -1,0 +1,1064 @@
+// Prefetcher test sequences
+
+  localparam logic [7:0] KEEP_ALL = 8'hf0;
+  localparam logic [7:0] LEARN_DEFAULT = {MARGIN_DEFAULT, THRESHOLD_DEFAULT};
+  localparam logic [NUM_EVENTS-1:0] EXACT_BASE = (1 << EV_FILL) | (1 << EV_COMPLETION) | (1 << EV_CANDIDATE) |
+                                                 (1 << EV_DEPTH_DROP) | (1 << EV_PREFETCH) |
+                                                 (1 << EV_TLB_REQUEST) | (1 << EV_TLB_FAULT) |
+                                                 (1 << EV_TLB_RESP_DISCARD) | (1 << EV_DEMAND) |
+                                                 (1 << EV_TIMEOUT);
+
+  localparam logic [NUM_EVENTS-1:0] EXACT_TRACKER = EXACT_BASE | (1 << EV_TLB_HIT) | (1 << EV_TLB_MISS) |
+                                                    (1 << EV_FILTER_HIT) | (1 << EV_INFLIGHT_HIT) |
+                                                    (1 << EV_EVAL_ONLY);
+
+  int root_next = 0;
+
+  // lines and pages used by directed tests
+  function automatic logic [511:0] junk_line();
+    logic [511:0] data;
+    for (int slot = 0; slot < 8; slot++) data[64*slot +: 64] = junk_word();
+    return data;
+  endfunction
+
+  function automatic logic [41:0] page_line(int page, int index);
+    return {POOL_PAGE + 36'(page), 6'(index)};
+  endfunction
+
+  function automatic logic [41:0] new_root();
+    root_next++;
+    return root_vline(root_next);
+  endfunction
+
+  // root fill whose pointers are made when it reaches the port
+  task automatic traffic_root(logic [7:0] sig);
+    demand_fill(root_vline(random_range(0, 4095)), '0, sig, 0);
+    demand_fills[demand_fills.size() - 1].lazy = 1;
+  endtask
+
+  // queue a root fill now with pointers at the given slots
+  task automatic send_root(logic [41:0] targets [8], logic [7:0] slots, logic [7:0] sig);
+    logic [511:0] data;
+    data = junk_line();
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slots[slot]) data[64*slot +: 64] = pointer_word(targets[slot]);
+    end
+    demand_fill(new_root(), data, sig, 0);
+  endtask
+
+  task automatic send_one(logic [41:0] target, int slot, logic [7:0] sig);
+    logic [41:0] targets [8];
+    foreach (targets[i]) targets[i] = target;
+    send_root(targets, 8'(1 << slot), sig);
+  endtask
+
+  // content of a line that points to one other line
+  task automatic set_chain(logic [41:0] from, logic [41:0] to, int slot);
+    logic [511:0] data;
+    data = junk_line();
+    data[64*slot +: 64] = pointer_word(to);
+    memory[physical_line(from)] = data;
+  endtask
+
+  // bring pages into the prefetch TLB through misses
+  task automatic warm_pages(int first_page, int count);
+    int attempts;
+    attempts = 0;
+    while (attempts < 20) begin
+      int missing;
+      missing = 0;
+      for (int page = first_page; page < first_page + count; page++) begin
+        if (!model.tlb_installed.exists(POOL_PAGE + 36'(page))) begin
+          missing++;
+          if (missing <= 4) send_one(page_line(page, 63), 0, 8'hee);
+        end
+      end
+      if (missing == 0) break;
+      wait_cycles(60);
+      attempts++;
+    end
+    if (attempts == 20) fail("TLB warm-up did not finish");
+    drain(20);
+  endtask
+
+  // measure fills and prefetches over a window
+  task automatic measure(int window, output int fill_rate, output int prefetch_rate);
+    longint fills_start;
+    longint prefetches_start;
+    fills_start = fills_seen;
+    prefetches_start = prefetches_seen;
+    wait_cycles(window);
+    fill_rate = int'((fills_seen - fills_start) * 1000 / window);
+    prefetch_rate = int'((prefetches_seen - prefetches_start) * 1000 / window);
+  endtask
+
+  // read STATUS and compare the bits under a mask
+  task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    read_reg(REG_STATUS, status);
+    if ((status & mask) != (value & mask)) fail($sformatf("STATUS %h, expected %s", status, what));
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int fill_rate;
+    int prefetch_rate;
+    logic [31:0] ring_before;
+    logic [31:0] ring_after;
+    logic [31:0] staging_before;
+    logic [31:0] staging_after;
+    logic [31:0] counters [NUM_EVENTS];
+    watchdog_cycles = 16000;
+    content_mode = 1;
+    l2_latency_min = 10;
+    l2_latency_max = 14;
+    tlb_latency_min = 4;
+    tlb_latency_max = 8;
+    startup(16'd20, KEEP_ALL);
+
+    // fill every free fill cycle with roots; the L2 holds half of the depth-four lines already
+    note("warming up");
+    l2_drop_depth = 4;
+    l2_drop_percent = 50;
+    demand_fill_auto = 1;
+    demand_auto = 1;
+    wait_cycles(5000);
+
+    // candidates must overflow the queue during the window, so that it holds work throughout
+    note("measuring");
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_STAGING_DROP, staging_before);
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_RING_DROP, ring_before);
+    measure(3000, fill_rate, prefetch_rate);
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_STAGING_DROP, staging_after);
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_RING_DROP, ring_after);
+    $display("FIGURE fills_per_kcycle %0d", fill_rate);
+    $display("FIGURE prefetches_per_kcycle %0d", prefetch_rate);
+    note($sformatf("candidates dropped in the window: %0d at staging, %0d at the ring", staging_after - staging_before,
+                   ring_after - ring_before));
+    if (staging_after - staging_before + ring_after - ring_before < 500) fail("candidate queue not overflowing in the window");
+
+    demand_fill_auto = 0;
+    demand_auto = 0;
+    drain(200);
+    check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
+    if (counters[EV_TIMEOUT] != 32'(l2_dropped)) begin
+      fail($sformatf("%0d timeouts for %0d dropped prefetches", counters[EV_TIMEOUT], l2_dropped));
+    end
+    note($sformatf("filter inserts lost: %0d of %0d prefetches (%0d per thousand)", counters[EV_FILTER_LOST_INSERT],
+                   counters[EV_PREFETCH], counters[EV_FILTER_LOST_INSERT] * 1000 / counters[EV_PREFETCH]));
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_latency();
+    int worst;
+    logic [31:0] counters [NUM_EVENTS];
+    watchdog_cycles = 5000;
+    model.strict = 1;
+    startup(16'd64, KEEP_ALL);
+    warm_pages(5, 1);
+
+    // one pointer per root, each slot in turn, nothing else in flight
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      longint sent_edge;
+      longint requests_before;
+      int latency;
+      requests_before = prefetches_seen;
+      send_one(page_line(5, trial), trial, 8'h21);
+      @(posedge clk);
+      while (fill_valid !== 1'b1) @(posedge clk);
+      sent_edge = cycle;
+      while (prefetches_seen == requests_before && cycle < sent_edge + 40) @(posedge clk);
+      latency = int'(last_request_cycle - sent_edge);
+      if (prefetches_seen == requests_before) fail("no prefetch for an uncontended fill");
+      note($sformatf("slot %0d: fill to request %0d cycles", trial, latency));
+      if (latency > worst) worst = latency;
+      drain(30);
+    end
+    $display("FIGURE fill_to_request_cycles %0d", worst);
+    if (worst > 11) fail($sformatf("fill-to-request latency %0d is above 11 cycles", worst));
+    drain(30);
+
+    // with ENABLE low no fill is taken, so a prefetch whose fill comes then expires
+    note("scanner disabled");
+    l2_latency_min = 40;
+    l2_latency_max = 40;
+    send_one(page_line(5, 20), 3, 8'h21);
+    wait_cycles(20);
+    write_reg(REG_CTRL, 32'h0);
+    send_one(page_line(5, 21), 3, 8'h21);
+    drain(120);
+    write_reg(REG_CTRL, 32'h1);
+    l2_latency_min = 10;
+    l2_latency_max = 14;
+    send_one(page_line(5, 22), 3, 8'h21);
+    drain(30);
+
+    check_missing();
+    check_counters(EXACT_TRACKER, counters);
+    if (counters[EV_TLB_HIT] != 10) fail($sformatf("%0d TLB hits, expected 10", counters[EV_TLB_HIT]));
+    if (counters[EV_TLB_MISS] != 1) fail($sformatf("%0d TLB misses, expected 1", counters[EV_TLB_MISS]));
+    if (counters[EV_TIMEOUT] != 1) fail($sformatf("%0d timeouts, expected the one fill sent while disabled", counters[EV_TIMEOUT]));
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_ready_stress();
+    logic [31:0] counters [NUM_EVENTS];
+    watchdog_cycles = 14000;
+    content_mode = 1;
+    pool_pages = 32;
+    startup(16'd256, KEEP_ALL);
+    warm_pages(0, 32);
+    pf_ready_percent = 40;
+    tlb_req_ready_percent = 30;
+    tlb_reorder = 1;
+    tlb_latency_min = 2;
+    tlb_latency_max = 30;
+    bready_percent = 30;
+    rready_percent = 30;
+    l2_latency_min = 4;
+    l2_latency_max = 40;
+
+    note("random ready patterns on every sending channel");
+    for (int burst = 0; burst < 24; burst++) begin
+      logic [31:0] value;
+      logic [1:0] resp;
+      logic [31:0] data;
+      int order;
+      logic [3:0] strobes;
+      for (int root = 0; root < 6; root++) traffic_root(8'h33);
+      value = random32();
+      strobes = 4'(random32());
+      order = random_range(-2, 2);
+      axi_write(REG_FILTER_AGE, value, strobes, order, resp);
+      axi_read(REG_FILTER_AGE, data, resp);
+      order = random_range(-2, 2);
+      axi_write(REG_ROUND, value, 4'hf, order, resp);
+      axi_read(REG_ROUND, data, resp);
+      axi_read(REG_COUNTER_BASE + 12'(4 * random_range(0, NUM_EVENTS - 1)), data, resp);
+      wait_cycles(random_range(50, 250));
+    end
+
+    note("draining");
+    drain(300);
+    pf_ready_percent = 100;
+    tlb_req_ready_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    wait_cycles(300);
+    check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
+    if (counters[EV_TIMEOUT] != 0) fail("prefetch timed out although every fill came back");
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_axi_fabric();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] unmapped [5];
+    watchdog_cycles = 6000;
+    bready_percent = 60;
+    rready_percent = 60;
+
+    // reset values with the core still in reset
+    core_reset_request = 1;
+    ctrl_reset_request = 1;
+    wait_cycles(12);
+    outputs_judged = 1;
+    ctrl_reset_request = 0;
+    wait_cycles(6);
+    note("register reset values");
+    axi_read(REG_ID, data, resp);
+    axi_read(REG_CTRL, data, resp);
+    axi_read(REG_TIMEOUT, data, resp);
+    axi_read(REG_ROUND, data, resp);
+    axi_read(REG_LEARN, data, resp);
+    axi_read(REG_FILTER_AGE, data, resp);
+    axi_read(REG_COMMAND, data, resp);
+    axi_read(REG_BIST_RESULT, data, resp);
+    axi_read(REG_STATUS, data, resp);
+    if (data !== 32'h40) fail($sformatf("STATUS %h in core reset, expected 40", data));
+    axi_read(REG_COUNTER_BASE, data, resp);
+    axi_read(REG_COUNTER_BASE + 12'h04 * EV_TIMEOUT, data, resp);
+    axi_write(REG_COUNTER_BASE, 32'h1, 4'hf, 0, resp);
+
+    note("start the core");
+    write_reg(REG_TIMEOUT, 32'd64);
+    core_reset_request = 0;
+    model.core_reset();
+    wait_startup();
+    axi_read(REG_STATUS, data, resp);
+    if (data[6] !== 1'b0) fail($sformatf("STATUS %h shows the core in reset", data));
+
+    note("read-write registers, strobes, upper bits");
+    axi_write(REG_FILTER_AGE, 32'hffff_ff5a, 4'hf, 0, resp);
+    axi_read(REG_FILTER_AGE, data, resp);
+    axi_write(REG_TIMEOUT, 32'hdead_1234, 4'b0001, 0, resp);
+    axi_read(REG_TIMEOUT, data, resp);
+    axi_write(REG_TIMEOUT, 32'hdead_5678, 4'b0010, 0, resp);
+    axi_read(REG_TIMEOUT, data, resp);
+    axi_write(REG_TIMEOUT, 32'hffff_ffff, 4'b1100, 0, resp);
+    axi_read(REG_TIMEOUT, data, resp);
+    axi_write(REG_TIMEOUT, 32'd64, 4'hf, 0, resp);
+    axi_write(REG_LEARN, 32'h0000_00a7, 4'hf, 0, resp);
+    axi_read(REG_LEARN, data, resp);
+    axi_write(REG_LEARN, 32'h0000_0011, 4'b0000, 0, resp);
+    axi_read(REG_LEARN, data, resp);
+    axi_write(REG_ROUND, 32'h0000_0123, 4'hf, 0, resp);
+    axi_read(REG_ROUND, data, resp);
+    axi_write(REG_ROUND, 32'h0001_9abc, 4'hf, 0, resp);
+    axi_read(REG_ROUND, data, resp);
+    axi_write(REG_CTRL, 32'hffff_fffe, 4'hf, 0, resp);
+    axi_read(REG_CTRL, data, resp);
+    axi_write(REG_CTRL, 32'h1, 4'hf, 0, resp);
+    axi_read(REG_CTRL, data, resp);
+
+    note("read-only and write-only registers");
+    axi_write(REG_ID, 32'h0, 4'hf, 0, resp);
+    axi_read(REG_ID, data, resp);
+    axi_write(REG_BIST_RESULT, 32'h1ff, 4'hf, 0, resp);
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 0) fail($sformatf("BIST_RESULT %h after reset", data));
+    axi_write(REG_STATUS, 32'hffff_ffff, 4'hf, 0, resp);
+    axi_write(REG_COMMAND, 32'h0, 4'hf, 0, resp);
+    axi_read(REG_COMMAND, data, resp);
+    axi_write(REG_COUNTER_BASE + 12'h04 * EV_FILL, 32'h55, 4'hf, 0, resp);
+    axi_read(REG_COUNTER_BASE + 12'h04 * EV_FILL, data, resp);
+    if (data != 0) fail($sformatf("fill counter %h with no fills", data));
+
+    note("unmapped addresses");
+    unmapped = '{12'h024, 12'h0fc, 12'h100 + 12'h004 * NUM_EVENTS, 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, resp);
+      axi_write(unmapped[i], 32'hffff_ffff, 4'hf, 0, resp);
+    end
+    axi_read(REG_TIMEOUT, data, resp);
+
+    note("address and data in either order");
+    for (int order = -4; order <= 4; order++) begin
+      axi_write(REG_FILTER_AGE, 32'(order + 8), 4'hf, order, resp);
+      axi_read(REG_FILTER_AGE, data, resp);
+    end
+
+    note("write and read of one register at once");
+    for (int trial = 0; trial < 6; trial++) begin
+      axi_job_t write_request;
+      axi_job_t read_request;
+      write_request = make_job(1, REG_FILTER_AGE, 32'(trial * 17 + 3), trial % 2, trial / 2 % 2);
+      read_request = make_job(0, REG_FILTER_AGE, 0, trial % 3, 0);
+      write_jobs.push_back(write_request);
+      read_jobs.push_back(read_request);
+      while (!axi_done.exists(write_request.id) || !axi_done.exists(read_request.id)) @(posedge clk);
+    end
+
+    note("random ready patterns");
+    bready_percent = 25;
+    rready_percent = 25;
+    for (int trial = 0; trial < 20; trial++) begin
+      logic [31:0] value;
+      logic [3:0] strobes;
+      int order;
+      value = random32();
+      strobes = 4'(random32());
+      order = random_range(-3, 3);
+      axi_write(REG_FILTER_AGE, value, strobes, order, resp);
+      axi_read(REG_FILTER_AGE, data, resp);
+    end
+    bready_percent = 100;
+    rready_percent = 100;
+
+    note("phase error is sticky until cleared");
+    expect_status(32'h10, 32'h0, "no phase error");
+    wait_cycles(4);
+    while ((cycle + 1) % 2 != 1) @(posedge clk);
+    phase_fault = 1;
+    @(posedge clk);
+    @(posedge clk);
+    phase_fault = 0;
+    wait_cycles(6);
+    expect_status(32'h10, 32'h10, "a phase error");
+    write_reg(REG_COMMAND, 32'h4);
+    wait_cycles(6);
+    expect_status(32'h10, 32'h0, "the phase error cleared");
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] counters [NUM_EVENTS];
+    pending_fill_t late_fills[$];
+    longint release_edge;
+    watchdog_cycles = 9000;
+    content_mode = 1;
+    l2_latency_min = 20;
+    l2_latency_max = 30;
+    pool_pages = 16;
+    startup(16'd64, KEEP_ALL);
+    warm_pages(0, 16);
+    write_reg(REG_FILTER_AGE, 32'h21);
+    write_reg(REG_ROUND, 32'h0000_0777);
+
+    note("traffic before the reset");
+    for (int root = 0; root < 60; root++) begin
+      traffic_root(8'h44);
+      wait_cycles(12);
+    end
+
+    // assert the core reset with prefetches in flight, keeping their fills for later
+    note($sformatf("core reset with %0d fills outstanding", l2_fills.size()));
+    if (l2_fills.size() == 0) fail("no prefetch in flight at the reset");
+    core_reset_request = 1;
+    wait_cycles(3);
+    model.core_reset();
+    run_state = RUN_OFF;
+    pf_waiting = 0;
+    tlb_waiting = 0;
+    late_fills = l2_fills;
+    l2_fills.delete();
+    demand_fills.delete();
+    for (int root = 0; root < 4; root++) traffic_root(8'h44);
+    wait_cycles(8);
+    axi_read(REG_COUNTER_BASE + 12'h04 * EV_FILL, data, resp);
+    axi_read(REG_COUNTER_BASE + 12'h04 * EV_PREFETCH, data, resp);
+    axi_read(REG_FILTER_AGE, data, resp);
+    axi_read(REG_ROUND, data, resp);
+    axi_read(REG_STATUS, data, resp);
+    if (data !== 32'h40) fail($sformatf("STATUS %h in core reset, expected 40", data));
+    wait_cycles(20);
+
+    // every port active in the first cycle after the reset ends
+    core_reset_request = 0;
+    @(posedge clk);
+    release_edge = cycle;
+    demand_fill(root_vline(4000), virus_line(), 8'h44, 0);
+    demand_accesses.push_back('{line: 34'h1234, due: 0});
+    offer_tlb_response(36'h0_0000_0777, 28'h777, 1'b0);
+    read_jobs.push_back(make_job(0, REG_COUNTER_BASE, 0, 0, 0));
+
+    // fills of prefetches sent before the reset come back while the pipeline waits
+    wait_cycles(100);
+    foreach (late_fills[i]) begin
+      late_fills[i].due = cycle + 10 + i;
+      l2_fills.push_back(late_fills[i]);
+    end
+    note($sformatf("%0d late fills returned during start-up", late_fills.size()));
+    wait_running(core_release_edge + 1 + 256 + 64, core_release_edge + 1 + 264 + 64);
+    if (tlb_resp_active) fail("TLB response offered at the reset's end not taken");
+
+    note("traffic after the reset");
+    for (int root = 0; root < 40; root++) begin
+      traffic_root(8'h44);
+      wait_cycles(12);
+    end
+    drain(200);
+    check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
+    axi_read(REG_FILTER_AGE, data, resp);
+    axi_read(REG_ROUND, data, resp);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_ctrl_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] counters [NUM_EVENTS];
+    longint prefetches_before;
+    int write_id;
+    int read_id;
+    watchdog_cycles = 8000;
+    content_mode = 1;
+    pool_pages = 16;
+    startup(16'd64, KEEP_ALL);
+    warm_pages(0, 16);
+    write_reg(REG_FILTER_AGE, 32'h05);
+    write_reg(REG_ROUND, 32'h0000_0800);
+
+    note("traffic before the control reset");
+    for (int root = 0; root < 40; root++) begin
+      traffic_root(8'h55);
+      wait_cycles(10);
+    end
+
+    // control reset alone; the pipeline keeps going
+    note("control reset");
+    for (int root = 0; root < 8; root++) traffic_root(8'h55);
+    prefetches_before = prefetches_seen;
+    ctrl_reset_request = 1;
+    regs.reset();
+    wait_cycles(6);
+    write_id = axi_next_id;
+    write_jobs.push_back(make_job(1, REG_FILTER_AGE, 32'h3c, 0, 0));
+    read_id = axi_next_id;
+    read_jobs.push_back(make_job(0, REG_TIMEOUT, 0, 0, 0));
+    wait_cycles(40);
+    if (axi_done.exists(write_id) || axi_done.exists(read_id)) fail("control port answered in reset");
+    if (prefetches_seen == prefetches_before) fail("no prefetch during the control reset");
+    while ((cycle + 1) % 2 != 0) @(posedge clk);
+    ctrl_reset_request = 0;
+
+    // the waiting beats transfer at the third control edge after the release
+    wait_cycles(16);
+    if (!axi_done.exists(write_id) || !axi_done.exists(read_id)) begin
+      fail("control port slow after the reset");
+    end else if (axi_accept_cycle[write_id] != ctrl_release_edge + 4 || axi_accept_cycle[read_id] != ctrl_release_edge + 4) begin
+      fail($sformatf("first AXI beats after the reset at %0d and %0d, expected %0d", axi_accept_cycle[write_id],
+                     axi_accept_cycle[read_id], ctrl_release_edge + 4));
+    end
+    axi_read(REG_CTRL, data, resp);
+    axi_read(REG_ROUND, data, resp);
+    axi_read(REG_LEARN, data, resp);
+    axi_read(REG_FILTER_AGE, data, resp);
+
+    note("traffic after the control reset");
+    for (int root = 0; root < 30; root++) begin
+      traffic_root(8'h55);
+      wait_cycles(10);
+    end
+    drain(200);
+    check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_pf_stall();
+    logic [31:0] counters [NUM_EVENTS];
+    watchdog_cycles = 9000;
+    model.strict = 1;
+    startup(16'd64, KEEP_ALL);
+    warm_pages(0, 8);
+
+    // chains six deep from each root; only four levels may be fetched
+    note("chains behind long pf_ready stalls");
+    for (int chain = 0; chain < 6; chain++) begin
+      logic [41:0] node [7];
+      for (int level = 1; level < 7; level++) node[level] = page_line(level, chain * 8 + level);
+      for (int level = 1; level < 6; level++) set_chain(node[level], node[level + 1], (chain + level) % 8);
+      send_one(node[1], chain % 8, 8'h66);
+      wait_cycles(3);
+    end
+    for (int phase = 0; phase < 10; phase++) begin
+      pf_ready_percent = 0;
+      wait_cycles(200);
+      pf_ready_percent = 100;
+      wait_cycles(phase % 2 == 0 ? 15 : 40);
+    end
+    drain(200);
+    check_missing();
+    check_counters(EXACT_TRACKER, counters);
+    if (counters[EV_PREFETCH] != 24) fail($sformatf("%0d prefetches, expected 24", counters[EV_PREFETCH]));
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_l2_drop();
+    int fill_rate;
+    int prefetch_rate;
+    int entries;
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    logic [31:0] counters [NUM_EVENTS];
+    longint latency_sum_before;
+    longint returned_before;
+    longint first_request;
+    real latency;
+    real allocation;
+    real round_trip;
+    real bound;
+    real share;
+    int window;
+    int timeout_value;
+    watchdog_cycles = 14000;
+    timeout_value = 400;
+    content_mode = 1;
+    pool_pages = 64;
+    l2_latency_min = 10;
+    l2_latency_max = 14;
+    startup(16'(timeout_value), KEEP_ALL);
+    warm_pages(0, 64);
+
+    // with every prefetch dropped the table fills up; count the requests before the first timeout
+    note("in-flight capacity");
+    l2_drop_percent = 100;
+    begin
+      longint start_count;
+      start_count = prefetches_seen;
+      for (int root = 0; root < 40; root++) traffic_root(8'h91);
+      while (prefetches_seen == start_count) @(posedge clk);
+      first_request = last_request_cycle;
+      while (cycle < first_request + 120) @(posedge clk);
+      entries = int'(prefetches_seen - start_count);
+    end
+    note($sformatf("%0d requests sent before the first timeout", entries));
+    if (entries < 24 || entries > 48) fail($sformatf("in-flight table holds %0d entries", entries));
+    drain(200);
+
+    note("one prefetch in four dropped by the L2");
+    l2_drop_depth = 0;
+    l2_drop_percent = 0;
+    l2_drop_period = 4;
+    pool_pages = 512;
+    demand_fill_auto = 1;
+    wait_cycles(3000);
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_INFLIGHT_FULL, full_before);
+    latency_sum_before = l2_latency_sum;
+    returned_before = l2_returned;
+    window = 2500;
+    measure(window, fill_rate, prefetch_rate);
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_INFLIGHT_FULL, full_after);
+
+    // rate bound from the in-flight table; allocation to handshake takes two cycles with pf_ready high
+    latency = real'(l2_latency_sum - latency_sum_before) / real'(l2_returned - returned_before);
+    allocation = 2.0;
+    round_trip = allocation + latency + 1.0;
+    share = 1.0 / real'(l2_drop_period);
+    bound = real'(entries) / ((1.0 - share) * round_trip + share * (allocation + real'(timeout_value)));
+    if (bound > 1.0) bound = 1.0;
+    note($sformatf("prefetches_per_kcycle %0d, predicted %0d, in-flight table full in %0d of %0d cycles",
+                   prefetch_rate, int'(bound * 1000.0), full_after - full_before, window));
+    if (full_after - full_before > window / 2) begin
+      if (prefetch_rate > int'(bound * 1050.0) || prefetch_rate < int'(bound * 950.0)) begin
+        fail("prefetch rate more than 5% from the in-flight bound");
+      end
+    end else begin
+      fail("in-flight table not full in most cycles with one prefetch in four dropped");
+    end
+    demand_fill_auto = 0;
+    l2_drop_period = 0;
+    drain(300);
+
+    // fills at the timeout edge: latency TIMEOUT - 1 completes, TIMEOUT is a demand fill
+    note("fills at the timeout edge");
+    pool_pages = 64;
+    l2_latency_min = timeout_value - 1;
+    l2_latency_max = timeout_value - 1;
+    traffic_root(8'h92);
+    wait_cycles(40);
+    l2_latency_min = timeout_value;
+    l2_latency_max = timeout_value;
+    traffic_root(8'h93);
+    wait_cycles(40);
+    l2_latency_min = 10;
+    l2_latency_max = 14;
+    drain(timeout_value + 100);
+
+    // a lower TIMEOUT applies at once to every entry, so fills just after it match nothing
+    note("TIMEOUT lowered with the in-flight table full");
+    dropped_lines.delete();
+    l2_drop_period = 1;
+    for (int root = 0; root < 30; root++) traffic_root(8'h94);
+    wait_cycles(150);
+    note($sformatf("%0d requests held in flight", dropped_lines.size()));
+    write_reg(REG_TIMEOUT, 32'd20);
+    wait_cycles(4);
+    l2_drop_period = 0;
+    for (int i = 0; i < dropped_lines.size() && i < 24; i++) begin
+      pending_fill_t late;
+      late.pline = dropped_lines[dropped_lines.size() - 1 - i];
+      late.sent = cycle;
+      late.due = cycle + 1 + i;
+      l2_fills.push_back(late);
+    end
+    drain(200);
+    check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
+    if (counters[EV_TIMEOUT] != 32'(l2_dropped) + 2) begin
+      fail($sformatf("%0d timeouts for %0d dropped prefetches and two late fills", counters[EV_TIMEOUT], l2_dropped));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  // one learning round of demand accesses; hits are queued first, fillers after
+  task automatic demand_round(logic [33:0] hits [$], int spacing);
+    int remaining;
+    remaining = int'(regs.round_length[15:0]) - model.demand_in_round;
+    foreach (hits[i]) begin
+      demand_accesses.push_back('{line: hits[i], due: cycle + spacing * i});
+      remaining--;
+    end
+    for (int i = 0; i < remaining; i++) begin
+      demand_accesses.push_back('{line: {8'h3c, 26'(random32())}, due: 0});
+    end
+    while (demand_accesses.size() > 0) @(posedge clk);
+    wait_cycles(400);
+  endtask
+
+  task automatic test_learning();
+    logic [41:0] useful [$];
+    logic [41:0] stopped_targets [$];
+    logic [33:0] hits [$];
+    logic [31:0] counters [NUM_EVENTS];
+    longint prefetches_before;
+    int page;
+    watchdog_cycles = 14000;
+    model.strict = 1;
+    l2_latency_min = 10;
+    l2_latency_max = 12;
+    startup(16'd400, LEARN_DEFAULT);
+    warm_pages(0, 16);
+    page = 0;
+
+    // round one: signature 21 finds its useful pointer in slot 5 behind decoys in slots 0 and 1
+    note("round one: decoys in slots 0 and 1, useful pointer in slot 5");
+    for (int root = 0; root < 32; root++) begin
+      logic [41:0] targets [8];
+      targets[0] = page_line(root % 16, 2 * (root / 16));
+      targets[1] = page_line(root % 16, 2 * (root / 16) + 1);
+      targets[5] = page_line(root % 16, 8 + root / 16);
+      for (int slot = 2; slot < 8; slot++) if (slot != 5) targets[slot] = targets[0];
+      useful.push_back(targets[5]);
+      send_root(targets, 8'b0010_0011, 8'h21);
+      wait_cycles(6);
+    end
+
+    // signature 42 gets no credit and stops
+    for (int root = 0; root < 8; root++) begin
+      logic [41:0] targets [8];
+      targets[3] = page_line(root, 16 + root);
+      targets[6] = page_line(root, 24 + root);
+      foreach (targets[slot]) if (slot != 3 && slot != 6) targets[slot] = targets[3];
+      send_root(targets, 8'b0100_1000, 8'h42);
+      wait_cycles(6);
+    end
+    drain(60);
+    hits.delete();
+    foreach (useful[i]) hits.push_back(physical_line(useful[i]));
+    demand_round(hits, 2);
+    note($sformatf("round one ended: mask 21 %b, mask 42 %b", model.chase_mask[8'h21], model.chase_mask[8'h42]));
+
+    // round two: 21 chases slot 5 only, 42 sends nothing but is evaluated
+    note("round two: stopped signature evaluated");
+    useful.delete();
+    prefetches_before = prefetches_seen;
+    for (int root = 0; root < 8; root++) begin
+      logic [41:0] targets [8];
+      targets[3] = page_line(8 + root, 16 + root);
+      targets[6] = page_line(8 + root, 24 + root);
+      foreach (targets[slot]) if (slot != 3 && slot != 6) targets[slot] = targets[3];
+      stopped_targets.push_back(targets[3]);
+      send_root(targets, 8'b0100_1000, 8'h42);
+      wait_cycles(6);
+    end
+    drain(40);
+    if (prefetches_seen != prefetches_before) fail("stopped signature sent a prefetch");
+
+    // a slow prefetch sets a long evaluation delay; early demands then miss and late ones credit
+    l2_latency_min = 150;
+    l2_latency_max = 150;
+    send_one(page_line(3, 40), 5, 8'h21);
+    drain(40);
+    l2_latency_min = 10;
+    l2_latency_max = 12;
+    hits.delete();
+    for (int root = 0; root < 8; root++) begin
+      logic [41:0] targets [8];
+      targets[3] = page_line(root, 48 + root);
+      targets[6] = page_line(root, 56 + root);
+      foreach (targets[slot]) if (slot != 3 && slot != 6) targets[slot] = targets[3];
+      send_root(targets, 8'b0100_1000, 8'h42);
+      wait_cycles(2);
+      demand_accesses.push_back('{line: physical_line(targets[3]), due: cycle + 60});
+      demand_accesses.push_back('{line: physical_line(targets[6]), due: cycle + 61});
+      wait_cycles(70);
+    end
+    foreach (stopped_targets[i]) hits.push_back(physical_line(stopped_targets[i]));
+    for (int root = 0; root < 16; root++) begin
+      logic [41:0] targets [8];
+      targets[0] = page_line(root, 32 + root % 8);
+      targets[1] = targets[0];
+      targets[5] = page_line(root % 16, 12 + root / 16);
+      foreach (targets[slot]) if (slot > 1 && slot != 5) targets[slot] = targets[0];
+      send_root(targets, 8'b0010_0011, 8'h21);
+      useful.push_back(targets[5]);
+      wait_cycles(6);
+    end
+    drain(60);
+    foreach (useful[i]) hits.push_back(physical_line(useful[i]));
+    wait_cycles(300);
+    demand_round(hits, 2);
+    note($sformatf("round two ended: mask 21 %b, mask 42 %b", model.chase_mask[8'h21], model.chase_mask[8'h42]));
+    if (model.chase_mask[8'h42] == 0) fail("bench: stopped signature earned no credit");
+
+    // round three: the stopped signature chases again
+    note("round three: signature 42 restarts");
+    prefetches_before = prefetches_seen;
+    for (int root = 0; root < 8; root++) begin
+      logic [41:0] targets [8];
+      targets[3] = page_line(root, 40 + root);
+      targets[6] = page_line(8 + root, 40 + root);
+      foreach (targets[slot]) if (slot != 3 && slot != 6) targets[slot] = targets[3];
+      send_root(targets, 8'b0100_1000, 8'h42);
+      wait_cycles(6);
+    end
+    drain(60);
+    if (prefetches_seen == prefetches_before) fail("signature 42 did not restart");
+    check_missing();
+    check_counters(EXACT_TRACKER | (1 << EV_RPT_HIT) | (1 << EV_ROUND), counters);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_aligned();
+    logic [31:0] counters [NUM_EVENTS];
+    logic [41:0] targets [8];
+    longint first_time;
+    longint requests_before;
+    watchdog_cycles = 14000;
+    model.strict = 1;
+    startup(16'd64, KEEP_ALL);
+    write_reg(REG_FILTER_AGE, 32'h1);
+    warm_pages(0, 4);
+
+    // issued-line filter ages out after the programmed epochs
+    note("filter aging with FILTER_AGE 1");
+    foreach (targets[slot]) targets[slot] = page_line(slot % 4, 2 * slot + 16);
+    send_root(targets, 8'b0000_0011, 8'h71);
+    drain(30);
+    first_time = cycle;
+    requests_before = prefetches_seen;
+    wait_cycles(500);
+    send_root(targets, 8'b0000_0011, 8'h71);
+    drain(30);
+    if (prefetches_seen != requests_before) fail("line sent again inside the filter age");
+    while (cycle < first_time + 2 * EPOCH_CYCLES + 200) @(posedge clk);
+    requests_before = prefetches_seen;
+    send_root(targets, 8'b0000_0011, 8'h71);
+    send_root(targets, 8'b0000_0011, 8'h71);
+    drain(30);
+    if (prefetches_seen != requests_before + 2) fail("aged line not sent again");
+    check_missing();
+
+    // nodes aligned to 128 bytes at full rate
+    note("aligned nodes at full rate");
+    model.strict = 0;
+    content_mode = 2;
+    demand_fill_auto = 1;
+    demand_auto = 1;
+    wait_cycles(4000);
+    demand_fill_auto = 0;
+    demand_auto = 0;
+    drain(200);
+    check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
+    if (counters[EV_RPT_HIT] == 0) fail("no credit from aligned nodes");
+    if (counters[EV_FILTER_LOST_INSERT] * 10 > counters[EV_PREFETCH]) fail("more than one insert in ten lost");
+    if (counters[EV_RPT_LOST_LOG] * 10 > counters[EV_COMPLETION]) fail("more than one log in ten lost");
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_bist();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] counters [NUM_EVENTS];
+    logic [31:0] fills_before;
+    logic [41:0] targets [8];
+    longint tlb_before;
+    longint start_edge;
+    watchdog_cycles = 14000;
+    content_mode = 1;
+    pf_ready_percent = 80;
+    pool_pages = 16;
+    startup(16'd64, KEEP_ALL);
+    warm_pages(0, 16);
+
+    note("traffic before the memory test");
+    for (int root = 0; root < 60; root++) begin
+      traffic_root(8'h77);
+      wait_cycles(8);
+    end
+
+    // start the test in mid-traffic; its effects are in place when the B beat transfers
+    note("memory test started");
+    counter_sums_hold = 0;
+    run_state = RUN_UNSURE;
+    write_reg(REG_COMMAND, 32'h1);
+    start_edge = cycle;
+    model.pipeline_flush();
+    model.kill_candidates();
+    run_state = RUN_OFF;
+
+    // only a beat offered before the B edge and not taken there may still go out
+    exempt_valid = pf_waiting;
+    exempt_line = pf_waiting_line;
+    pf_ready_percent = 100;
+    expect_status(32'h3, 32'h2, "memory test busy and the pipeline stopped");
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 0) fail($sformatf("BIST_RESULT %h during the test", data));
+    write_reg(REG_COMMAND, 32'h1);
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_FILL, fills_before);
+    wait_running(start_edge - 6 + 2560 + 64, start_edge + 2568 + 64 + 8 + 8);
+    expect_status(32'he, 32'h4, "memory test done without failure");
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 0) fail($sformatf("BIST_RESULT %h", data));
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_FILL, data);
+    if (data < fills_before) fail("counters cleared by the memory test");
+    model.count[EV_FILL] = data;
+    drain(100);
+
+    // tables start empty again: a page seen before misses and a line sent before is sent again
+    note("tables after the memory test");
+    model.strict = 1;
+    pf_ready_percent = 100;
+    content_mode = 0;
+    tlb_before = tlb_requests_seen;
+    foreach (targets[slot]) targets[slot] = '0;
+    for (int i = 0; i < 2; i++) begin
+      logic [35:0] vpage;
+      logic [33:0] line;
+      line = recent_requests[i];
+      void'(pages.reverse(line[33:6], NEVER - 1, vpage));
+      targets[i] = {vpage, line[5:0]};
+    end
+    send_root(targets, 8'b0000_0011, 8'h78);
+    drain(40);
+    if (tlb_requests_seen == tlb_before) fail("TLB kept a translation through the memory test");
+    wait_cycles(40);
+    send_root(targets, 8'b0000_0011, 8'h78);
+    drain(40);
+    check_missing();
+    read_counters(counters);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic test_tlb();
+    logic [31:0] counters [NUM_EVENTS];
+    logic [41:0] targets [8];
+    logic [35:0] fault_page;
+    logic [35:0] cancelled_page;
+    logic [33:0] queued_line;
+    logic [33:0] follow_line;
+    longint requests_before;
+    int discards;
+    watchdog_cycles = 9000;
+    model.strict = 1;
+    counter_sums_hold = 0;
+    tlb_latency_min = 30;
+    tlb_latency_max = 30;
+    startup(16'd64, KEEP_ALL);
+
+    // two misses to one page send one request
+    note("misses and a second miss to an outstanding page");
+    requests_before = tlb_requests_seen;
+    targets[0] = page_line(1, 0);
+    targets[1] = page_line(1, 1);
+    send_root(targets, 8'b0000_0011, 8'h81);
+    drain(20);
+    if (tlb_requests_seen != requests_before + 1) fail("second miss to an outstanding page sent a request");
+    send_root(targets, 8'b0000_0011, 8'h81);
+    drain(20);
+
+    // faults install nothing
+    note("faults");
+    fault_page = POOL_PAGE + 36'd2;
+    pages.set_fault(fault_page, 1);
+    targets[0] = page_line(2, 0);
+    targets[1] = page_line(2, 1);
+    send_root(targets, 8'b0000_0011, 8'h82);
+    drain(20);
+    send_root(targets, 8'b0000_0011, 8'h82);
+    drain(20);
+    tlb_latency_min = 6;
+    tlb_latency_max = 6;
+
+    // flush with a request outstanding; its late answer must be discarded
+    note("flush with a request outstanding and prefetches queued");
+    cancelled_page = POOL_PAGE + 36'd3;
+    tlb_hold = 1;
+    targets[0] = page_line(3, 0);
+    send_root(targets, 8'b0000_0001, 8'h83);
+    wait_cycles(30);
+    pf_ready_percent = 0;
+    for (int i = 0; i < 4; i++) targets[i] = page_line(1, 8 + i);
+    send_root(targets, 8'b0000_0011, 8'h84);
+    targets[0] = page_line(1, 12);
+    targets[1] = page_line(1, 13);
+    send_root(targets, 8'b0000_0011, 8'h84);
+    wait_cycles(40);
+    exempt_valid = (pf_valid === 1'b1);
+    exempt_line = pf_line;
+    write_reg(REG_COMMAND, 32'h2);
+    wait_cycles(8);
+    model.tlb_flush(cycle);
+    model.kill_candidates();
+    pages.remap(POOL_PAGE + 36'd1, cycle);
+    pages.remap(cancelled_page, cycle);
+    expect_status(32'h20, 32'h20, "flush busy");
+    targets[0] = page_line(3, 5);
+    send_root(targets, 8'b0000_0001, 8'h83);
+    wait_cycles(40);
+    tlb_hold = 0;
+    wait_cycles(40);
+    expect_status(32'h20, 32'h0, "flush done");
+    pf_ready_percent = 100;
+    drain(40);
+    send_root(targets, 8'b0000_0001, 8'h83);
+    drain(60);
+    send_root(targets, 8'b0000_0001, 8'h83);
+    targets[0] = page_line(1, 20);
+    send_root(targets, 8'b0000_0001, 8'h83);
+    drain(60);
+
+    // a fill that completes a prefetch still waiting at the port
+    note("fill of a line whose prefetch is still queued");
+    send_one(page_line(1, 30), 0, 8'h85);
+    drain(60);
+    pf_ready_percent = 0;
+    queued_line = physical_line(page_line(1, 31));
+    follow_line = physical_line(page_line(1, 32));
+    set_chain(page_line(1, 31), page_line(1, 32), 4);
+    send_one(page_line(1, 31), 2, 8'h85);
+    wait_cycles(30);
+    if (!model.expect_allocated(queued_line)) fail("bench: queued line has no candidate");
+    begin
+      demand_fill_t fill;
+      fill.pline = queued_line;
+      fill.vpage = {VHI ^ 12'h0f0, 24'h123456};
+      fill.sig = 8'h99;
+      fill.due = 0;
+      demand_fills.push_back(fill);
+    end
+    wait_cycles(30);
+    pf_ready_percent = 100;
+    drain(60);
+    wait_cycles(200);
+    check_missing();
+    check_counters(EXACT_BASE, counters);
+    if (counters[EV_TIMEOUT] != 0) fail("entry completed while queued was not freed at its handshake");
+
+    // counts worked out from the sequence above
+    if (counters[EV_TLB_HIT] != 10 || counters[EV_TLB_MISS] != 10) begin
+      fail($sformatf("TLB hits %0d and misses %0d, expected 10 and 10", counters[EV_TLB_HIT], counters[EV_TLB_MISS]));
+    end
+    if (counters[EV_TLB_FAULT] != 2) fail($sformatf("%0d faults, expected 2", counters[EV_TLB_FAULT]));
+    if (counters[EV_REQUEST_DISCARD] != 3) begin
+      fail($sformatf("%0d requests discarded by the flush, expected 3", counters[EV_REQUEST_DISCARD]));
+    end
+    if (counters[EV_TLB_RESP_DISCARD] != 1) begin
+      fail($sformatf("%0d responses discarded, expected the cancelled one", counters[EV_TLB_RESP_DISCARD]));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic run_selected_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ready_stress": test_ready_stress();
+      "axi_fabric": test_axi_fabric();
+      "core_reset": test_core_reset();
+      "ctrl_reset": test_ctrl_reset();
+      "pf_stall": test_pf_stall();
+      "l2_drop": test_l2_drop();
+      "learning": test_learning();
+      "aligned": test_aligned();
+      "bist": test_bist();
+      "tlb": test_tlb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
