@@ -1,0 +1,107 @@
+# glomma_cdp build
+
+include tools/tools.mk
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+VARIANT ?= main
+NETLIST ?= $(BUILD)/synth/glomma_cdp.v
+RTL := rtl/cdp_pkg.sv $(filter-out rtl/cdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_KINDS := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
+KIT_LIBS := $(foreach kind,$(MACRO_KINDS),$(BUILD)/kit/$(kind).lib)
+
+# Layout flow
+FLOW_WORK := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/glomma_cdp/$(VARIANT)
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NETLIST=$(NETLIST) KIT_DIR=$(BUILD)/kit \
+	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures views early signoff clean
+
+all: final
+
+# Macro Liberty without power
+kit: $(KIT_LIBS)
+$(KIT_LIBS): scripts/macro_liberty.tcl
+	tclsh scripts/macro_liberty.tcl $(BUILD)/kit
+
+# Synthesis
+synth: $(BUILD)/synth/glomma_cdp.v
+$(BUILD)/synth/glomma_cdp.v: $(RTL) constraints/func.sdc tools/synth.tcl $(KIT_LIBS)
+	mkdir -p $(BUILD)/synth
+	KIT_DIR=$(BUILD)/kit $(call synthesize,$(BUILD)/synth,constraints/func.sdc,$(RTL)) \
+		> $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	@grep -E "FLOW-04[0-4]" $(BUILD)/synth/synth.log
+
+# Seed the flow with the synthesized netlist and the functional constraints.
+# The flow is told that these two files are old, so remove every later
+# result whenever one of them changes.
+$(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $(NETLIST) $@
+$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/func.sdc
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp constraints/func.sdc $@
+
+FLOW_SEED := $(KIT_LIBS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: $(FLOW_SEED)
+	$(FLOW) floorplan
+place: $(FLOW_SEED)
+	$(FLOW) place
+	$(MAKE) placed-def
+cts: $(FLOW_SEED)
+	$(FLOW) cts
+route: $(FLOW_SEED)
+	$(FLOW) route
+final: $(FLOW_SEED)
+	$(FLOW) finish
+
+# Placed layout as DEF, for sign-off's early run and for pictures
+placed-def:
+	DB=$(FLOW_RESULTS)/3_place.odb DEF=$(FLOW_RESULTS)/3_place.def \
+		$(call layout_script,flow/write_def.tcl)
+
+# Timing of the placed database
+placed-timing:
+	DB=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_RESULTS)/3_place.sdc KIT_DIR=$(BUILD)/kit \
+		$(call layout_script,flow/placed_timing.tcl) > $(FLOW_RESULTS)/placed_timing.txt
+	grep -E "^(tns|wns|worst|failing)" $(FLOW_RESULTS)/placed_timing.txt
+
+# Layout pictures of the placed and the final block
+pictures:
+	mkdir -p $(BUILD)/pictures
+	for stage in 3_place 6_final; do \
+		DEF=$(FLOW_RESULTS)/$$stage.def PICTURE=$(BUILD)/pictures/glomma_cdp_$$stage.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl || exit 1; \
+	done
+
+# Hand-off views: GDS, netlist, parasitics and constraints of the routed
+# block, and a timing view and abstract for each corner in a session of its own
+VIEWS := $(BUILD)/views
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/glomma_cdp.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/glomma_cdp.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/glomma_cdp.spef
+	cp constraints/func.sdc $(VIEWS)/glomma_cdp_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/glomma_cdp_shift.sdc
+	for corner in slow typical fast; do \
+		CORNER=$$corner DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+		SDC=constraints/func.sdc KIT_DIR=$(BUILD)/kit VIEWS=$(VIEWS) \
+		$(call layout_script,flow/block_views.tcl) || exit 1; \
+	done
+
+early: placed-def
+	signoff run signoff/glomma_cdp.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff_early
+
+signoff: final
+	signoff run signoff/glomma_cdp.toml
+
+clean:
+	rm -rf $(BUILD)/synth $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

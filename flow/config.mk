@@ -1,0 +1,64 @@
+# Layout flow settings for glomma_cdp
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+KIT_DIR ?= $(PROJECT_ROOT)/build/kit
+NETLIST ?= $(PROJECT_ROOT)/build/synth/glomma_cdp.v
+
+# Design
+export DESIGN_NAME = glomma_cdp
+export DESIGN_NICKNAME = glomma_cdp
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export VERILOG_FILES = $(NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Leave scan_en free in the flow's constraints, so that shift paths get hold repair
+export SCAN_EN_FREE = 1
+
+# Libraries: first Vt for flops, clock and tap cells
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_KINDS = fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
+MACRO_LIBS = $(foreach kind,$(MACRO_KINDS),$(KIT_DIR)/$(kind).lib)
+export ADDITIONAL_LEFS = $(foreach kind,$(MACRO_KINDS),$(FLOW_HOME)/platforms/asap7/lef/$(kind).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Runs
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# Floorplan: L-shaped outline, pins, scan flops
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/bumps.tcl
+export BUMP_MAP_FILE = $(RESULTS_DIR)/bumps.toml
+
+# Placement: chains stitched after a first placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+
+# Clock tree: one root at clk, trunks on M5 to M7, timing repair only after
+# the SDC is read again with the tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export CTS_ARGS = -max_skew 60 -apply_ndr none -sink_clustering_size 24
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Routing: M1 to M7 for signals, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report: drop analysis over the whole grid
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl

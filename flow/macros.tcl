@@ -1,0 +1,99 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set half_width [expr {$width / 2.0}]
+set half_height [expr {$height / 2.0}]
+set core [$block getCoreArea]
+set margin [expr {double([$core xMin]) / $dbu}]
+
+# Top of the highest placement row that covers x
+proc row_top {x} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set top 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu} {
+            set top [expr {max($top, [$box yMax])}]
+        }
+    }
+    return [expr {double($top) / $dbu}]
+}
+
+# Find exactly one macro by its master and a pattern of its instance name
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macros: [llength $found] instances of $master match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_width {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc macro_height {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Place and fix one macro. Every fakeram pin is on its west edge in M4, so R0
+# faces the pins west and MY faces them east.
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "macros: %-44s %-16s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        $orientation [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Prefetch TLB: on the south edge, either side of the line below the notch's
+# inner corner, with their pin edges facing a channel for the way compare
+set tlb_channel 24.0
+set ways_low [find_macro fakeram7_64x256 *u_tlb*u_ways_low*]
+set ways_high [find_macro fakeram7_64x256 *u_tlb*u_ways_high*]
+set tlb_west [expr {$half_width - $tlb_channel / 2.0 - [macro_width $ways_low]}]
+put_macro $ways_low $tlb_west $margin MY
+put_macro $ways_high [expr {$half_width + $tlb_channel / 2.0}] $margin R0
+
+# Candidate queue: west of the TLB, stacked, pins toward the scanner
+set queue_gap 20.0
+set queue_low [find_macro fakeram7_128x64 *u_cand_queue*u_bank0*]
+set queue_high [find_macro fakeram7_128x64 *u_cand_queue*u_bank1*]
+set queue_x [expr {$tlb_west - $queue_gap - [macro_width $queue_low]}]
+put_macro $queue_low $queue_x $margin R0
+put_macro $queue_high $queue_x [expr {$margin + [macro_height $queue_low] + 6.0}] R0
+
+# Recent-prefetch and score tables: along the north edge of the west half,
+# pins east toward the demand pins on the notch edge
+set table_channel 14.0
+set table_y [expr {[row_top $margin] - [macro_height [find_macro fakeram7_256x32 *u_slot_filter*u_rpt0*]]}]
+set table_x [expr {$half_width - $margin - 12.0}]
+foreach pattern {*u_slot_filter*u_rpt0* *u_slot_filter*u_rpt1* *u_slot_filter*u_score*} {
+    set inst [find_macro fakeram7_256x32 $pattern]
+    set table_x [expr {$table_x - [macro_width $inst]}]
+    put_macro $inst $table_x $table_y MY
+    set table_x [expr {$table_x - $table_channel}]
+}
+
+# Issued-line filter: under the notch's south edge, east of the inner corner
+# so that the corner stays free for the tracker logic and its straps
+set filter_x [expr {$half_width + 50.0}]
+foreach pattern {*u_tracker*u_issue_filter*u_bank0* *u_tracker*u_issue_filter*u_bank1*} {
+    set inst [find_macro fakeram7_256x34 $pattern]
+    set filter_y [expr {[row_top $filter_x] - [macro_height $inst]}]
+    put_macro $inst $filter_x $filter_y R0
+    set filter_x [expr {$filter_x + [macro_width $inst] + $table_channel}]
+}

@@ -1,0 +1,66 @@
+# Power grid
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set half_width [expr {$width / 2.0}]
+set half_height [expr {$height / 2.0}]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps sit on a 50 um grid at the centres of its squares, VDD and VSS in a
+# checkerboard. Each bump row and column has a pair of M8 and M9 straps,
+# VSS 4 um before its centre and VDD 4 um after, so that both nets pass
+# under every bump pad. Strap offsets count to the strap's centre.
+set bump_pitch 50.0
+set pair_offset 4.0
+set top_width 1.6
+set top_spacing [expr {2 * $pair_offset - $top_width}]
+set top_x_offset [expr {$bump_pitch / 2.0 - $pair_offset - $core_x}]
+set top_y_offset [expr {$bump_pitch / 2.0 - $pair_offset - $core_y}]
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $bump_pitch \
+    -offset $top_y_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $bump_pitch \
+    -offset $top_x_offset
+
+# Add straps at the notch's inner corner, where the tracker loop and its
+# clock buffers draw the most current next to a notch without bumps. The M7
+# straps fill the gaps of the regular pitch over 30 um either side of the
+# corner, the M8 straps run below the notch's south edge.
+set corner_span 30.0
+set corner_m7_first [expr {ceil(($half_width - $corner_span - $core_x - 1.0) / 10.8) * 10.8 + 1.0 + 5.4}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
+    -offset $corner_m7_first -number_of_straps [expr {int(2 * $corner_span / 10.8)}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_width -pitch 10.0 \
+    -offset [expr {$half_height - $core_y - $corner_span}] -number_of_straps 3
+
+# Vias between the layers. The kit's spacing rules want wider cut pitches
+# than pdngen's default arrays from M6 up.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid: the fakeram supply pins are M4 straps, joined by the M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
+    -cells {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+add_pdn_connect -grid sram -layers {M4 M5}
