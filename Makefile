@@ -19,7 +19,10 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures views early signoff clean
+.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views early signoff \
+	check-floorplan place-checks own-checks ci clean
+
+include tools/eqcheck.mk
 
 all: final
 
@@ -81,6 +84,14 @@ pictures:
 		QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl || exit 1; \
 	done
 
+# IR drop maps of the virus case, from a sign-off run's voltage files
+IR_DIR ?= $(BUILD)/signoff/glomma_cdp/ir
+ir-maps:
+	mkdir -p $(BUILD)/pictures
+	for net in VDD VSS; do \
+		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/glomma_cdp_ir_$$net.png || exit 1; \
+	done
+
 # Hand-off views: GDS, netlist, parasitics and constraints of the routed
 # block, and a timing view and abstract for each corner in a session of its own
 VIEWS := $(BUILD)/views
@@ -100,8 +111,46 @@ views: final
 early: placed-def
 	signoff run signoff/glomma_cdp.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff_early
 
+# Legal macros and connected supplies in the placed database
+place-checks:
+	DB=$(FLOW_RESULTS)/3_place.odb KIT_DIR=$(BUILD)/kit $(call layout_script,flow/place_checks.tcl)
+
+# Floorplan and scan targets of a placed or routed layout
+FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
+check-floorplan:
+	DEF=$(FLOORPLAN_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The project's own checks on the routed layout, for what sign-off does not
+# measure. Each one runs, and the target fails if any of them failed.
+own-checks:
+	status=0; \
+	scripts/four_state.sh || status=1; \
+	scripts/scan_shift.sh || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
+	DEF=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
+	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef \
+		openroad -exit -no_init scripts/clock_skew.tcl || status=1; \
+	scripts/virus_power.sh || status=1; \
+	exit $$status
+
+# Whole sign-off from a clean build, then the project's own checks
 signoff: final
-	signoff run signoff/glomma_cdp.toml
+	status=0; \
+	signoff run signoff/glomma_cdp.toml -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Landing checks: the function checks, the flow through placement, the
+# placed netlist's equivalence with the RTL, sign-off's early check and the
+# floorplan targets
+ci:
+	signoff run signoff/glomma_cdp.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) place-checks
+	$(MAKE) equivalence
+	signoff run signoff/glomma_cdp.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
