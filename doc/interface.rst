@@ -289,7 +289,8 @@ each input and output has 2.0 ns.
      - 16
      - clk
      - out 515 ps
-     - Scan chain outputs. Zero in the RTL.
+     - Scan chain outputs. Zero in the RTL. In the netlist each shows the
+       last flop of its chain, which has no meaning in functional operation.
 
 Valid and data inputs are registered at the port. The valid and ready
 outputs come from flops, each ANDed with its domain's synchronized reset, so

@@ -6,6 +6,11 @@ package cdp_model_pkg;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  // core reset as seen by a control-port response
+  localparam int RESET_OUT = 0;
+  localparam int RESET_IN = 1;
+  localparam int RESET_ENTRY = 2;
+
   // scanner word rules
   function automatic bit word_is_candidate(logic [63:0] word, logic [11:0] vhi);
     return (word[63:48] == 16'h0) && (word[47:36] == vhi) && (word[47:20] != 28'h0);
@@ -129,19 +134,28 @@ package cdp_model_pkg;
     endfunction
 
     // expected read data; known has a one for every bit that the model predicts
-    function logic [1:0] read(logic [11:0] addr, bit core_in_reset, output logic [31:0] data,
+    function logic [1:0] read(logic [11:0] addr, int core_reset, output logic [31:0] data,
                               output logic [31:0] known);
       data = '0;
       known = '1;
       if (!is_mapped(addr)) return 2'b10;
       if (is_counter(addr)) begin
         known = '0;
-        return core_in_reset ? 2'b10 : 2'b00;
+        return (core_reset != RESET_OUT) ? 2'b10 : 2'b00;
       end
       case ({addr[11:2], 2'b00})
         REG_ID: data = ID_VALUE;
         REG_CTRL: data = ctrl;
-        REG_STATUS: known = '0;
+
+        // at the first response edge of a reset, bits 5:0 still hold their old values
+        REG_STATUS: begin
+          if (core_reset == RESET_IN) data = 32'h42;
+          if (core_reset == RESET_ENTRY) begin
+            data = 32'h40;
+            known = ~32'h3f;
+          end
+          if (core_reset == RESET_OUT) known = ~32'h3f;
+        end
         REG_COMMAND: data = '0;
         REG_TIMEOUT: data = timeout;
         REG_ROUND: data = round_length;
@@ -237,6 +251,7 @@ package cdp_model_pkg;
     longint sent_cycle;
     bit sent;
     bit complete;
+    bit expiring;
     cdp_candidate sources[$];
   endclass
 
@@ -288,6 +303,20 @@ package cdp_model_pkg;
     int demand_in_round;
     longint pf_latency;
 
+    // TIMEOUT change: the old value holds before timeout_from, the new one by timeout_settled
+    int timeout_before;
+    longint timeout_from = -1;
+    longint timeout_settled = -1;
+
+    // entries that reached the timeout together; one is freed an edge, which one is not known
+    logic [33:0] expiring [$];
+    longint expiring_join [$];
+    bit expiring_window [$];
+    longint expiring_end;
+
+    // BIST start seen, RUNNING not yet back
+    bit stopped;
+
     // options of the run
     bit verbose;
     bit strict;
@@ -295,6 +324,8 @@ package cdp_model_pkg;
     // predicted event counts
     longint count [NUM_EVENTS];
     int depth_drop_unsure;
+    int completion_unsure;
+    int timeout_unsure;
     int errors;
     string last_error;
 
@@ -316,6 +347,24 @@ package cdp_model_pkg;
       pipeline_flush();
       foreach (count[i]) count[i] = 0;
       depth_drop_unsure = 0;
+      completion_unsure = 0;
+      timeout_unsure = 0;
+      pf_latency = 64;
+      stopped = 0;
+    endfunction
+
+    // BIST start: as a flush, but outstanding TLB requests stay, cancelled, and pf_latency is kept
+    function void bist_start();
+      longint outstanding [logic [35:0]];
+      outstanding = tlb_outstanding;
+      pipeline_flush();
+      tlb_outstanding = outstanding;
+      foreach (tlb_outstanding[page]) tlb_cancelled[page] = 1;
+      stopped = 1;
+    endfunction
+
+    function void pipeline_running();
+      stopped = 0;
     endfunction
 
     // pipeline flush after reset or memory test, counters kept
@@ -341,7 +390,9 @@ package cdp_model_pkg;
       tlb_outstanding.delete();
       tlb_cancelled.delete();
       demand_in_round = 0;
-      pf_latency = 64;
+      expiring.delete();
+      expiring_join.delete();
+      expiring_window.delete();
     endfunction
 
     // fills whose acceptance is unsure break the start-slot count
@@ -370,18 +421,109 @@ package cdp_model_pkg;
       return 0;
     endfunction
 
-    // free sent entries that reached the timeout
-    function void expire(longint cycle);
-      logic [33:0] expired [$];
-      foreach (inflight[line]) begin
-        if (inflight[line].sent && cycle - inflight[line].sent_cycle >= regs.effective_timeout()) begin
-          expired.push_back(line);
+    // TIMEOUT write accepted; the new value is in effect from from_edge
+    function void timeout_written(longint from_edge, int old_value);
+      timeout_before = old_value;
+      timeout_from = from_edge;
+      timeout_settled = NEVER;
+      update_expiring_end();
+    endfunction
+
+    // B beat of the TIMEOUT write transferred
+    function void timeout_applied(longint transfer_edge);
+      timeout_settled = transfer_edge;
+      update_expiring_end();
+    endfunction
+
+    // edge at which a sent entry reaches TIMEOUT. Raising TIMEOUT is taken to apply at
+    // timeout_from, so a raise over entries close to their timeout is not modelled.
+    function longint reach_edge(longint sent_cycle);
+      longint old_reach;
+      longint new_reach;
+      new_reach = sent_cycle + regs.effective_timeout();
+      if (timeout_from < 0) return new_reach;
+      old_reach = sent_cycle + timeout_before;
+      if (old_reach < timeout_from) return old_reach;
+      return (new_reach > timeout_from) ? new_reach : timeout_from;
+    endfunction
+
+    // a lowered TIMEOUT frees its first entry somewhere between bvalid and the B transfer
+    function bit reach_unsure(longint reach);
+      return timeout_from >= 0 && regs.effective_timeout() < timeout_before && reach >= timeout_from &&
+             reach <= timeout_settled;
+    endfunction
+
+    // last edge at which a waiting entry can still be freed, one an edge
+    function void update_expiring_end();
+      expiring_end = -1;
+      foreach (expiring_join[i]) begin
+        longint start;
+        start = expiring_window[i] ? timeout_settled : expiring_join[i];
+        if (start == NEVER || expiring_end == NEVER) begin
+          expiring_end = NEVER;
+        end else begin
+          expiring_end = ((expiring_end > start - 1) ? expiring_end : start - 1) + 1;
         end
       end
-      foreach (expired[i]) begin
-        inflight.delete(expired[i]);
+    endfunction
+
+    function void resolve_expiring();
+      foreach (expiring[i]) begin
+        inflight.delete(expiring[i]);
         count[EV_TIMEOUT]++;
       end
+      expiring.delete();
+      expiring_join.delete();
+      expiring_window.delete();
+      expiring_end = -1;
+    endfunction
+
+    function void leave_expiring(logic [33:0] pline);
+      foreach (expiring[i]) begin
+        if (expiring[i] == pline) begin
+          expiring.delete(i);
+          break;
+        end
+      end
+      inflight.delete(pline);
+    endfunction
+
+    // free sent entries that reached the timeout by the given edge
+    function void expire(longint cycle);
+      forever begin
+        logic [33:0] next_line;
+        longint next_reach;
+        int same;
+        next_reach = NEVER;
+        same = 0;
+        foreach (inflight[line]) begin
+          longint reach;
+          if (!inflight[line].sent || inflight[line].expiring) continue;
+          reach = reach_edge(inflight[line].sent_cycle);
+          if (reach < next_reach) begin
+            next_reach = reach;
+            next_line = line;
+            same = 1;
+          end else if (reach == next_reach) begin
+            same++;
+          end
+        end
+        if (expiring_join.size() > 0 && expiring_end < next_reach && expiring_end <= cycle) resolve_expiring();
+        if (next_reach > cycle) break;
+
+        // an entry alone at its edge is freed there; otherwise it waits with the others
+        if (expiring_join.size() == 0 && same == 1 && !reach_unsure(next_reach)) begin
+          inflight.delete(next_line);
+          count[EV_TIMEOUT]++;
+        end else begin
+          inflight[next_line].expiring = 1;
+          expiring.push_back(next_line);
+          expiring_join.push_back(next_reach);
+          expiring_window.push_back(reach_unsure(next_reach));
+          update_expiring_end();
+        end
+      end
+      if (expiring_join.size() > 0 && expiring_end <= cycle) resolve_expiring();
     endfunction
 
     // fill accepted by the scanner (or maybe accepted when sure is 0)
@@ -389,9 +531,21 @@ package cdp_model_pkg;
                        bit sure);
       cdp_candidate attributes[$];
       bit prefetch_fill;
+      bit maybe_prefetch;
       expire(cycle);
       prefetch_fill = 0;
-      if (inflight.exists(pline) && !inflight[pline].sent && !inflight[pline].complete) begin
+      maybe_prefetch = 0;
+
+      // an entry waiting to be freed may have gone already: completion or demand fill
+      if (inflight.exists(pline) && inflight[pline].expiring) begin
+        maybe_prefetch = 1;
+        attributes = inflight[pline].sources;
+        leave_expiring(pline);
+        count[EV_TIMEOUT]++;
+        timeout_unsure++;
+        completion_unsure++;
+        depth_drop_unsure++;
+      end else if (inflight.exists(pline) && !inflight[pline].sent && !inflight[pline].complete) begin
         prefetch_fill = 1;
         attributes = inflight[pline].sources;
         inflight[pline].complete = 1;
@@ -400,7 +554,7 @@ package cdp_model_pkg;
       end else if (inflight.exists(pline) && inflight[pline].sent) begin
         longint age;
         age = cycle - inflight[pline].sent_cycle;
-        if (age <= regs.effective_timeout() - 1) begin
+        if (reach_edge(inflight[pline].sent_cycle) > cycle) begin
           prefetch_fill = 1;
           attributes = inflight[pline].sources;
           if (sure) begin
@@ -413,12 +567,14 @@ package cdp_model_pkg;
           error($sformatf("fill of %h at %0d cycles after its request is too close to the timeout", pline, age));
         end
       end
-      if (!sure) begin
+      if (!sure || maybe_prefetch) begin
+        if (sure) count[EV_FILL]++;
         if (!prefetch_fill) make_candidates(cycle, pline, 3'd0, vpage[35:24], sig, data, 0);
         foreach (attributes[i]) begin
           make_candidates(cycle, pline, attributes[i].depth, attributes[i].vhi, attributes[i].sig, data, 0);
         end
-        reopen_start();
+        if (sure) fill_number[epoch]++;
+        else reopen_start();
         return;
       end
       count[EV_FILL]++;
@@ -559,6 +715,12 @@ package cdp_model_pkg;
       bit unsure;
       expire(cycle);
       count[EV_PREFETCH]++;
+
+      // a new request for a waiting line shows that its entry was freed by timeout
+      if (inflight.exists(pline) && inflight[pline].expiring) begin
+        leave_expiring(pline);
+        count[EV_TIMEOUT]++;
+      end
       if (inflight.exists(pline) && !inflight[pline].sent) begin
         inflight[pline].sent = 1;
         inflight[pline].sent_cycle = cycle;
@@ -568,6 +730,11 @@ package cdp_model_pkg;
       end
       if (inflight.exists(pline)) begin
         error($sformatf("request %h repeated while its first request is in flight", pline));
+        return;
+      end
+      // a beat held over a BIST start has lost its entry
+      if (offered_at_flush && stopped) begin
+        last_request[pline] = cycle;
         return;
       end
       if (offered_at_flush) begin
@@ -640,9 +807,28 @@ package cdp_model_pkg;
       last_request[pline] = cycle;
     endfunction
 
+    // a request for this line could still come from a live candidate
+    function bit has_candidate(logic [33:0] pline);
+      logic [35:0] vpage;
+      logic [41:0] vline;
+      if (!pages.reverse(pline[33:6], NEVER - 1, vpage)) return 0;
+      vline = {vpage, pline[5:0]};
+      if (!by_vline.exists(vline)) return 0;
+      foreach (by_vline[vline][i]) begin
+        cdp_candidate candidate;
+        candidate = by_vline[vline][i];
+        if (candidate.used || candidate.eval_only && !candidate.eval_unknown) continue;
+        if ((candidate.hyps & hyps[candidate.epoch]) != 0) return 1;
+      end
+      return 0;
+    endfunction
+
     // second-level TLB traffic
     function void tlb_request(longint cycle, logic [35:0] vpage);
       count[EV_TLB_REQUEST]++;
+      if (stopped) begin
+        error($sformatf("TLB request for page %h loaded after the BIST start", vpage));
+      end
       if (tlb_outstanding.exists(vpage)) begin
         error($sformatf("TLB request for page %h while a request for it is outstanding", vpage));
       end
@@ -679,7 +865,7 @@ package cdp_model_pkg;
 
     // recent-prefetch table logs and demand credits
     function void log_completion(longint cycle, logic [33:0] pline, logic [2:0] slot, logic [7:0] sig);
-      rpt[table_index(pline)] = '{valid: 1, pline: pline, slot: slot, sig: sig, ready_cycle: cycle + 4};
+      rpt[table_index(pline)] = '{valid: 1, pline: pline, slot: slot, sig: sig, ready_cycle: cycle + 3};
     endfunction
 
     function void log_eval(longint cycle, logic [33:0] pline, logic [2:0] slot, logic [7:0] sig);

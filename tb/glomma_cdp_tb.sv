@@ -225,6 +225,7 @@ module glomma_cdp_tb;
   bit tlb_waiting = 0;
   logic [35:0] tlb_waiting_vpage;
   longint tlb_requests_seen = 0;
+  longint tlb_resp_taken_edge = -1;
 
   //--------------------------------------------------------------------------
   // AXI fabric model
@@ -256,16 +257,22 @@ module glomma_cdp_tb;
   bit aw_done = 0;
   bit w_done = 0;
   bit write_applied = 0;
+  longint write_accept_edge;
   logic [1:0] write_expect_resp;
-  bit write_expect_either;
+  bit timeout_write = 0;
+  longint last_write_accept = 0;
 
   bit read_active = 0;
   axi_job_t read_job;
   bit ar_done = 0;
+  longint read_accept_edge;
   logic [1:0] read_expect_resp;
-  bit read_expect_either;
   logic [31:0] read_expect_data;
   logic [31:0] read_expect_known;
+
+  // CTRL.ENABLE as seen by fills, which take a new value only after bvalid rises
+  bit enable_before = 1;
+  longint enable_from = -1;
 
   // AXI outputs seen after the last fabric edge
   logic [6:0] axi_flags_seen;
@@ -276,11 +283,13 @@ module glomma_cdp_tb;
   logic [31:0] held_rdata;
   logic [1:0] held_rresp;
 
-  // core reset as seen by the control port
-  function automatic int core_reset_view(longint next_edge);
-    if (core_reset_request && core_reset_edge >= 0 && next_edge >= core_reset_edge + 6) return 1;
-    if (!core_reset_request && (core_release_edge < 0 || next_edge >= core_release_edge + 6)) return 0;
-    return 2;
+  // core reset as reported by a B or R beat that rises at the given core edge
+  function automatic int core_reset_view(longint response_edge);
+    if (response_edge < core_reset_edge + 2) return RESET_OUT;
+    if (!core_reset_request && core_release_edge > core_reset_edge && response_edge > core_release_edge + 1) begin
+      return RESET_OUT;
+    end
+    return (response_edge == core_reset_edge + 2) ? RESET_ENTRY : RESET_IN;
   endfunction
 
   // fabric edge: take the handshakes that happen at the next edge
@@ -300,11 +309,9 @@ module glomma_cdp_tb;
     // read address; a read at the edge of a write's last beat sees the old value
     if (!read_active && axi_arvalid && axi_arready) fail("axi read beat taken with no job");
     if (read_active && !ar_done && axi_arvalid && axi_arready) begin
-      int reset_view;
-      reset_view = core_reset_view(next_edge);
-      read_expect_resp = regs.read(read_job.addr, reset_view == 1, read_expect_data, read_expect_known);
-      read_expect_either = (reset_view == 2) && regs.is_counter(read_job.addr);
+      read_expect_resp = regs.read(read_job.addr, core_reset_view(next_edge + 2), read_expect_data, read_expect_known);
       ar_done = 1;
+      read_accept_edge = next_edge;
       axi_accept_cycle[read_job.id] = next_edge;
     end
 
@@ -313,20 +320,46 @@ module glomma_cdp_tb;
     if (write_active && axi_wvalid && axi_wready) w_done = 1;
     if (!write_active && (axi_awready && axi_awvalid || axi_wready && axi_wvalid)) fail("axi write beat taken with no job");
     if (write_active && aw_done && w_done && !write_applied) begin
-      int reset_view;
-      reset_view = core_reset_view(next_edge);
-      write_expect_resp = regs.write(write_job.addr, write_job.data, write_job.strb, reset_view == 1);
-      write_expect_either = (reset_view == 2) && regs.is_counter(write_job.addr);
+      int old_timeout;
+      bit old_enable;
+      old_timeout = regs.effective_timeout();
+      old_enable = regs.ctrl[0];
+      write_expect_resp = regs.write(write_job.addr, write_job.data, write_job.strb,
+                                     core_reset_view(next_edge + 2) != RESET_OUT);
+
+      // the new value holds from the edge at which bvalid rises
+      if (regs.effective_timeout() != old_timeout) begin
+        model.timeout_written(next_edge + 2, old_timeout);
+        timeout_write = 1;
+      end
+      if (regs.ctrl[0] != old_enable) begin
+        enable_before = old_enable;
+        enable_from = next_edge + 3;
+      end
       write_applied = 1;
+      write_accept_edge = next_edge;
+      last_write_accept = next_edge;
       axi_accept_cycle[write_job.id] = next_edge;
+    end
+
+    // responses rise at the control edge after the last address or data beat
+    if (write_applied && !ctrl_reset_request && axi_bvalid !== (next_edge >= write_accept_edge + 4)) begin
+      fail($sformatf("axi write %h: bvalid %b at edge %0d after the write at %0d", write_job.addr, axi_bvalid,
+                     next_edge, write_accept_edge));
+    end
+    if (ar_done && !ctrl_reset_request && axi_rvalid !== (next_edge >= read_accept_edge + 4)) begin
+      fail($sformatf("axi read %h: rvalid %b at edge %0d after the read at %0d", read_job.addr, axi_rvalid,
+                     next_edge, read_accept_edge));
     end
 
     // write response
     if (axi_bvalid && !write_applied) fail("axi bvalid with no write accepted");
     if (axi_bvalid && axi_bready && write_applied) begin
-      if (axi_bresp != write_expect_resp && !write_expect_either) begin
+      if (axi_bresp != write_expect_resp) begin
         fail($sformatf("axi write %h: bresp %0d, expected %0d", write_job.addr, axi_bresp, write_expect_resp));
       end
+      if (timeout_write) model.timeout_applied(next_edge);
+      timeout_write = 0;
       axi_resp_of[write_job.id] = axi_bresp;
       axi_done[write_job.id] = 1;
       write_active = 0;
@@ -343,7 +376,7 @@ module glomma_cdp_tb;
     if (axi_rvalid && axi_rready && ar_done) begin
       bit data_ok;
       data_ok = ((axi_rdata ^ read_expect_data) & read_expect_known) == 0;
-      if (axi_rresp != read_expect_resp && !read_expect_either) begin
+      if (axi_rresp != read_expect_resp) begin
         fail($sformatf("axi read %h: rresp %0d, expected %0d", read_job.addr, axi_rresp, read_expect_resp));
       end else if (axi_rresp == 2'b00 && !data_ok) begin
         fail($sformatf("axi read %h: data %h, expected %h", read_job.addr, axi_rdata, read_expect_data));
@@ -549,8 +582,8 @@ module glomma_cdp_tb;
   // Core-side port models, run once between edges
   //--------------------------------------------------------------------------
 
-  function automatic bit model_takes_fills();
-    return run_state == RUN_ON && regs.ctrl[0];
+  function automatic bit fill_enable(longint sample_edge);
+    return (sample_edge < enable_from) ? enable_before : regs.ctrl[0];
   endfunction
 
   task automatic drive_resets();
@@ -591,7 +624,6 @@ module glomma_cdp_tb;
                        cycle + 1 - ctrl_reset_edge, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       end
     end
-    if (scan_out !== 16'h0) fail("scan_out not zero");
   endtask
 
   // fill port: prefetch fills first, then demand fills
@@ -649,7 +681,7 @@ module glomma_cdp_tb;
                               logic [511:0] data);
     fills_seen++;
     if (verbose) note($sformatf("fill %h sig %h vpage %h run %0d", pline, sig, vpage, run_state));
-    if (run_state == RUN_ON && regs.ctrl[0]) begin
+    if (run_state == RUN_ON && fill_enable(next_edge)) begin
       model.fill(next_edge, pline, vpage, sig, data, 1);
     end else if (run_state == RUN_UNSURE) begin
       model.fill(next_edge, pline, vpage, sig, data, 0);
@@ -762,7 +794,13 @@ module glomma_cdp_tb;
     tlb_waiting = outputs_judged && tlb_req_valid === 1'b1 && !ready;
     tlb_waiting_vpage = tlb_req_vpage;
 
-    // response channel; a response stays offered until taken
+    // response channel: while running, ready is low only in the cycle after a transfer
+    if (outputs_judged && run_state == RUN_ON && !core_reset_request &&
+        tlb_resp_ready !== (cycle != tlb_resp_taken_edge)) begin
+      fail($sformatf("tlb_resp_ready %b, last response taken at %0d", tlb_resp_ready, tlb_resp_taken_edge));
+    end
+
+    // a response stays offered until taken
     if (!tlb_resp_active && !tlb_hold && tlb_responses.size() > 0) begin
       int pick;
       pick = -1;
@@ -783,6 +821,7 @@ module glomma_cdp_tb;
       if (verbose) note($sformatf("TLB response %h fault %b", tlb_resp_current.vpage, tlb_resp_current.fault));
       model.tlb_response(next_edge, tlb_resp_current.vpage, tlb_resp_current.fault);
       tlb_resp_active = 0;
+      tlb_resp_taken_edge = next_edge;
     end
   endtask
 
@@ -849,8 +888,9 @@ module glomma_cdp_tb;
     wait_startup();
   endtask
 
-  // poll STATUS until the pipeline runs; zero bounds skip the timing check
-  task automatic wait_running(longint earliest, longint latest);
+  // poll STATUS until RUNNING rises at the given edge. A read shows the state after
+  // the edge before its rvalid, so one whose AR transfers at edge E sees a rise at E + 1.
+  task automatic wait_running(longint rise_edge);
     logic [31:0] status;
     longint seen_off;
     seen_off = 0;
@@ -858,27 +898,28 @@ module glomma_cdp_tb;
       wait_cycles(4);
       read_reg(REG_STATUS, status);
       if (!status[0]) seen_off = last_read_accept;
-    end while (!status[0] && cycle < latest + 6000);
+    end while (!status[0] && cycle < rise_edge + 6000);
     if (!status[0]) fail("pipeline did not start");
-
-    // STATUS passes into the control domain, so allow a few cycles either side
-    if (latest > 0 && last_read_accept < earliest - 4) begin
-      fail($sformatf("RUNNING seen at %0d, before %0d", last_read_accept, earliest));
+    if (last_read_accept + 1 < rise_edge) begin
+      fail($sformatf("RUNNING seen by the read at %0d, before its rise at %0d", last_read_accept, rise_edge));
     end
-    if (latest > 0 && seen_off > latest + 4) begin
-      fail($sformatf("RUNNING still 0 at %0d, after %0d", seen_off, latest));
+    if (seen_off + 1 >= rise_edge) begin
+      fail($sformatf("RUNNING still 0 for the read at %0d, after its rise at %0d", seen_off, rise_edge));
     end
     wait_cycles(2);
+    model.pipeline_running();
     run_state = RUN_ON;
     note($sformatf("pipeline running (STATUS %h)", status));
   endtask
 
-  // startup after a core reset: zeros through the macros, then one timeout
+  // RUNNING rises at edge 263 + TIMEOUT counted from the release, edge 1 being the first after it
+  function automatic longint startup_edge();
+    return core_release_edge - 1 + 263 + regs.effective_timeout();
+  endfunction
+
   task automatic wait_startup();
-    longint release_two;
     wait_cycles(2);
-    release_two = core_release_edge + 1;
-    wait_running(release_two + 256 + regs.effective_timeout(), release_two + 264 + regs.effective_timeout());
+    wait_running(startup_edge());
   endtask
 
   // wait until every port is quiet
@@ -942,11 +983,24 @@ module glomma_cdp_tb;
     end
     note($sformatf("counters:%s", line));
     for (int i = 0; i < NUM_EVENTS; i++) begin
-      if (exact[i] && i == EV_DEPTH_DROP && values[i] >= 32'(model.count[i]) &&
-          values[i] <= 32'(model.count[i] + model.depth_drop_unsure)) continue;
-      if (exact[i] && values[i] != 32'(model.count[i])) begin
-        fail($sformatf("counter %s is %0d, expected %0d", event_name(i), values[i], model.count[i]));
+      longint low;
+      longint high;
+      low = model.count[i];
+      high = model.count[i];
+      if (i == EV_DEPTH_DROP) high += model.depth_drop_unsure;
+      if (i == EV_COMPLETION) high += model.completion_unsure;
+      if (i == EV_TIMEOUT) low -= model.timeout_unsure;
+      if (exact[i] && (values[i] < 32'(low) || values[i] > 32'(high))) begin
+        if (low == high) fail($sformatf("counter %s is %0d, expected %0d", event_name(i), values[i], low));
+        else fail($sformatf("counter %s is %0d, expected %0d to %0d", event_name(i), values[i], low, high));
       end
+    end
+
+    // a fill that met a waiting entry moves one count between completions and timeouts
+    if (exact[EV_COMPLETION] && exact[EV_TIMEOUT] &&
+        values[EV_COMPLETION] + values[EV_TIMEOUT] != 32'(model.count[EV_COMPLETION] + model.count[EV_TIMEOUT])) begin
+      fail($sformatf("completions and timeouts sum to %0d, expected %0d", values[EV_COMPLETION] + values[EV_TIMEOUT],
+                     model.count[EV_COMPLETION] + model.count[EV_TIMEOUT]));
     end
 
     // sums that hold once traffic has stopped, in a run without TLB flush or BIST

@@ -280,13 +280,15 @@
     axi_read(REG_COMMAND, data, resp);
     axi_read(REG_BIST_RESULT, data, resp);
     axi_read(REG_STATUS, data, resp);
-    if (data !== 32'h40) fail($sformatf("STATUS %h in core reset, expected 40", data));
+    if (data !== 32'h42) fail($sformatf("STATUS %h in core reset, expected 42", data));
     axi_read(REG_COUNTER_BASE, data, resp);
     axi_read(REG_COUNTER_BASE + 12'h04 * EV_TIMEOUT, data, resp);
     axi_write(REG_COUNTER_BASE, 32'h1, 4'hf, 0, resp);
 
+    // a TIMEOUT of 0 reads back as 0 and counts as 1 in the startup wait
     note("start the core");
-    write_reg(REG_TIMEOUT, 32'd64);
+    write_reg(REG_TIMEOUT, 32'd0);
+    axi_read(REG_TIMEOUT, data, resp);
     core_reset_request = 0;
     model.core_reset();
     wait_startup();
@@ -428,7 +430,7 @@
     axi_read(REG_FILTER_AGE, data, resp);
     axi_read(REG_ROUND, data, resp);
     axi_read(REG_STATUS, data, resp);
-    if (data !== 32'h40) fail($sformatf("STATUS %h in core reset, expected 40", data));
+    if (data !== 32'h42) fail($sformatf("STATUS %h in core reset, expected 42", data));
     wait_cycles(20);
 
     // every port active in the first cycle after the reset ends
@@ -447,7 +449,7 @@
       l2_fills.push_back(late_fills[i]);
     end
     note($sformatf("%0d late fills returned during start-up", late_fills.size()));
-    wait_running(core_release_edge + 1 + 256 + 64, core_release_edge + 1 + 264 + 64);
+    wait_running(startup_edge());
     if (tlb_resp_active) fail("TLB response offered at the reset's end not taken");
 
     note("traffic after the reset");
@@ -572,6 +574,11 @@
     real share;
     int window;
     int timeout_value;
+    int held;
+    int late_count;
+    logic [31:0] timeouts_before;
+    longint first_free;
+    longint last_first_free;
     watchdog_cycles = 14000;
     timeout_value = 400;
     content_mode = 1;
@@ -646,27 +653,58 @@
     l2_latency_max = 14;
     drain(timeout_value + 100);
 
-    // a lower TIMEOUT applies at once to every entry, so fills just after it match nothing
+    // a lower TIMEOUT frees the expired entries one an edge, starting by the B transfer
     note("TIMEOUT lowered with the in-flight table full");
     dropped_lines.delete();
     l2_drop_period = 1;
     for (int root = 0; root < 30; root++) traffic_root(8'h94);
     wait_cycles(150);
-    note($sformatf("%0d requests held in flight", dropped_lines.size()));
+    held = dropped_lines.size();
+    note($sformatf("%0d requests held in flight", held));
+    read_reg(REG_COUNTER_BASE + 12'h04 * EV_TIMEOUT, timeouts_before);
     write_reg(REG_TIMEOUT, 32'd20);
-    wait_cycles(4);
+    first_free = last_write_accept + 2;
+    last_first_free = cycle;
     l2_drop_period = 0;
+
+    // a counter read shows the frees up to three edges before its rvalid
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] timeouts;
+      longint response;
+      longint low;
+      longint high;
+      read_reg(REG_COUNTER_BASE + 12'h04 * EV_TIMEOUT, timeouts);
+      response = last_read_accept + 2;
+      low = response - 2 - last_first_free;
+      high = response - 2 - first_free;
+      if (low < 0) low = 0;
+      if (high < 0) high = 0;
+      if (low > held) low = held;
+      if (high > held) high = held;
+      note($sformatf("%0d entries freed by the read at edge %0d", timeouts - timeouts_before, last_read_accept));
+      if (timeouts - timeouts_before < low || timeouts - timeouts_before > high) begin
+        fail($sformatf("%0d entries freed by timeout at edge %0d, expected %0d to %0d", timeouts - timeouts_before,
+                       response, low, high));
+      end
+    end
+
+    // late fills, newest first, race the entries still waiting to be freed
+    late_count = 0;
     for (int i = 0; i < dropped_lines.size() && i < 24; i++) begin
       pending_fill_t late;
       late.pline = dropped_lines[dropped_lines.size() - 1 - i];
       late.sent = cycle;
       late.due = cycle + 1 + i;
       l2_fills.push_back(late);
+      late_count++;
     end
     drain(200);
     check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
-    if (counters[EV_TIMEOUT] != 32'(l2_dropped) + 2) begin
-      fail($sformatf("%0d timeouts for %0d dropped prefetches and two late fills", counters[EV_TIMEOUT], l2_dropped));
+    note($sformatf("%0d of %0d late fills completed a waiting entry", 32'(l2_dropped) + 2 - counters[EV_TIMEOUT],
+                   late_count));
+    if (counters[EV_TIMEOUT] > 32'(l2_dropped) + 2 || counters[EV_TIMEOUT] + late_count < 32'(l2_dropped) + 2) begin
+      fail($sformatf("%0d timeouts for %0d dropped prefetches, two fills at the timeout edge and %0d late fills",
+                     counters[EV_TIMEOUT], l2_dropped, late_count));
     end
   endtask
 
@@ -858,6 +896,8 @@
     logic [41:0] targets [8];
     longint tlb_before;
     longint start_edge;
+    longint restart_edge;
+    bit held_beat;
     watchdog_cycles = 14000;
     content_mode = 1;
     pf_ready_percent = 80;
@@ -871,26 +911,47 @@
       wait_cycles(8);
     end
 
-    // start the test in mid-traffic; its effects are in place when the B beat transfers
+    // start the test in mid-traffic; it acts at the edge of the B transfer
     note("memory test started");
     counter_sums_hold = 0;
     run_state = RUN_UNSURE;
     write_reg(REG_COMMAND, 32'h1);
     start_edge = cycle;
-    model.pipeline_flush();
-    model.kill_candidates();
-    run_state = RUN_OFF;
 
-    // only a beat offered before the B edge and not taken there may still go out
-    exempt_valid = pf_waiting;
-    exempt_line = pf_waiting_line;
-    pf_ready_percent = 100;
+    // a request can still be loaded into either port at the start edge and must come from a
+    // candidate made before the test. The TLB takes its beat at once, and the prefetch beat is
+    // held past the end of the test so that it sets the restart.
+    pf_ready_percent = 0;
+    tlb_req_ready_percent = 100;
+    @(posedge clk);
+    held_beat = pf_waiting;
+    if (held_beat) begin
+      if (!model.has_candidate(pf_waiting_line)) begin
+        fail($sformatf("prefetch beat %h offered at the memory test start matches no candidate", pf_waiting_line));
+      end
+      exempt_valid = 1;
+      exempt_line = pf_waiting_line;
+    end
+    model.bist_start();
+    run_state = RUN_OFF;
     expect_status(32'h3, 32'h2, "memory test busy and the pipeline stopped");
     axi_read(REG_BIST_RESULT, data, resp);
     if (data != 0) fail($sformatf("BIST_RESULT %h during the test", data));
+
+    // a second start during the test is ignored
     write_reg(REG_COMMAND, 32'h1);
     read_reg(REG_COUNTER_BASE + 12'h04 * EV_FILL, fills_before);
-    wait_running(start_edge - 6 + 2560 + 64, start_edge + 2568 + 64 + 8 + 8);
+
+    // RUNNING rises TIMEOUT cycles after the later of the test end and the held beat's transfer
+    while (cycle < start_edge + 2600) @(posedge clk);
+    pf_ready_percent = 100;
+    restart_edge = start_edge + 2565;
+    if (held_beat) begin
+      while (exempt_valid) @(posedge clk);
+      note($sformatf("beat held through the test transferred at %0d", last_request_cycle));
+      if (last_request_cycle > restart_edge) restart_edge = last_request_cycle;
+    end
+    wait_running(restart_edge + regs.effective_timeout());
     expect_status(32'he, 32'h4, "memory test done without failure");
     axi_read(REG_BIST_RESULT, data, resp);
     if (data != 0) fail($sformatf("BIST_RESULT %h", data));
