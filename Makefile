@@ -22,7 +22,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 .PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views early signoff \
 	check-floorplan place-checks own-checks ci clean
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 all: final
 
