@@ -13,8 +13,8 @@ Placing the copies
 ==================
 
 The block is an L: a bounding box W x H whose north-east quadrant, W/2 x H/2,
-is cut out. The die is planned at about 184 x 184 um and is fixed at RTL
-freeze, and the LEF view gives the final polygon. The notch is meant for the
+is cut out. The die is 200.34 x 200.34 um, and the LEF view gives the
+polygon. The notch is meant for the
 L2's miss-handling block, which talks to the block across the notch's two
 walls. Put the miss-handling block in the notch with its demand and prefetch
 pins facing those walls.
@@ -87,7 +87,7 @@ Clocks
 ======
 
 ``clk`` is the only clock pin. It enters on the south edge under the notch's
-inner corner, and the block's tree is balanced to within 60 ps across its
+inner corner, and the block's tree is balanced to within 80 ps across its
 sinks. Balance the chip's tree to the block's insertion delay as given in the
 Liberty view.
 

@@ -692,10 +692,10 @@ alternating in a checkerboard. The bump map is anchored at the south-west
 corner of the die. Bumps stand at local (25 + 50i, 25 + 50j) um wherever
 that point lies inside the L at least 5 um from its edges, and a bump is VDD
 when i + j is even. The notch belongs to the L2's miss-handling block and has
-no bumps of this block. At the planned outline this gives 12 bumps, six of each
-net, with one at (75, 75) um close to the inner corner. The bump points are
-given to sign-off as power sources on the M9 strap of their net under each
-bump.
+no bumps of this block. The outline gives 12 bumps, six of each net, with one
+at (75, 75) um close to the inner corner. Each bump is given to sign-off as
+power sources at the nine crossings of its own M8 and M9 straps under its
+16 um pad.
 
 .. list-table::
    :header-rows: 1
@@ -709,16 +709,20 @@ bump.
      - Straps over the whole L. The M5 straps also pick up the macros' M4
        supply pins. The inner corner gets extra M7 straps from the first grid.
    * - M8, M9
-     - Power only. A VDD and a VSS strap run under each bump row (M8) and
-       each bump column (M9), and each bump lands on the strap of its net.
-       The inner corner gets extra M8 straps.
+     - Power only. 1.6 um straps in VSS and VDD pairs every 6.25 um, eight
+       pairs to a bump pitch, so that three straps of a bump's own net run
+       under its pad in each direction. Sign-off counts M8 and M9 at M7's
+       sheet resistance, so the mesh is dense rather than wide.
 
 Signals route on M1 to M7. Via cut pitches follow the kit's rules. The virus
 current gathers at the inner corner, where the loop's logic and clock buffers
 crowd beside the notch that has no bumps of the block. That is why the
 extra straps are there from the first grid and why the clock buffers are
 spread out of that corner. Hot spots found later are cleared with more straps
-and vias, and timing is closed again afterwards.
+and vias, and timing is closed again afterwards. With the dense M8 and M9
+mesh, sign-off's virus-case drop is 0.71% on VDD and 0.86% on VSS (run 004),
+and its worst points lie at the north edge between two macros and at the
+west edge, not at the inner corner.
 
 
 Clock tree
@@ -727,14 +731,16 @@ Clock tree
 The tree has one root at ``clk``, which enters on the south edge in the channel
 between the TLB macros, under the inner corner. It is built on M5 to M7, with a
 non-default rule (double width and spacing) on the trunk levels. The skew bound
-given to the tree builder is 60 ps, which leaves 20 ps of the 80 ps target for
-extraction and corners. The macros' clock pins hang on the register tree, not
-on a separate tree.
+given to the tree builder is 40 ps, because the 5% derates alone spread a
+340 ps tree by about 34 ps. The macros' clock pins hang on the register tree,
+not on a separate tree: each gets a buffer of its own, a twin of the nearest
+ungated leaf buffer fed from the same net.
 
 The ``ctrl_clk`` gate (``u_clock_div/u_gate/u_cell``) sits beside Control and
 is a node of the ``clk`` tree. The tree is balanced through it, because the
 paths between the two domains are timed as synchronous and need the same
-skew bound. Clock buffers are kept out of the inner corner.
+skew bound. Clock buffers are kept out of the inner corner by a placement
+blockage that stands while the tree is built.
 
 
 Sizes and margins
@@ -791,9 +797,11 @@ script measures this one. At the 53% target, 12,930 um2 needs an L of
 32,500 um2, a square of about 180 um with a 90 um notch. The die adds
 2.16 um on each side, about 184 um across.
 
-The outline is not frozen yet. It is fixed at RTL freeze from the first full
-pass, so that the routed layout lands at 53%, with its corner points on the
-grid that the bump map needs (see the integration notes). Sizing from the
+The outline is 200.34 x 200.34 um, sized from the routed cell area of run 003
+so that the routed layout lands at 53% (run 004). Its half, 100.17 um, is a
+multiple of the 0.27 um row and the 0.054 um site, so the notch lies on the
+placement grid. The bumps keep their local places in every copy (see the
+integration notes). Sizing from the
 synthesized area alone would leave the routed layout near 57% after the scan
 swap, the hold buffers and the tree, which is why the first trial sizes from
 the scan-flop netlist with the allowance above.

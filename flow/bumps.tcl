@@ -7,13 +7,15 @@ set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 
 # Bumps sit at the centres of the 50 um grid's squares, VDD where the
-# square's row and column add up to an even number. Their M8 and M9 straps
-# come in pairs, VSS 4 um before the bump's centre and VDD 4 um after.
+# square's row and column add up to an even number. The M8 and M9 straps
+# come in pairs every 6.25 um, VSS 1.5 um before a bump's centre and VDD
+# 1.625 um after.
 set bump_pitch 50.0
-set pair_offset 4.0
+set top_pitch 6.25
+set vss_offset -1.5
+set pair_gap 3.125
 
-# Take one source a bump on the M9 strap of its own net under it,
-# only where the whole pad lies over the L
+# Keep only bumps whose whole pad lies over the L
 proc inside_l {x y width height pad} {
     if {$x < $pad || $y < $pad || $x > $width - $pad || $y > $height - $pad} {
         return 0
@@ -40,6 +42,9 @@ proc on_strap {net layer x y} {
     return 0
 }
 
+# Feed each bump's net at every crossing of its own M8 and M9 straps under
+# the 16 um pad. One point a bump would leave the whole current to a single
+# via stack and overstate the drop next to it.
 set pad 8.0
 set sources {VDD {} VSS {}}
 for {set i 0} {$i < int($width / $bump_pitch)} {incr i} {
@@ -49,15 +54,26 @@ for {set i 0} {$i < int($width / $bump_pitch)} {incr i} {
         if {![inside_l $x $y $width $height $pad]} continue
         if {($i + $j) % 2 == 0} {
             set net VDD
-            set strap_x [expr {$x + $pair_offset}]
+            set first [expr {$vss_offset + $pair_gap}]
         } else {
             set net VSS
-            set strap_x [expr {$x - $pair_offset}]
+            set first $vss_offset
         }
-        if {![on_strap $net M9 $strap_x $y]} {
-            error "pdn: no $net strap on M9 under the bump at $x $y"
+        set offsets {}
+        foreach step {-2 -1 0 1 2} {
+            set offset [expr {$first + $step * $top_pitch}]
+            if {abs($offset) < $pad} { lappend offsets $offset }
         }
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+        foreach dx $offsets {
+            foreach dy $offsets {
+                set strap_x [expr {$x + $dx}]
+                set strap_y [expr {$y + $dy}]
+                if {![on_strap $net M9 $strap_x $strap_y] || ![on_strap $net M8 $strap_x $strap_y]} {
+                    error "pdn: no $net strap crossing on M8 and M9 under the bump at $x $y"
+                }
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
+            }
+        }
     }
 }
 
@@ -65,10 +81,10 @@ for {set i 0} {$i < int($width / $bump_pitch)} {incr i} {
 set bump_file $::env(BUMP_MAP_FILE)
 file mkdir [file dirname $bump_file]
 set out [open $bump_file w]
-puts $out [format "# Bump map of the %.0f x %.0f um outline" $width $height]
+puts $out [format "# Bump map of the %.2f x %.2f um outline" $width $height]
 puts $out "\[power\]"
 foreach net {VDD VSS} {
     puts $out "sources.$net = \[[join [dict get $sources $net] {, }]\]"
 }
 close $out
-puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS bumps written to $bump_file"
+puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS source points written to $bump_file"

@@ -31,7 +31,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export NUM_CORES = 8
 export OR_SEED = 1
 
-# Floorplan: L-shaped outline, pins, scan flops
+# Floorplan: L-shaped outline, pins, scan flops. The outline is sized from
+# the routed cell area so that the routed layout lands at 53%. Its half,
+# 100.17 um, is a multiple of both the 0.27 um row and the 0.054 um site.
+export OUTLINE_WIDTH = 200.34
+export OUTLINE_HEIGHT = 200.34
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
@@ -48,10 +52,11 @@ export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree: one root at clk, trunks on M5 to M7, timing repair only after
-# the SDC is read again with the tree
+# the SDC is read again with the tree. The bound is 40 ps, not 60, because
+# the 5% derates alone spread a 340 ps tree by another 34 ps.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
-export CTS_ARGS = -max_skew 60 -apply_ndr none -sink_clustering_size 24
+export CTS_ARGS = -max_skew 40 -apply_ndr none -sink_clustering_size 24
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M5

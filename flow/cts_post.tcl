@@ -1,7 +1,6 @@
 # Clock tree completion and repair
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Whether a net hangs on the root net through buffers alone, so that no
 # clock gate lies between them
@@ -22,9 +21,14 @@ proc under_root {net root} {
     return 0
 }
 
-# Net of an ungated clock buffer of the root's tree that drives registers,
-# nearest to a point
-proc nearest_leaf_net {x y root} {
+# Lift the inner corner's blockage, which served the tree step alone
+foreach blockage $::corner_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Ungated clock buffer of the root's tree that drives registers, nearest to
+# a point
+proc nearest_leaf_buffer {x y root} {
     set best ""
     set best_distance 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -42,49 +46,41 @@ proc nearest_leaf_net {x y root} {
         lassign [$inst getLocation] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $output
+            set best $inst
             set best_distance $distance
         }
     }
     return $best
 }
 
-# Hang each SRAM clock pin on the leaf of the register tree nearest to it,
-# so that the macros are clocked with their registers
+# Give each SRAM clock pin a buffer of its own, a twin of the nearest leaf
+# buffer of the register tree fed from the same net. Hung on the leaf's
+# net itself, the macro's pin and wire delayed the macro by up to 90 ps and
+# the leaf's registers by up to 75 ps.
+set count 0
 foreach entry $::macro_clock_pins {
     lassign $entry name root
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set leaf [nearest_leaf_net $x $y $root]
+    set leaf [nearest_leaf_buffer $x $y $root]
     if {$leaf eq ""} {
-        set leaf [$block findNet $root]
+        $pin connect [$block findNet $root]
+        puts "cts_post: $name clock straight from $root"
+        continue
     }
-    $pin connect $leaf
-    puts "cts_post: $name clock from $root on [$leaf getName]"
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts_post: $name clock from [$buffer getName], twin of [$leaf getName]"
+    incr count
 }
-
-# Move clock buffers out of a square around the notch's inner corner, where
-# the tracker loop draws the most current: those under the notch go south,
-# the others west or south, whichever is nearer
-set die [$block getDieArea]
-set corner_x [expr {[$die xMax] / 2}]
-set corner_y [expr {[$die yMax] / 2}]
-set reach [expr {round(12.0 * $dbu)}]
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {abs($x - $corner_x) >= $reach || abs($y - $corner_y) >= $reach} continue
-    if {$x >= $corner_x || ($y < $corner_y && $corner_y - $y < $corner_x - $x)} {
-        set y [expr {$corner_y - $reach}]
-    } else {
-        set x [expr {$corner_x - $reach}]
-    }
-    $inst setLocation $x $y
-    incr moved
-}
-puts "cts_post: $moved clock buffers moved out of the inner corner"
+global_connect
 detailed_placement
 
 # Stitch the chains again, now keyed by the tree's leaves
@@ -115,6 +111,9 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Even out the tree around the macros' new buffers, by skew alone
+repair_clock_tree -no_timing -rounds 4
 
 repair_timing_helper
 detailed_placement

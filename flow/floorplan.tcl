@@ -1,9 +1,11 @@
 # L-shaped outline
 
 # The outline is a bounding box W x H with its north-east quadrant cut out
-# for the L2's miss-handling block. Corners lie on the 50 um bump grid, so the
-# notch's inner corner lies on the 25 um half grid and every copy of the block
-# has its bumps at the same local places.
+# for the L2's miss-handling block. The flow settings fix W and H so that the
+# routed layout lands at the target utilization. They are multiples of the
+# row height, and their halves too, so that the notch lies on the row and
+# site grid. The bumps keep their local places in every copy, so W and H
+# need not be multiples of the bump pitch.
 set bump_pitch 50.0
 set target_utilization 0.53
 set growth 1.10
@@ -36,7 +38,7 @@ set needed [expr {($cell_area * $growth + $macro_area) / $target_utilization}]
 puts [format "floorplan: scan cells %.1f um2, macros %.1f um2, L-shaped core needed %.1f um2" \
     $cell_area $macro_area $needed]
 
-# Choose the bounding box on the bump grid
+# Take the fixed outline, or size a first trial on the bump grid
 proc l_core_area {width height margin} {
     set full [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
     return [expr {$full - $width * $height / 4.0}]
@@ -58,7 +60,7 @@ if {[info exists ::env(OUTLINE_WIDTH)] && [info exists ::env(OUTLINE_HEIGHT)]} {
     lassign $best miss width height
 }
 set core [l_core_area $width $height $core_margin]
-puts [format "floorplan: bounding box %.0f x %.0f um, L-shaped core %.1f um2, planned utilization %.1f%%" \
+puts [format "floorplan: bounding box %.2f x %.2f um, L-shaped core %.1f um2, planned utilization %.1f%%" \
     $width $height $core [expr {100.0 * ($cell_area * $growth + $macro_area) / $core}]]
 
 # Hand the polygons to the floorplan step

@@ -18,15 +18,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps sit on a 50 um grid at the centres of its squares, VDD and VSS in a
-# checkerboard. Each bump row and column has a pair of M8 and M9 straps,
-# VSS 4 um before its centre and VDD 4 um after, so that both nets pass
-# under every bump pad. Strap offsets count to the strap's centre.
+# checkerboard. M8 and M9 carry only power, so they get dense straps: a
+# VSS and VDD pair every 6.25 um, eight to a bump pitch, with VSS 1.5 um
+# before a bump's centre and VDD 1.625 um after. Every 16 um bump pad then
+# lies over three straps of its own net in each direction and feeds the
+# grid at their nine crossings. M8 and M9 have M7's sheet resistance
+# (0.4 ohm a square), so the current needs many straps there. Strap
+# offsets count to the strap's centre.
 set bump_pitch 50.0
-set pair_offset 4.0
+set top_pitch 6.25
+set vss_offset -1.5
+set pair_gap 3.125
 set top_width 1.6
-set top_spacing [expr {2 * $pair_offset - $top_width}]
-set top_x_offset [expr {$bump_pitch / 2.0 - $pair_offset - $core_x}]
-set top_y_offset [expr {$bump_pitch / 2.0 - $pair_offset - $core_y}]
+set top_spacing [expr {$pair_gap - $top_width}]
+set top_x_offset [expr {fmod($bump_pitch / 2.0 + $vss_offset - $core_x, $top_pitch)}]
+set top_y_offset [expr {fmod($bump_pitch / 2.0 + $vss_offset - $core_y, $top_pitch)}]
 
 # Standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -35,21 +41,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch \
     -offset $top_y_offset
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch \
     -offset $top_x_offset
 
-# Add straps at the notch's inner corner, where the tracker loop and its
-# clock buffers draw the most current next to a notch without bumps. The M7
-# straps fill the gaps of the regular pitch over 30 um either side of the
-# corner, the M8 straps run below the notch's south edge.
+# Add M7 straps at the notch's inner corner, where the tracker loop and its
+# clock buffers draw the most current next to a notch without bumps. They
+# fill the gaps of the regular pitch over 30 um either side of the corner.
 set corner_span 30.0
 set corner_m7_first [expr {ceil(($half_width - $corner_span - $core_x - 1.0) / 10.8) * 10.8 + 1.0 + 5.4}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
     -offset $corner_m7_first -number_of_straps [expr {int(2 * $corner_span / 10.8)}]
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_width -pitch 10.0 \
-    -offset [expr {$half_height - $core_y - $corner_span}] -number_of_straps 3
 
 # Vias between the layers. The kit's spacing rules want wider cut pitches
 # than pdngen's default arrays from M6 up.

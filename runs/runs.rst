@@ -1,0 +1,73 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder.
+Setup and hold slacks are sign-off's where sign-off timed the layout (SS for
+setup, FF for hold), and the flow's own after routing otherwise. Overflow is
+the global router's after its repairs. DRC is the router's violation count.
+Area is standard cells, taps and macros. Utilization is over the L-shaped core
+of the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Id
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - 001
+     - first-synthesis
+     - synthesis
+     - -52 (estimate)
+     -
+     -
+     -
+     -
+     - 13,402.8
+     -
+   * - 002
+     - first-layout
+     - GDS, sign-off
+     - +20
+     - 0
+     - +7
+     - 1
+     - 0
+     - 15,705.8
+     - 53.9%
+   * - 003
+     - grid-and-tree
+     - GDS
+     - +9.1 (flow)
+     - 0
+     - +3.3 (flow)
+     - 4
+     - 0
+     - 15,485.5
+     - 52.1%
+   * - 004
+     - dense-grid-outline
+     - GDS, sign-off power and IR
+     - +13.1 (flow)
+     - 0
+     - +8.2 (flow)
+     - 4
+     - 0
+     - 15,500.0
+     - 53.0%
+   * - 005
+     - main-check
+     - GDS, sign-off slack, electrical, clocks, power, IR, placement
+     - +22.2
+     - 0
+     - +7.3
+     - 4
+     - 0
+     - 15,500.0
+     - 53.0%
