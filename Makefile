@@ -133,10 +133,11 @@ own-checks:
 	scripts/virus_power.sh || status=1; \
 	exit $$status
 
-# Whole sign-off from a clean build, then the project's own checks
+# Whole sign-off from a clean build, then the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
 	status=0; \
-	signoff run signoff/glomma_cdp.toml -j 8 || status=1; \
+	signoff run signoff/glomma_cdp.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

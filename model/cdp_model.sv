@@ -243,6 +243,9 @@ package cdp_model_pkg;
     bit required;
     bit expected_drop;
     bit used;
+    bit credited;
+    bit matched;
+    longint serial;
   endclass
 
   // prefetch that has been sent and is waiting for its fill
@@ -285,6 +288,8 @@ package cdp_model_pkg;
     // candidates and prefetches
     cdp_candidate by_vline [logic [41:0]][$];
     cdp_candidate all_candidates[$];
+    longint next_serial;
+    longint last_credited [logic [41:0]];
     cdp_entry inflight [logic [33:0]];
     longint last_request [logic [33:0]];
     filter_entry_t filter [512];
@@ -381,6 +386,7 @@ package cdp_model_pkg;
       foreach (all_candidates[i]) all_candidates[i].used = 1;
       all_candidates.delete();
       by_vline.delete();
+      last_credited.delete();
       inflight.delete();
       last_request.delete();
       foreach (filter[i]) filter[i].valid = 0;
@@ -645,6 +651,9 @@ package cdp_model_pkg;
           candidate.eval_only = !chase_mask[sig][slot];
           candidate.eval_unknown = !mask_known[sig];
           candidate.used = 0;
+          candidate.credited = 0;
+          candidate.matched = 0;
+          candidate.serial = next_serial++;
           candidate.required = 0;
           candidate.expected_drop = 0;
           picked_here = (slot_hyps[slot] & hyps[epoch]) == hyps[epoch];
@@ -711,6 +720,8 @@ package cdp_model_pkg;
       logic [41:0] vline;
       cdp_candidate found[$];
       logic [7:0] allowed;
+      bit one_epoch;
+      longint previous;
       bit known_frame;
       bit unsure;
       expire(cycle);
@@ -752,18 +763,14 @@ package cdp_model_pkg;
         return;
       end
       vline = {vpage, pline[5:0]};
-      // required candidates first, then those not expected to be dropped, each oldest first
+      // collect live candidates of the line in queue order
       if (by_vline.exists(vline)) begin
-        for (int rank = 0; rank < 3; rank++) begin
-          foreach (by_vline[vline][i]) begin
-            cdp_candidate candidate;
-            int candidate_rank;
-            candidate = by_vline[vline][i];
-            if (candidate.used || candidate.eval_only && !candidate.eval_unknown) continue;
-            if ((candidate.hyps & hyps[candidate.epoch]) == 0) continue;
-            candidate_rank = candidate.required ? 0 : candidate.expected_drop ? 2 : 1;
-            if (candidate_rank == rank) found.push_back(candidate);
-          end
+        foreach (by_vline[vline][i]) begin
+          cdp_candidate candidate;
+          candidate = by_vline[vline][i];
+          if (candidate.used || candidate.eval_only && !candidate.eval_unknown) continue;
+          if ((candidate.hyps & hyps[candidate.epoch]) == 0) continue;
+          found.push_back(candidate);
         end
       end
       if (found.size() == 0) begin
@@ -774,15 +781,25 @@ package cdp_model_pkg;
         if (strict) error($sformatf("request %h repeated inside the filter age", pline));
       end
       if (verbose) begin
-        $display("  request %h matches a candidate from the fill at %0d, slot %0d, depth %0d", pline,
-                 found[0].fill_cycle, found[0].slot, found[0].depth);
+        $display("  request %h matches a candidate from the fill at %0d, slot %0d, depth %0d, of %0d possible", pline,
+                 found[0].fill_cycle, found[0].slot, found[0].depth, found.size());
       end
+
+      // narrow the start slots only when every possible source shares one epoch
       allowed = '0;
+      one_epoch = 1;
       foreach (found[i]) begin
-        if (found[i].epoch == found[0].epoch) allowed |= found[i].hyps;
+        allowed |= found[i].hyps;
+        if (found[i].epoch != found[0].epoch) one_epoch = 0;
       end
-      hyps[found[0].epoch] &= allowed;
+      if (one_epoch) hyps[found[0].epoch] &= allowed;
+
+      // Credit the oldest candidate. Older candidates may have been dropped unseen, so every later
+      // candidate stays a possible source of this request and of the next one.
+      previous = last_credited.exists(vline) ? last_credited[vline] : -1;
       found[0].used = 1;
+      found[0].credited = 1;
+      last_credited[vline] = found[0].serial;
       begin
         cdp_entry entry;
         entry = new();
@@ -790,15 +807,16 @@ package cdp_model_pkg;
         entry.sent = 1;
         entry.sent_cycle = cycle;
         foreach (found[i]) begin
-          if (found[i].epoch == found[0].epoch) entry.sources.push_back(found[i]);
+          found[i].matched = 1;
+          entry.sources.push_back(found[i]);
         end
 
-        // a line met again may come from any candidate made since its last request
+        // a candidate killed by a flush may still have been past the flush point
         foreach (by_vline[vline][i]) begin
           cdp_candidate candidate;
           candidate = by_vline[vline][i];
-          if (!candidate.used || candidate == found[0] || candidate.eval_only && !candidate.eval_unknown) continue;
-          if (last_request.exists(pline) && candidate.fill_cycle <= last_request[pline]) continue;
+          if (!candidate.used || candidate.credited || candidate.eval_only && !candidate.eval_unknown) continue;
+          if (candidate.serial <= previous) continue;
           entry.sources.push_back(candidate);
         end
         inflight[pline] = entry;
@@ -944,7 +962,7 @@ package cdp_model_pkg;
       foreach (all_candidates[i]) begin
         cdp_candidate candidate;
         candidate = all_candidates[i];
-        if (!candidate.required || candidate.used) continue;
+        if (!candidate.required || candidate.used || candidate.matched) continue;
         if (hyps[candidate.epoch] != (hyps[candidate.epoch] & candidate.hyps)) continue;
         if (missing == 0) begin
           first = $sformatf("virtual line %h (physical %h) slot %0d depth %0d from the fill at cycle %0d",

@@ -9,8 +9,10 @@ the old outcomes. The bench now expects what the revised text states, and
 wherever the revision made a window exact, the check was tightened to that
 edge instead of being widened.
 
-The fifth failure, ready_stress, is an RTL fault (requests for words that the
-scanner never picked) and its check is unchanged.
+The fifth failure, ready_stress, was first read as an RTL fault (requests for
+words that the scanner never picked). It was a fault of the reference model,
+which credited a request to the wrong one of two queued candidates for the
+same line. The model now follows queue order, and its checks are unchanged.
 
 Changed expectations
 --------------------
@@ -100,17 +102,53 @@ Changed expectations
      - A CTRL.ENABLE write applies from the edge of its last beat.
      - It applies to fills sampled after the edge at which bvalid rises.
      - Register writes that change the running pipeline
+   * - ready_stress (model)
+     - A request goes to a queued candidate of its line that the model does
+       not expect to be dropped, ahead of older ones. A later request for
+       the line looks only at candidates made since the previous request.
+     - Candidates leave the queue in order, so a request comes from the
+       oldest candidate of its line that was not dropped. The model credits
+       the oldest and keeps every later candidate as a possible source of
+       this request and the next, for depth and signature.
+     - Candidate queue (Memories), Tracker and issue
 
 Results
 -------
 
-With the revised bench, eleven runs pass in Verilator and in the simulator
-named in ``tools/``. ready_stress still fails on the RTL fault:
+With the revised bench, eleven runs passed in Verilator and in the simulator
+named in ``tools/``, and ready_stress failed:
 
 .. code-block:: text
 
    [6461] ready_stress: MISMATCH request 029f259c2 (virtual line 06941000302) found no candidate
    [8402] ready_stress: MISMATCH counter completion is 2605, expected 2597
+
+Two lines each had two candidates waiting in the nearly full ring
+(029f2590e from fills 4414 and 4779, 029f25b7e from fills 4872 and 5285).
+The RTL sent the older one first. The model had guessed at creation that the
+older one would meet its filter entry and be dropped, so it credited the
+newer one. After about 490 cycles in the ring the filter entry had aged, and
+the older candidate allocated. The true source of the next request was then
+missing from the model's sources, its depth was off, and eight requests had
+no candidate. With the model fixed, all twelve runs pass in both simulators:
+
+.. code-block:: text
+
+   [8402] ready_stress: counters: fill=2781 completion=2605 ... prefetch=2605
+   [8402] ready_stress: fills 2781, prefetches 2605, TLB requests 32, mismatches 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ready_stress, Verilator and simulator
+     - 8 requests with no candidate, EV_COMPLETION 2605 against 2597
+     - Pass, EV_COMPLETION 2605 predicted
+   * - Other eleven runs
+     - Pass
+     - Pass
 
 In bist the beat offered at the start edge (029f25830 at 1112) was held
 through the test and transferred at 3713, and RUNNING rose 64 edges later. In

@@ -1018,6 +1018,13 @@ module glomma_cdp_tb;
       end
     end
     if (values[EV_TLB_FAULT] > values[EV_TLB_REQUEST]) fail("more faults than TLB requests");
+
+    // A lost filter lookup gives its bank to one insert, and every insert comes from an
+    // allocation. Up to ten allocations can still wait between I2 and the port.
+    if (values[EV_FILTER_LOST_LOOKUP] > values[EV_PREFETCH] + values[EV_REQUEST_DISCARD] + 10) begin
+      fail($sformatf("%0d lost filter lookups for %0d prefetches", values[EV_FILTER_LOST_LOOKUP], values[EV_PREFETCH]));
+    end
+    if (values[EV_RPT_LOST_LOOKUP] > values[EV_DEMAND]) fail("more lost recent-table lookups than demand accesses");
     if (values[EV_RPT_HIT] > values[EV_DEMAND]) fail("more recent-table hits than demand accesses");
   endtask
 

@@ -1102,6 +1102,32 @@
     if (counters[EV_TLB_RESP_DISCARD] != 1) begin
       fail($sformatf("%0d responses discarded, expected the cancelled one", counters[EV_TLB_RESP_DISCARD]));
     end
+
+    // Fill the request queue and hold the TLB stages behind it, then flush. No candidate
+    // caught in the stall may give a request afterwards.
+    note("flush with the TLB stages stalled behind a full request queue");
+    pf_ready_percent = 0;
+    for (int root = 0; root < 10; root++) begin
+      targets[0] = page_line(1, 40 + 2 * root);
+      targets[1] = page_line(1, 41 + 2 * root);
+      send_root(targets, 8'b0000_0011, 8'h86);
+      wait_cycles(2);
+    end
+    wait_cycles(40);
+    exempt_valid = (pf_valid === 1'b1);
+    exempt_line = pf_line;
+    requests_before = prefetches_seen;
+    write_reg(REG_COMMAND, 32'h2);
+    wait_cycles(8);
+    model.tlb_flush(cycle);
+    model.kill_candidates();
+    wait_cycles(40);
+    expect_status(32'h20, 32'h0, "flush done with the stages stalled");
+    pf_ready_percent = 100;
+    drain(80);
+    if (prefetches_seen > requests_before + exempt_valid + 1) begin
+      fail($sformatf("%0d requests after a flush of a stalled pipeline", prefetches_seen - requests_before));
+    end
   endtask
 
   //--------------------------------------------------------------------------
