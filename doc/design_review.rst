@@ -165,9 +165,9 @@ checks are sign-off's.
      - By the estimate, 48 in-flight entries reach at most about 48,500
        cells, so the rule "nearest 50,000" picks the slowest CAM size.
      - Minor
-     - No change, because the sizing rule is a requirement. I2 must close at
-       the chosen size, and if the count is still off, the planned size is
-       corrected and recorded.
+     - No change, because the sizing rule is a requirement. The first
+       synthesis gave 45,500 cells at 32 entries and 51,458 at 48, so 44
+       entries (50,229 cells) was chosen, and I2 closes at that size.
      - The first synthesis record in runs/.
    * - M6
      - A closed loop of fills cannot sustain exactly one prefetch a cycle,

@@ -746,17 +746,18 @@ blockage that stands while the tree is built.
 Sizes and margins
 =================
 
-Nothing here has been measured yet. The figures below are plans or
-estimates until the first synthesis and the first full pass.
+The plan sized the block before any synthesis, and the figures below replace
+that plan with measured ones. Each names the run that gave it (see the run
+records).
 
 Outline
 -------
 
-The planned size is about 50,000 cells with about 8,500 flops. After the scan
-swap each flop is an SDFHx1 of 1.35 x 0.27 um (0.3645 um2), which gives
-3,100 um2. The other 41,500 cells average about 0.085 um2, between a NAND2xp5
-and an AO21x1, which gives 3,530 um2. An allowance of 10% for the clock tree,
-hold buffers and repair brings the standard cells to about 7,290 um2.
+The first synthesis with 44 in-flight entries gave 50,229 cells and 12,797
+registers (run 001). The routed layout of run 003 held 9,847.5 um2 of
+standard cells and taps, about 40% more than the synthesized cells, because
+of the scan swap, 5,700 hold buffers in the first pass, the clock tree and
+repair.
 
 The nine macros take 5,637.9 um2 by the kit's LEF sizes.
 
@@ -792,19 +793,23 @@ The nine macros take 5,637.9 um2 by the kit's LEF sizes.
 Utilization is the area of standard cells (without fill and decap), taps and
 macros over the area of the L-shaped core, measured on the routed layout.
 Sign-off's utilization figure divides by the bounding box, so the project's
-script measures this one. At the 53% target, 12,930 um2 needs an L of
-24,400 um2. The L is three quarters of its bounding box, so W x H is
-32,500 um2, a square of about 180 um with a 90 um notch. The die adds
-2.16 um on each side, about 184 um across.
+script measures this one. At the 53% target, 9,847.5 um2 of cells and taps
+and 5,638.0 um2 of macros need an L-shaped core of 29,218 um2.
 
-The outline is 200.34 x 200.34 um, sized from the routed cell area of run 003
-so that the routed layout lands at 53% (run 004). Its half, 100.17 um, is a
-multiple of the 0.27 um row and the 0.054 um site, so the notch lies on the
-placement grid. The bumps keep their local places in every copy (see the
-integration notes). Sizing from the
-synthesized area alone would leave the routed layout near 57% after the scan
-swap, the hold buffers and the tree, which is why the first trial sizes from
-the scan-flop netlist with the allowance above.
+The outline is 200.34 x 200.34 um with the north-east 100.17 x 100.17 um cut
+out, so the bounding box is 40,136.1 um2 and the L-shaped die 30,102.1 um2.
+Its half, 100.17 um, is a multiple of the 0.27 um row and the 0.054 um site,
+so the notch lies on the placement grid. The routed layout lands at 53.0% of
+the L-shaped core (run 004). The bumps keep their local places in every copy
+(see the integration notes).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 295c089, after the first full pass, and the
+outline above is fixed with it. A later RTL change needs a reason from a
+report, a review or a failing test, and the outline is derived again only if
+such a change moves the routed area.
 
 In-flight size
 --------------
