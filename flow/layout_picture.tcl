@@ -20,8 +20,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Draw the whole die at 0.2 um a pixel
+# Draw the whole die, at 0.2 um a pixel unless RESOLUTION says otherwise,
+# without the supply mesh when NO_SUPPLY is set
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -resolution 0.2 $::env(PICTURE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
+set options {}
+if {[info exists ::env(NO_SUPPLY)]} {
+    set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+}
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -resolution $resolution {*}$options $::env(PICTURE)
 puts "layout_picture: $::env(PICTURE)"
