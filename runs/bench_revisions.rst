@@ -111,6 +111,19 @@ Changed expectations
        the oldest and keeps every later candidate as a possible source of
        this request and the next, for depth and signature.
      - Candidate queue (Memories), Tracker and issue
+   * - learning
+     - Only signature 42 is checked to stay quiet once stopped, and only
+       signature 21 is credited in round one.
+     - Signature ff (the last row swept) learns slot 1, with its credits
+       interleaved with those of 21. In round two every other signature
+       sends a root with pointers in slot 1 and one of slots 4 to 7, and no
+       prefetch may leave.
+     - Slot filter and learning, Fill scanner
+   * - tlb
+     - The TLB receiver raises ready at random.
+     - In the first section ready rises only after ``tlb_req_valid`` is
+       seen, and the request for the missed page must still be offered.
+     - Valid/ready channels
 
 Results
 -------

@@ -216,6 +216,7 @@ module glomma_cdp_tb;
   } tlb_response_t;
   tlb_response_t tlb_responses[$];
   int tlb_req_ready_percent = 100;
+  bit tlb_ready_after_valid = 0;
   int tlb_latency_min = 6;
   int tlb_latency_max = 10;
   bit tlb_hold = 0;
@@ -779,6 +780,9 @@ module glomma_cdp_tb;
       end
     end
     ready = chance(tlb_req_ready_percent);
+
+    // hold ready low until valid is seen, which a receiver is free to do
+    if (tlb_ready_after_valid && tlb_req_valid !== 1'b1) ready = 1'b0;
     tlb_req_ready <= ready;
     if (outputs_judged && tlb_req_valid === 1'b1 && ready) begin
       tlb_response_t response;

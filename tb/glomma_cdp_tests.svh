@@ -727,12 +727,13 @@
 
   task automatic test_learning();
     logic [41:0] useful [$];
+    logic [41:0] last_row_useful [$];
     logic [41:0] stopped_targets [$];
     logic [33:0] hits [$];
     logic [31:0] counters [NUM_EVENTS];
     longint prefetches_before;
     int page;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 18000;
     model.strict = 1;
     l2_latency_min = 10;
     l2_latency_max = 12;
@@ -753,6 +754,13 @@
       wait_cycles(6);
     end
 
+    // signature ff, the last row swept, learns slot 1
+    for (int root = 0; root < 16; root++) begin
+      send_one(page_line(root, 4), 1, 8'hff);
+      last_row_useful.push_back(page_line(root, 4));
+      wait_cycles(6);
+    end
+
     // signature 42 gets no credit and stops
     for (int root = 0; root < 8; root++) begin
       logic [41:0] targets [8];
@@ -764,9 +772,16 @@
     end
     drain(60);
     hits.delete();
-    foreach (useful[i]) hits.push_back(physical_line(useful[i]));
+
+    // interleave the credits of 21 and ff so that the credit queue holds both
+    foreach (useful[i]) begin
+      hits.push_back(physical_line(useful[i]));
+      if (i < last_row_useful.size()) hits.push_back(physical_line(last_row_useful[i]));
+    end
     demand_round(hits, 2);
-    note($sformatf("round one ended: mask 21 %b, mask 42 %b", model.chase_mask[8'h21], model.chase_mask[8'h42]));
+    note($sformatf("round one ended: mask 21 %b, mask 42 %b, mask ff %b", model.chase_mask[8'h21],
+                   model.chase_mask[8'h42], model.chase_mask[8'hff]));
+    if (model.chase_mask[8'hff] != 8'b0000_0010) fail("bench: signature ff did not learn slot 1");
 
     // round two: 21 chases slot 5 only, 42 sends nothing but is evaluated
     note("round two: stopped signature evaluated");
@@ -779,6 +794,19 @@
       foreach (targets[slot]) if (slot != 3 && slot != 6) targets[slot] = targets[3];
       stopped_targets.push_back(targets[3]);
       send_root(targets, 8'b0100_1000, 8'h42);
+      wait_cycles(6);
+    end
+
+    // every other signature is stopped too, so none may chase slot 1 or any other
+    note("round two: every stopped signature evaluated");
+    for (int sig = 0; sig < 255; sig++) begin
+      logic [41:0] targets [8];
+      int other_slot;
+      if (sig == 8'h21 || sig == 8'h42) continue;
+      other_slot = 4 + sig % 4;
+      foreach (targets[slot]) targets[slot] = page_line(sig % 16, 6 + (sig / 16) % 2);
+      targets[other_slot] = page_line(sig % 16, 10 + (sig / 16) % 2);
+      send_root(targets, 8'(1 << other_slot) | 8'b0000_0010, 8'(sig));
       wait_cycles(6);
     end
     drain(40);
@@ -1002,19 +1030,22 @@
     tlb_latency_max = 30;
     startup(16'd64, KEEP_ALL);
 
-    // two misses to one page send one request
-    note("misses and a second miss to an outstanding page");
+    // two misses to one page send one request; the receiver raises ready only after valid
+    note("misses and a second miss to an outstanding page, ready after valid");
+    tlb_ready_after_valid = 1;
     requests_before = tlb_requests_seen;
     targets[0] = page_line(1, 0);
     targets[1] = page_line(1, 1);
     send_root(targets, 8'b0000_0011, 8'h81);
     drain(20);
+    if (tlb_requests_seen == requests_before) fail("no TLB request offered while tlb_req_ready was low");
     if (tlb_requests_seen != requests_before + 1) fail("second miss to an outstanding page sent a request");
     send_root(targets, 8'b0000_0011, 8'h81);
     drain(20);
 
     // faults install nothing
     note("faults");
+    tlb_ready_after_valid = 0;
     fault_page = POOL_PAGE + 36'd2;
     pages.set_fault(fault_page, 1);
     targets[0] = page_line(2, 0);
