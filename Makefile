@@ -145,7 +145,7 @@ signoff: final
 # placed netlist's equivalence with the RTL, sign-off's early check and the
 # floorplan targets
 ci:
-	signoff run signoff/glomma_cdp.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
+	signoff run signoff/glomma_cdp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) place-checks
