@@ -181,3 +181,27 @@ Not checked
 - BIST_START during the wait before RUNNING, BIST_START and TLB_FLUSH in one
   write, and TLB responses taken in the two edges before a flush are not
   driven by any run.
+
+Checks added after the mutant results
+-------------------------------------
+
+Two checks were added to l2_drop, so the bench still has twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Check
+     - Specification section
+   * - l2_drop
+     - After every entry of the capacity burst has timed out, a second burst
+       must send exactly as many requests before the first timeout as the
+       first burst did.
+     - In-flight table and timeout
+   * - l2_drop
+     - One prefetch completes while 160 back-to-back demand accesses miss on
+       its recent-table bank. Its log waits eight cycles and then takes the
+       bank, so EV_RPT_LOST_LOOKUP must rise by exactly one and
+       EV_RPT_LOST_LOG must not change.
+     - Memories (recent-prefetch table conflict rule)

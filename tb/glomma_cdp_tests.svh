@@ -579,7 +579,8 @@
     logic [31:0] timeouts_before;
     longint first_free;
     longint last_first_free;
-    watchdog_cycles = 14000;
+    longint prefetches_before;
+    watchdog_cycles = 26000;
     timeout_value = 400;
     content_mode = 1;
     pool_pages = 64;
@@ -602,7 +603,25 @@
     end
     note($sformatf("%0d requests sent before the first timeout", entries));
     if (entries < 24 || entries > 48) fail($sformatf("in-flight table holds %0d entries", entries));
-    drain(200);
+    drain(timeout_value + 50);
+
+    // wait out every timeout first, so that a second burst finds the whole table free
+    note("in-flight capacity after every entry timed out");
+    begin
+      longint start_count;
+      int refilled;
+      start_count = prefetches_seen;
+      for (int root = 0; root < 40; root++) traffic_root(8'h91);
+      while (prefetches_seen == start_count) @(posedge clk);
+      first_request = last_request_cycle;
+      while (cycle < first_request + 120) @(posedge clk);
+      refilled = int'(prefetches_seen - start_count);
+      note($sformatf("%0d requests sent before the first timeout", refilled));
+      if (refilled != entries) begin
+        fail($sformatf("%0d entries free after every entry timed out, expected %0d", refilled, entries));
+      end
+    end
+    drain(timeout_value + 50);
 
     note("one prefetch in four dropped by the L2");
     l2_drop_depth = 0;
@@ -699,6 +718,47 @@
       late_count++;
     end
     drain(200);
+
+    // a log held behind back-to-back lookups on its bank takes the bank once it has waited eight cycles
+    note("recent-table log behind back-to-back demand lookups");
+    content_mode = 0;
+    write_reg(REG_FILTER_AGE, 32'h0);
+    wait_cycles(EPOCH_CYCLES + 50);
+    warm_pages(5, 1);
+    begin
+      logic [41:0] target;
+      logic [33:0] target_line;
+      logic [31:0] lost_before;
+      logic [31:0] lost_after;
+      logic [31:0] logs_lost_before;
+      logic [31:0] logs_lost_after;
+      bit bank;
+      target = page_line(5, 37);
+      target_line = physical_line(target);
+      memory[target_line] = junk_line();
+      bank = target_line[0] ^ target_line[6] ^ target_line[12] ^ target_line[18];
+      read_reg(REG_COUNTER_BASE + 12'h04 * EV_RPT_LOST_LOOKUP, lost_before);
+      read_reg(REG_COUNTER_BASE + 12'h04 * EV_RPT_LOST_LOG, logs_lost_before);
+      for (int i = 0; i < 160; i++) begin
+        logic [33:0] line;
+        line = {8'h3c, 26'(random32())};
+        line[0] = bank ^ line[6] ^ line[12] ^ line[18];
+        demand_accesses.push_back('{line: line, due: 0});
+      end
+      prefetches_before = prefetches_seen;
+      send_one(target, 2, 8'h95);
+      while (demand_accesses.size() > 0) @(posedge clk);
+      drain(40);
+      read_reg(REG_COUNTER_BASE + 12'h04 * EV_RPT_LOST_LOOKUP, lost_after);
+      read_reg(REG_COUNTER_BASE + 12'h04 * EV_RPT_LOST_LOG, logs_lost_after);
+      note($sformatf("%0d prefetch, %0d lookups lost, %0d logs lost", prefetches_seen - prefetches_before,
+                     lost_after - lost_before, logs_lost_after - logs_lost_before));
+      if (prefetches_seen != prefetches_before + 1) fail("bench: target line was not prefetched");
+      if (lost_after - lost_before != 1 || logs_lost_after != logs_lost_before) begin
+        fail($sformatf("%0d lookups and %0d logs lost behind 160 lookups on bank %0d, expected one lookup",
+                       lost_after - lost_before, logs_lost_after - logs_lost_before, bank));
+      end
+    end
     check_counters(EXACT_BASE & ~(1 << EV_CANDIDATE), counters);
     note($sformatf("%0d of %0d late fills completed a waiting entry", 32'(l2_dropped) + 2 - counters[EV_TIMEOUT],
                    late_count));
