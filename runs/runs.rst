@@ -71,3 +71,13 @@ of the routed layout.
      - 0
      - 15,500.0
      - 53.0%
+   * - 006
+     - clean-signoff
+     - GDS, whole sign-off and own checks
+     - +22.2
+     - 0
+     - +7.3
+     - 4
+     - 0
+     - 15,500.0
+     - 53.0%
