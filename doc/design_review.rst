@@ -210,8 +210,9 @@ checks are sign-off's.
      - A 16-entry delay queue holds each evaluate-only line for the last
        measured prefetch fill latency before it is logged. A full queue drops
        the line and counts it.
-     - ``+test=learning``: late evaluate-only lines earn no credit, delay
-       drops counted.
+     - ``+test=learning``: after a slow prefetch sets a long delay, demand
+       accesses to evaluate-only lines earn no credit before it and do
+       after it. No run checks the delay queue's drop count.
    * - R5
      - A fill that completed an entry whose request was still queued freed
        the entry, which could then be allocated again while the old request
