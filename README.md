@@ -20,7 +20,9 @@ whole `make signoff` from a clean checkout of commit 6f6171d, which rebuilt
 everything to GDS: 27 of sign-off's checks passed in both modes and at every
 corner, and every own check passed. The one miss is the mutant bar over all
 modules, listed in [signoff/pending](signoff/pending) with its figure.
-Later commits change only the testbench and the documents. The RTL is frozen
+Later commits change only the testbench, the documents, the picture
+script, CI and the open-item list, so the RTL, constraints and layout
+scripts are those of run 006. The RTL is frozen
 at commit 295c089, and the outline (200.34 x 200.34 um, a bounding box of
 40,136.1 um2) is fixed with it (see the specification, section Sizes and
 margins). The run table and records are in [runs/](runs/runs.rst).
