@@ -50,7 +50,7 @@ margins). The run table and records are in [runs/](runs/runs.rst).
 | DRC, LVS | no error beyond a stock block's | sign-off drc and lvs pass | 006 |
 | Testbench | all runs pass, also on the synthesized and final netlists | 12 of 12, gatesim 24 of 24 | 006 |
 | Coverage | 90% lines and branches | passes (100% lines, 99.2% branches in a coverage run of the same bench) | 006 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 24 of 30, 18 of 20 (commit 8a403b6); 21 of 30 in run 006 | open |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 24 of 30, 18 of 20 (mutant run of the final testbench); 21 of 30 in run 006 | open |
 
 The SRAM views are typical only, so every figure on a path or a drop that
 touches a macro is an estimate. The kit has no LVS deck, so sign-off's lvs
