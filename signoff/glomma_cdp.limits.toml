@@ -113,3 +113,8 @@ min = 1000
 [[goal]]
 figure = "bench_fill_to_request_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 200.34 x 200.34 um bounding box, north-east quarter cut out, 53% utilization of the routed L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 40136.2
