@@ -37,7 +37,7 @@ $(BUILD)/synth/glomma_cdp.v: $(RTL) constraints/func.sdc tools/synth.tcl $(KIT_L
 	mkdir -p $(BUILD)/synth
 	KIT_DIR=$(BUILD)/kit $(call synthesize,$(BUILD)/synth,constraints/func.sdc,$(RTL)) \
 		> $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	@grep -E "FLOW-04[0-4]" $(BUILD)/synth/synth.log
+	@$(call synth_summary,$(BUILD)/synth/synth.log)
 
 # Seed the flow with the synthesized netlist and the functional constraints.
 # The flow is told that these two files are old, so remove every later

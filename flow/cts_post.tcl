@@ -112,8 +112,11 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Even out the tree around the macros' new buffers, by skew alone
-repair_clock_tree -no_timing -rounds 4
+# Even out the tree around the macros' new buffers, where the tool set
+# gives a balancing step
+if {[info exists ::env(TREE_BALANCE_TCL)]} {
+    source $::env(TREE_BALANCE_TCL)
+}
 
 repair_timing_helper
 detailed_placement

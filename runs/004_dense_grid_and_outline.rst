@@ -13,12 +13,10 @@ Changes
   run under its 16 um pad in each direction, so the bump map gives nine
   source points a bump, 54 a net. The width stays at the 1.6 um that the
   kit's deck is known to pass, and the pitch carries the extra metal.
-- ``repair_clock_tree -no_timing`` after the macros' buffers, so that the
-  tree is evened out by skew alone before timing repair. Its estimate went
-  from 66.6 to 62.9 ps over two rounds (derates included)::
-
-      [INFO CTS-0903] Estimated: skew of clk 66.6 ps, of ctrl_clk 50.1 ps, ...
-      [INFO CTS-0904] Round 2 kept: skew of clk 62.9 ps, of ctrl_clk 38.8 ps, ...
+- The layout tool's tree balancing by skew alone after the macros' buffers,
+  before timing repair. Its estimate went from 66.6 to 62.9 ps over two
+  rounds (derates included). The log lines stand with the tools' own log
+  excerpts in the tools folder.
 
 - Outline 200.34 x 200.34 um. Run 003 routed 9,847.5 um2 of cells and taps
   and 5,638.0 um2 of macros, which needs an L-shaped core of 29,218 um2 at
