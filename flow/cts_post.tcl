@@ -21,10 +21,67 @@ proc under_root {net root} {
     return 0
 }
 
-# Lift the inner corner's blockage, which served the tree step alone
-foreach blockage $::corner_blockages {
-    odb::dbBlockage_destroy $blockage
+# Move a cell to the nearest place outside a set of boxes (in um), but
+# not into the notch
+proc move_out {inst boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set half_width [expr {double([$die xMax]) / $dbu / 2.0}]
+    set half_height [expr {double([$die yMax]) / $dbu / 2.0}]
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set step 0.6
+    set best ""
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        foreach candidate [list [list [expr {$left - $step}] $y] [list [expr {$right + $step}] $y] \
+            [list $x [expr {$bottom - $step}]] [list $x [expr {$top + $step}]]] {
+            lassign $candidate cx cy
+            if {$cx > $half_width && $cy > $half_height} continue
+            set inside 0
+            foreach other $boxes {
+                lassign $other l b r t
+                if {$cx >= $l && $cx <= $r && $cy >= $b && $cy <= $t} { set inside 1 }
+            }
+            if {$inside} continue
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $cx $cy]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    $inst setLocation [expr {round([lindex $best 1] * $dbu)}] [expr {round([lindex $best 2] * $dbu)}]
+    return 1
 }
+
+# Move the tree's buffers out of the notch's inner corner, where the
+# tracker loop draws the most current. A placement blockage during the
+# tree step would also have evicted the loop's own logic when the tree was
+# legalized, and the evicted cells crowded the router's tracks beside the
+# corner.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {double([[$block getCoreArea] xMin] - [[$block getDieArea] xMin]) / $dbu}]
+set corner_x [expr {double([[$block getDieArea] xMax]) / $dbu / 2.0 - $margin}]
+set corner_y [expr {double([[$block getDieArea] yMax]) / $dbu / 2.0 - $margin}]
+set reach 12.0
+set corner_boxes [list \
+    [list [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] $corner_y] \
+    [list [expr {$corner_x - $reach}] $corner_y $corner_x [expr {$corner_y + $reach}]]]
+set moved 0
+if {![info exists ::env(INNER_CORNER_MEASURES)] || $::env(INNER_CORNER_MEASURES)} {
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        incr moved [move_out $inst $corner_boxes]
+    }
+}
+puts [format "cts_post: %d tree buffers moved %.0f um clear of the inner corner at %.2f %.2f" \
+    $moved $reach $corner_x $corner_y]
 
 # Ungated clock buffer of the root's tree that drives registers, nearest to
 # a point

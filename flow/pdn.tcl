@@ -51,8 +51,10 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pit
 # fill the gaps of the regular pitch over 30 um either side of the corner.
 set corner_span 30.0
 set corner_m7_first [expr {ceil(($half_width - $corner_span - $core_x - 1.0) / 10.8) * 10.8 + 1.0 + 5.4}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
-    -offset $corner_m7_first -number_of_straps [expr {int(2 * $corner_span / 10.8)}]
+if {![info exists ::env(INNER_CORNER_MEASURES)] || $::env(INNER_CORNER_MEASURES)} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
+        -offset $corner_m7_first -number_of_straps [expr {int(2 * $corner_span / 10.8)}]
+}
 
 # Vias between the layers. The kit's spacing rules want wider cut pitches
 # than pdngen's default arrays from M6 up.

@@ -2,10 +2,14 @@
 include = ["signoff/glomma_cdp.limits.toml", "signoff/glomma_cdp.bumps.toml"]
 design = "design.json"
 
+# Layout variant of the flow; main is the sign-off layout
+[vars]
+variant = "main"
+
 [files]
 synth = "build/synth/glomma_cdp.v"
-def = "build/flow/results/asap7/glomma_cdp/main/6_final.def"
-gds = "build/flow/results/asap7/glomma_cdp/main/6_final.gds"
+def = "build/flow/results/asap7/glomma_cdp/$variant/6_final.def"
+gds = "build/flow/results/asap7/glomma_cdp/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
