@@ -56,6 +56,55 @@ if {![info exists ::env(INNER_CORNER_MEASURES)] || $::env(INNER_CORNER_MEASURES)
         -offset $corner_m7_first -number_of_straps [expr {int(2 * $corner_span / 10.8)}]
 }
 
+# Add M5 straps in the gaps of the regular pitch where the virus run's
+# drop peaked: in the channels along the north and south edges between two
+# macros, or between a macro and the outline, where clock buffers sit far
+# from their rail's bumps. A strong cell draws its
+# current along the thin M1 and M2 rails to the nearest M5 via stack, so
+# halving that distance is what lowers its drop. The straps run the whole
+# height, so the channel west of the candidate queue also serves the fill
+# bus's flops along the west edge. The TLB's 24 um channel gets none: the
+# way compare there is the router's tightest area, and straps in it
+# overflowed the global router.
+set channel_width 20.0
+set m5_pitch 5.4
+set m5_half_offset [expr {0.300 + $m5_pitch / 2.0}]
+proc add_m5_straps {from to pitch offset core_x} {
+    set first [expr {ceil(($from - $core_x - $offset) / $pitch) * $pitch + $offset}]
+    set count [expr {int(floor(($to - $core_x - 0.4 - $first) / $pitch)) + 1}]
+    if {$count < 1} {
+        return 0
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
+        -offset $first -number_of_straps $count
+    return $count
+}
+set core_right [expr {$width - $core_x}]
+set core_notch [expr {$half_width - $core_x}]
+set spans [dict create \
+    north [list [list -1 -1 $core_x] [list -1 $core_notch $core_right]] \
+    south [list [list -1 -1 $core_x] [list -1 $core_right $width]]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set span [list [$inst getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    if {double([$box yMin]) / $dbu < $core_y + 1.0} {
+        dict lappend spans south $span
+    } elseif {double([$box yMax]) / $dbu > $height - $core_y - 1.0} {
+        dict lappend spans north $span
+    }
+}
+foreach edge {north south} {
+    set sorted [lsort -real -index 1 [dict get $spans $edge]]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap_from [lindex $sorted [expr {$i - 1}] 2]
+        set gap_to [lindex $sorted $i 1]
+        if {$gap_to - $gap_from > $channel_width || $gap_to - $gap_from < 1.0} continue
+        set count [add_m5_straps $gap_from $gap_to $m5_pitch $m5_half_offset $core_x]
+        puts [format "pdn: %d M5 strap pairs added in the %s channel from %.2f to %.2f um" \
+            $count $edge $gap_from $gap_to]
+    }
+}
 # Vias between the layers. The kit's spacing rules want wider cut pitches
 # than pdngen's default arrays from M6 up.
 add_pdn_connect -grid core -layers {M1 M2}

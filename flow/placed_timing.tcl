@@ -5,9 +5,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
     foreach vt {LVT RVT SLVT} {
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
-            read_liberty -corner $corner $lib
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
         }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
         read_liberty -corner $corner $::env(KIT_DIR)/$kind.lib

@@ -59,9 +59,10 @@ if {$corner ni {slow fast}} {
 # Read the corner's views and the layout
 set tag [dict get {slow SS fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
-        read_liberty $lib
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
     }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 foreach kind $macro_kinds {
     read_liberty $kit_dir/$kind.lib
