@@ -19,8 +19,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views early signoff \
-	check-floorplan place-checks own-checks ci clean
+.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check early \
+	signoff check-floorplan place-checks own-checks ci clean
 
 include tools/equivalence.mk
 
@@ -84,29 +84,78 @@ pictures:
 		QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl || exit 1; \
 	done
 
-# IR drop maps of the virus case, from a sign-off run's voltage files
+# IR drop maps of the virus case, from a sign-off run's voltage files: at
+# the virus power against its 2.4% limit, and at 1.25 times it against the
+# requirement's 3%. Static drop scales with the current.
 IR_DIR ?= $(BUILD)/signoff/glomma_cdp/ir
-ir-maps:
+$(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv &:
+	signoff run signoff/glomma_cdp.toml --only power,ir -j 8 --out $(dir $(IR_DIR))
+ir-maps: $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
 	mkdir -p $(BUILD)/pictures
 	for net in VDD VSS; do \
-		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/glomma_cdp_ir_$$net.png || exit 1; \
+		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/glomma_cdp_ir_$$net.png 1.0 2.4 \
+			|| exit 1; \
+		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/glomma_cdp_ir_$${net}_125.png \
+			1.25 3.0 || exit 1; \
 	done
+	python3 scripts/ir_spots.py $(IR_DIR)
 
-# Hand-off views: GDS, netlist, parasitics and constraints of the routed
-# block, and a timing view and abstract for each corner in a session of its own
+# Hand-off views of the routed block, made from the flow's results after
+# make final. The parasitics are extracted from the DEF by OpenROAD, as
+# sign-off extracts them, and every corner's timing view is written from
+# them in a session of its own.
 VIEWS := $(BUILD)/views
-views: final
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/glomma_cdp.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/glomma_cdp.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/glomma_cdp.spef
-	cp constraints/func.sdc $(VIEWS)/glomma_cdp_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/glomma_cdp_shift.sdc
-	for corner in slow typical fast; do \
-		CORNER=$$corner DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(VIEWS)/glomma_cdp.gds $(VIEWS)/glomma_cdp.lef $(VIEWS)/glomma_cdp.v \
+	$(VIEWS)/glomma_cdp_physical.v $(VIEWS)/glomma_cdp.spef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/glomma_cdp_$(corner).lib) \
+	$(VIEWS)/glomma_cdp_func.sdc $(VIEWS)/glomma_cdp_shift.sdc $(VIEWS)/glomma_cdp_bumps.toml
+views: $(VIEW_FILES) ir-maps
+	cp $(BUILD)/pictures/glomma_cdp_ir_*.png $(VIEWS)/
+
+$(VIEWS)/glomma_cdp_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/glomma_cdp.spef constraints/func.sdc \
+		flow/block_views.tcl $(KIT_LIBS)
+	mkdir -p $(VIEWS)/logs
+	CORNER=$* DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEWS)/glomma_cdp.spef \
 		SDC=constraints/func.sdc KIT_DIR=$(BUILD)/kit VIEWS=$(VIEWS) \
-		$(call layout_script,flow/block_views.tcl) || exit 1; \
-	done
+		$(call layout_script,flow/block_views.tcl) > $(VIEWS)/logs/glomma_cdp_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS)/logs/glomma_cdp_$*.log; exit 1)
+	grep -E "^(worst slack|block_views:)" $(VIEWS)/logs/glomma_cdp_$*.log
+
+$(VIEWS)/glomma_cdp.lef $(VIEWS)/glomma_cdp.v $(VIEWS)/glomma_cdp_physical.v &: \
+		$(FLOW_RESULTS)/6_final.odb flow/physical_views.tcl
+	mkdir -p $(VIEWS)/logs
+	DB=$(FLOW_RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+		$(call layout_script,flow/physical_views.tcl) > $(VIEWS)/logs/physical_views.log 2>&1 \
+		|| (tail -20 $(VIEWS)/logs/physical_views.log; exit 1)
+	grep "^physical_views:" $(VIEWS)/logs/physical_views.log
+
+$(VIEWS)/glomma_cdp.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/glomma_cdp.spef: $(FLOW_RESULTS)/6_final.def flow/extract_views.tcl
+	mkdir -p $(VIEWS)/logs
+	DEF=$< SPEF=$@ openroad -exit -no_init flow/extract_views.tcl > $(VIEWS)/logs/extract_views.log 2>&1 \
+		|| (tail -20 $(VIEWS)/logs/extract_views.log; exit 1)
+	grep "^extract_views:" $(VIEWS)/logs/extract_views.log
+$(VIEWS)/glomma_cdp_bumps.toml: $(FLOW_RESULTS)/bumps.toml
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/glomma_cdp_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# The abstract read back against the routed layout, and the timing views
+# against the flat block at every corner
+view-check: views
+	status=0; \
+	DB=$(FLOW_RESULTS)/6_final.odb LEF=$(VIEWS)/glomma_cdp.lef \
+		$(call layout_script,scripts/view_abstract_check.tcl) > $(VIEWS)/logs/view_abstract_check.log 2>&1 \
+		|| status=1; \
+	grep "^view_abstract_check:" $(VIEWS)/logs/view_abstract_check.log || status=1; \
+	VIEW_DIR=$(VIEWS) KIT_DIR=$(BUILD)/kit tclsh scripts/view_timing_check.tcl || status=1; \
+	VIEW_DIR=$(VIEWS) scripts/view_selftest.sh || status=1; \
+	exit $$status
 
 early: placed-def
 	signoff run signoff/glomma_cdp.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff_early

@@ -1,12 +1,16 @@
-# Timing and abstract views of the routed block
+# Timing view of the routed block
 
-# Read one corner alone, so that its view takes no other corner's delays
-set platform $::env(FLOW_HOME)/platforms/asap7
-set tag [dict get {slow SS typical TT fast FF} $::env(CORNER)]
+# Read one corner alone, so that its view takes no other corner's delays.
+# The files are the platform's lists for the corner, by name, because a
+# pattern also picks up a later RVT library at FF.
+set corner $::env(CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
-        read_liberty $lib
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
     }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
     read_liberty $::env(KIT_DIR)/$kind.lib
@@ -14,36 +18,19 @@ foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
 read_db $::env(DB)
 read_spef $::env(SPEF)
 
-# Read the constraints as after the tree, without the input drivers
+# Read the constraints as after the tree. BLOCK_VIEW leaves out the input
+# drivers, which the model would otherwise count into every arc.
 set ::env(BLOCK_VIEW) 1
 set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Write the views
-file mkdir $::env(VIEWS)
-write_timing_model $::env(VIEWS)/glomma_cdp_$::env(CORNER).lib
-puts "block_views: $::env(VIEWS)/glomma_cdp_$::env(CORNER).lib"
-if {$::env(CORNER) eq "slow"} {
-    set lef_file $::env(VIEWS)/glomma_cdp.lef
-    write_abstract_lef -bloat_occupied_layers $lef_file
+# Report the corner's worst slack, as the view sees the block
+report_worst_slack -max
+report_worst_slack -min
 
-    # Cut the abstract's obstructions to the L, since they cover the
-    # bounding box and would block the neighbour in the notch
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set width [format %g [expr {double([$die xMax]) / $dbu}]]
-    set height [format %g [expr {double([$die yMax]) / $dbu}]]
-    set half_width [format %g [expr {$width / 2.0}]]
-    set half_height [format %g [expr {$height / 2.0}]]
-    set in [open $lef_file]
-    set text [read $in]
-    close $in
-    set l_shape "RECT  0 0 $width $half_height ;\n     RECT  0 $half_height $half_width $height ;"
-    set cuts [regsub -all "RECT +0 0 $width $height ;" $text $l_shape text]
-    set out [open $lef_file w]
-    puts -nonewline $out $text
-    close $out
-    puts "block_views: $lef_file, $cuts obstructions cut to the L"
-}
+# Write the view, named by corner so that a chip can load all three
+file mkdir $::env(VIEWS)
+set view $::env(VIEWS)/glomma_cdp_$corner.lib
+write_timing_model -library_name glomma_cdp_$corner $view
+puts "block_views: $view"

@@ -1,0 +1,49 @@
+#!/bin/sh
+# Bad inputs for the view checks
+set -u
+cd "$(dirname "$0")/.."
+views=${VIEW_DIR:-build/views}
+database=${VIEW_DB:-build/flow/results/asap7/glomma_cdp/main/6_final.odb}
+work=build/checks/views_bad
+failures=0
+mkdir -p "$work"
+
+# Run a check on a bad input and expect it to fail with a given message
+expect_failure() {
+    name=$1
+    message=$2
+    shift 2
+    echo "view_selftest: $name"
+    output=$("$@" 2>&1)
+    code=$?
+    if [ $code -ne 0 ] && printf '%s\n' "$output" | grep -q "$message"; then
+        echo "view_selftest: $name fails as expected: $(printf '%s\n' "$output" | grep -m 1 "$message")"
+    else
+        echo "view_selftest: FAIL $name gave exit $code without '$message'"
+        printf '%s\n' "$output" | tail -5
+        failures=$((failures + 1))
+    fi
+}
+
+# Move the clock pin of the abstract into the block
+if ! sed -f tests/cases/view_abstract_moved.sed "$views/glomma_cdp.lef" > "$work/moved.lef"; then
+    echo "view_selftest: FAIL no abstract at $views/glomma_cdp.lef (make views)"
+    exit 1
+fi
+expect_failure view_abstract_check "pin clk is INPUT" \
+    env DB="$database" LEF="$work/moved.lef" tools/layout_batch.sh scripts/view_abstract_check.tcl
+
+# Delay one output of the slow view by more than the tolerance
+if ! tclsh tests/cases/view_liberty_late.tcl "$views/glomma_cdp_slow.lib" "$work/late/glomma_cdp_slow.lib"; then
+    echo "view_selftest: FAIL could not write the late view"
+    exit 1
+fi
+expect_failure view_timing_check "pf_valid .* MISS" \
+    env VIEW_DIR="$work/late" VIEW_WORK="$work/timing" NETLIST="$views/glomma_cdp.v" \
+    SPEF="$views/glomma_cdp.spef" CORNERS=slow tclsh scripts/view_timing_check.tcl
+
+if [ $failures -ne 0 ]; then
+    echo "view_selftest: FAIL ($failures bad inputs not caught)"
+    exit 1
+fi
+echo "view_selftest: PASS"
