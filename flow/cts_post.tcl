@@ -137,6 +137,27 @@ foreach entry $::macro_clock_pins {
     puts "cts_post: $name clock from [$buffer getName], twin of [$leaf getName]"
     incr count
 }
+# Put each tree buffer over an M5 strap pair of the regular pitch. A tree
+# buffer switches every cycle and was the worst drop wherever it sat
+# halfway between two straps, since its current then runs 2.7 um along the
+# thin M1 and M2 rails. The legalizer below takes it to the nearest free
+# site.
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set strap_pitch 5.4
+set strap_centre [expr {0.300 + 0.156}]
+set aligned 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set half [expr {double([[$inst getMaster] getWidth]) / $dbu / 2.0}]
+    lassign [$inst getLocation] x y
+    set centre [expr {double($x) / $dbu + $half}]
+    set column [expr {round(($centre - $core_x - $strap_centre) / $strap_pitch)}]
+    set target [expr {$core_x + $strap_centre + $column * $strap_pitch - $half}]
+    $inst setLocation [expr {round($target * $dbu)}] $y
+    incr aligned
+}
+puts "cts_post: $aligned tree buffers put over an M5 strap pair"
+
 global_connect
 detailed_placement
 

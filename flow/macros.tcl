@@ -68,6 +68,18 @@ set tlb_west [expr {$half_width - $tlb_channel / 2.0 - [macro_width $ways_low]}]
 put_macro $ways_low $tlb_west $margin MY
 put_macro $ways_high [expr {$half_width + $tlb_channel / 2.0}] $margin R0
 
+# Cap the cell density in the channel. The compare takes both ways' 256-bit
+# rows, and at the placer's density the channel was the global router's
+# tightest area (105 to 108% of its tracks) and overflowed by a track in
+# some runs. A 24 um channel widened to 28 moved the overflow to the wires
+# over the issued-line filter instead. The cap stands for global placement
+# alone.
+set channel_density 55
+create_blockage -region [list [expr {$half_width - $tlb_channel / 2.0}] $margin \
+    [expr {$half_width + $tlb_channel / 2.0}] [expr {$margin + [macro_height $ways_low]}]] \
+    -max_density $channel_density
+puts "macros: cell density in the TLB channel capped at $channel_density%"
+
 # Candidate queue: west of the TLB, stacked, pins toward the scanner
 set queue_gap 20.0
 set queue_low [find_macro fakeram7_128x64 *u_cand_queue*u_bank0*]
