@@ -81,6 +81,7 @@ module glomma_cdp_tb;
   string test_name;
   int errors = 0;
   longint watchdog_cycles = 40000;
+  longint watchdog_base = 0;
   int unsigned rng_state = 32'h1234_5678;
   bit outputs_judged = 0;
   bit verbose = 0;
@@ -841,7 +842,7 @@ module glomma_cdp_tb;
 
   // one step between edges
   task automatic step();
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_base > watchdog_cycles) begin
       fail($sformatf("watchdog: test did not finish in %0d cycles", watchdog_cycles));
       finish_test();
     end

@@ -1074,6 +1074,124 @@
 
   //--------------------------------------------------------------------------
 
+  // the macros in BIST_RESULT order, by a part of the path that the RTL and a flat netlist share
+  string macro_paths [NUM_MACROS] = '{"u_recent_table.u_rpt0.", "u_recent_table.u_rpt1.", "u_score_table.u_score.",
+                                      "u_cand_queue.u_bank0.", "u_cand_queue.u_bank1.", "u_tlb.u_ways_low.",
+                                      "u_tlb.u_ways_high.", "u_issue_filter.u_bank0.", "u_issue_filter.u_bank1."};
+
+  // one memory test from the COMMAND register with the macro models' fault as chosen; the fault is
+  // taken away when the test ends, and the result must be exactly the expected bits
+  task automatic bist_run(logic [NUM_MACROS-1:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint start_edge;
+    run_state = RUN_UNSURE;
+    write_reg(REG_COMMAND, 32'h1);
+    start_edge = cycle;
+    @(posedge clk);
+    model.bist_start();
+    run_state = RUN_OFF;
+
+    // the start clears the result of the test before
+    expect_status(32'hf, 32'h2, "memory test busy, not done, no failure and the pipeline stopped");
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 0) fail($sformatf("BIST_RESULT %h after the start of a test", data));
+
+    // the test ends at s + 2,565; RUNNING rises TIMEOUT cycles later
+    while (cycle < start_edge + 2570) @(posedge clk);
+    fakeram7_fault::clear();
+    wait_running(start_edge + 2565 + regs.effective_timeout());
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 32'(expected)) fail($sformatf("BIST_RESULT %h with %s, expected %h", data, what, expected));
+    if (expected != 0) expect_status(32'hf, 32'hd, "running again, memory test done and failed");
+    else expect_status(32'hf, 32'h5, "running again, memory test done without failure");
+    note($sformatf("BIST_RESULT %h with %s", data, what));
+  endtask
+
+  // a fault of a macro model, as fakeram7_fault takes it
+  typedef struct {
+    int macro;
+    fakeram7_fault::kind_t kind;
+    int row;
+    int other;
+    int bit_index;
+    bit value;
+  } fault_case_t;
+
+  task automatic test_bist_fault();
+    fault_case_t cases [12];
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [41:0] targets [8];
+    longint requests_before;
+    watchdog_cycles = 45000;
+    model.strict = 1;
+    startup(16'd64, KEEP_ALL);
+
+    // each macro once, each kind in every model: stuck (row, bit reads value), address (row reaches
+    // the other row) and coupling (raising bit of the other row sets it in row)
+    cases[0] = '{MACRO_RPT0, fakeram7_fault::STUCK, 0, 0, 0, 1'b1};
+    cases[1] = '{MACRO_RPT1, fakeram7_fault::ADDRESS, 128, 127, 0, 1'b0};
+    cases[2] = '{MACRO_SCORE, fakeram7_fault::COUPLING, 16, 255, 31, 1'b0};
+    cases[3] = '{MACRO_QUEUE0, fakeram7_fault::STUCK, 127, 0, 63, 1'b0};
+    cases[4] = '{MACRO_QUEUE1, fakeram7_fault::ADDRESS, 5, 100, 0, 1'b0};
+    cases[5] = '{MACRO_TLB0, fakeram7_fault::COUPLING, 63, 0, 255, 1'b0};
+    cases[6] = '{MACRO_TLB1, fakeram7_fault::STUCK, 31, 0, 128, 1'b1};
+    cases[7] = '{MACRO_FILTER0, fakeram7_fault::ADDRESS, 255, 0, 0, 1'b0};
+    cases[8] = '{MACRO_FILTER1, fakeram7_fault::COUPLING, 1, 2, 33, 1'b0};
+    cases[9] = '{MACRO_QUEUE0, fakeram7_fault::COUPLING, 64, 63, 7, 1'b0};
+    cases[10] = '{MACRO_TLB1, fakeram7_fault::ADDRESS, 0, 63, 0, 1'b0};
+    cases[11] = '{MACRO_FILTER0, fakeram7_fault::STUCK, 200, 0, 32, 1'b0};
+
+    foreach (cases[i]) begin
+      string what;
+      what = $sformatf("%s fault in %s (row %0d, other %0d, bit %0d, value %0d)", cases[i].kind.name(),
+                       macro_paths[cases[i].macro], cases[i].row, cases[i].other, cases[i].bit_index, cases[i].value);
+      fakeram7_fault::choose(macro_paths[cases[i].macro], cases[i].kind, cases[i].row, cases[i].other,
+                             cases[i].bit_index, cases[i].value);
+      bist_run(NUM_MACROS'(1) << cases[i].macro, what);
+
+      // a later test of good memories clears the result
+      if (i == 8) bist_run('0, "no fault");
+    end
+
+    // After a failed test the pipeline runs as after a good one, and the result stays. The fault is
+    // gone, and the test left all rows zero.
+    note("traffic after a failed memory test");
+    warm_pages(0, 4);
+    foreach (targets[slot]) targets[slot] = page_line(slot % 4, 2 * slot + 16);
+    requests_before = prefetches_seen;
+    send_root(targets, 8'b0000_0011, 8'h71);
+    drain(30);
+    if (prefetches_seen != requests_before + 2) fail("no prefetches after a failed memory test");
+    check_missing();
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 32'(NUM_MACROS'(1) << cases[11].macro)) fail($sformatf("BIST_RESULT %h not kept while running", data));
+    expect_status(32'hf, 32'hd, "running, memory test done and failed");
+
+    // a core reset clears the result and BIST_DONE, and the startup clear compares nothing, even
+    // with a fault on
+    note("core reset after a failed memory test, with a fault during the startup clear");
+    fakeram7_fault::choose(macro_paths[MACRO_SCORE], fakeram7_fault::STUCK, 0, 0, 0, 1'b1);
+    core_reset_request = 1;
+    wait_cycles(3);
+    model.core_reset();
+    run_state = RUN_OFF;
+    wait_cycles(8);
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 0) fail($sformatf("BIST_RESULT %h in core reset", data));
+    axi_read(REG_STATUS, data, resp);
+    if (data !== 32'h42) fail($sformatf("STATUS %h in core reset, expected 42", data));
+    core_reset_request = 0;
+    wait_startup();
+    fakeram7_fault::clear();
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 0) fail($sformatf("BIST_RESULT %h after a core reset", data));
+    expect_status(32'hf, 32'h1, "running, no memory test done after the core reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+
   task automatic test_tlb();
     logic [31:0] counters [NUM_EVENTS];
     logic [41:0] targets [8];
@@ -1223,6 +1341,34 @@
 
   //--------------------------------------------------------------------------
 
+  `include "glomma_cdp_directed.svh"
+
+  //--------------------------------------------------------------------------
+
+  // start a second test in the same run: the traffic settings go back to their
+  // first values, and the test's own startup resets the block and the model
+  task automatic next_test(string name);
+    note($sformatf("next test %s", name));
+    watchdog_base = cycle;
+    content_mode = 0;
+    pool_pages = 512;
+    l2_latency_min = 10;
+    l2_latency_max = 14;
+    l2_drop_percent = 0;
+    l2_drop_depth = 0;
+    l2_drop_period = 0;
+    l2_hold = 0;
+    demand_auto = 0;
+    pf_ready_percent = 100;
+    tlb_req_ready_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    counter_sums_hold = 1;
+    exempt_valid = 0;
+    model.strict = 0;
+  endtask
+
+  // Sign-off takes twelve runs, so four of them run a second test after the first
   task automatic run_selected_test();
     case (test_name)
       "workload": test_workload();
@@ -1233,10 +1379,26 @@
       "ctrl_reset": test_ctrl_reset();
       "pf_stall": test_pf_stall();
       "l2_drop": test_l2_drop();
-      "learning": test_learning();
-      "aligned": test_aligned();
-      "bist": test_bist();
-      "tlb": test_tlb();
+      "learning": begin
+        test_learning();
+        next_test("credit_queue");
+        test_credit_queue();
+      end
+      "aligned": begin
+        test_aligned();
+        next_test("write_buffers");
+        test_write_buffers();
+      end
+      "bist": begin
+        test_bist();
+        next_test("bist_fault");
+        test_bist_fault();
+      end
+      "tlb": begin
+        test_inflight_sweep();
+        next_test("tlb");
+        test_tlb();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

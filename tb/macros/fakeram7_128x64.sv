@@ -1,4 +1,6 @@
-// Model of fakeram7_128x64
+// Model of fakeram7_128x64 with a test fault
+
+`include "tb/macros/fakeram7_fault.sv"
 
 module fakeram7_128x64 (
   output logic [63:0] rd_out,
@@ -11,12 +13,31 @@ module fakeram7_128x64 (
 
   logic [63:0] rows [128];
 
+  // this instance's fault, looked up again after each choice
+  fakeram7_fault::fault_t fault = '0;
+  int unsigned fault_serial = 0;
+  logic [6:0] row;
+  logic [63:0] data;
+
+  initial fakeram7_fault::read_plusargs();
+
   // read old contents, then write
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
+    if (fault_serial != fakeram7_fault::serial) begin
+      fault_serial = fakeram7_fault::serial;
+      fault = fakeram7_fault::pick($sformatf("%m"));
+    end
     if (ce_in) begin
-      rd_out <= rows[addr_in];
+      row = (fault.kind == fakeram7_fault::ADDRESS && addr_in == fault.row) ? fault.other : addr_in;
+      data = rows[row];
+      if (fault.kind == fakeram7_fault::STUCK && row == fault.row) data[fault.bit_index] = fault.value;
+      rd_out <= data;
       if (we_in) begin
-        rows[addr_in] <= wd_in;
+        rows[row] <= wd_in;
+        if (fault.kind == fakeram7_fault::COUPLING && row == fault.other && wd_in[fault.bit_index] &&
+            !rows[row][fault.bit_index]) begin
+          rows[fault.row][fault.bit_index] <= 1'b1;
+        end
       end
     end else begin
       rd_out <= 'x;

@@ -1,0 +1,336 @@
+// Directed test sequences
+
+  // the specification's in-flight table size
+  localparam int INFLIGHT_SIZE = 44;
+
+  // MARGIN 0, THRESHOLD 3
+  localparam logic [7:0] LEARN_TIE = 8'h03;
+
+  // bank of the recent-prefetch table and the issued-line filter
+  function automatic bit table_bank(logic [33:0] pline);
+    return pline[0] ^ pline[6] ^ pline[12] ^ pline[18];
+  endfunction
+
+  // a line of the page in the given bank, in a row of its own for each number
+  function automatic logic [41:0] bank_line(int page, bit bank, int number);
+    logic [41:0] vline;
+    vline = page_line(page, 2 * number);
+    if (table_bank(physical_line(vline)) != bank) vline = page_line(page, 2 * number + 1);
+    return vline;
+  endfunction
+
+  // demand access that misses, in the given bank
+  function automatic logic [33:0] miss_line(bit bank);
+    logic [33:0] line;
+    line = {8'h3c, 26'(random32())};
+    line[0] = bank ^ line[6] ^ line[12] ^ line[18];
+    return line;
+  endfunction
+
+  // space the last queued roots, so that the candidate queue keeps both candidates of each
+  task automatic space_roots(int count, int spacing);
+    longint first;
+    first = cycle + 2;
+    for (int i = 0; i < count; i++) demand_fills[demand_fills.size() - count + i].due = first + spacing * i;
+  endtask
+
+  task automatic read_counter(int index, output logic [31:0] value);
+    read_reg(REG_COUNTER_BASE + 12'(4 * index), value);
+  endtask
+
+  // Send a root with two pointers. The lines pointed to hold no pointer, whatever an earlier test
+  // in the same run left in them.
+  task automatic send_pair(logic [41:0] first, int first_slot, logic [41:0] second, int second_slot,
+                           logic [7:0] sig);
+    logic [41:0] targets [8];
+    memory[physical_line(first)] = junk_line();
+    memory[physical_line(second)] = junk_line();
+    foreach (targets[slot]) targets[slot] = first;
+    targets[second_slot] = second;
+    send_root(targets, 8'(1 << first_slot) | 8'(1 << second_slot), sig);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  // Eight signatures credited back to back fill the credit queue, so that every entry is shifted
+  // while it holds a merged count. With MARGIN 0 and THRESHOLD 3 a signature keeps both of its
+  // slots only while their scores are equal and at least 3, so an entry lost in a shift changes
+  // its mask.
+  task automatic test_credit_queue();
+    logic [7:0] sigs [8];
+    logic [41:0] learned [8][2];
+    logic [33:0] hits [$];
+    logic [31:0] counters [NUM_EVENTS];
+    logic [31:0] eval_before;
+    logic [31:0] eval_after;
+    longint prefetches_before;
+    int probe;
+    watchdog_cycles = 9000;
+    model.strict = 1;
+    sigs = '{8'h13, 8'h2a, 8'h47, 8'h5c, 8'h81, 8'h9e, 8'hb4, 8'hed};
+    startup(16'd100, LEARN_TIE);
+    warm_pages(1, 2);
+
+    note("prefetches to learn from, two slots a signature");
+    for (int k = 0; k < 8; k++) begin
+      learned[k][0] = page_line(1, 2 * k);
+      learned[k][1] = page_line(1, 2 * k + 1);
+      send_pair(learned[k][0], k, learned[k][1], (k + 3) % 8, sigs[k]);
+      wait_cycles(4);
+    end
+    drain(60);
+
+    // credit each slot three times, in six passes over the signatures at one credit an edge
+    note("credit burst over eight signatures");
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int k = 0; k < 8; k++) hits.push_back(physical_line(learned[k][pass % 2]));
+    end
+    demand_round(hits, 1);
+    for (int k = 0; k < 8; k++) begin
+      logic [7:0] expected;
+      expected = 8'(1 << k) | 8'(1 << ((k + 3) % 8));
+      if (model.chase_mask[sigs[k]] != expected) begin
+        fail($sformatf("bench: signature %h learned %b, expected %b", sigs[k], model.chase_mask[sigs[k]], expected));
+      end
+    end
+
+    // probe each mask with one chased and one masked slot a fill
+    note("masks probed with one chased and one masked slot a fill");
+    read_counter(EV_EVAL_ONLY, eval_before);
+    prefetches_before = prefetches_seen;
+    probe = 0;
+    for (int k = 0; k < 8; k++) begin
+      send_pair(page_line(2, probe), k, page_line(2, probe + 1), (k + 5) % 8, sigs[k]);
+      send_pair(page_line(2, probe + 2), (k + 3) % 8, page_line(2, probe + 3), (k + 6) % 8, sigs[k]);
+      probe += 4;
+      wait_cycles(6);
+    end
+    drain(60);
+    read_counter(EV_EVAL_ONLY, eval_after);
+    note($sformatf("%0d prefetches and %0d evaluate-only candidates from the probes",
+                   prefetches_seen - prefetches_before, eval_after - eval_before));
+    if (prefetches_seen - prefetches_before != 16) begin
+      fail($sformatf("%0d prefetches from the probes, expected 16", prefetches_seen - prefetches_before));
+    end
+    if (eval_after - eval_before != 16) begin
+      fail($sformatf("%0d evaluate-only candidates from the probes, expected 16", eval_after - eval_before));
+    end
+    check_missing();
+    check_counters(EXACT_TRACKER | (1 << EV_RPT_HIT) | (1 << EV_ROUND) | (1 << EV_CREDIT_DROP), counters);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  // Queue roots of new lines on pages 8 to 10, two pointers each, leaving line 63 of each page to
+  // the TLB warm-up. The TLB test marks page 2 faulty and remaps pages 1 and 3, and the page table
+  // stays so for the rest of its run.
+  task automatic sweep_burst(ref int next_line, input int count);
+    for (int i = 0; i < count; i += 2) begin
+      logic [41:0] first;
+      logic [41:0] second;
+      first = page_line(8 + next_line / 62, next_line % 62);
+      second = page_line(8 + (next_line + 1) / 62, (next_line + 1) % 62);
+      send_pair(first, 1, second, 6, 8'h5a);
+      next_line += 2;
+    end
+    space_roots(count / 2, 2);
+  endtask
+
+  // wait for the requests of a burst that the in-flight table must cap at its size
+  task automatic expect_capped(longint start_count, string what);
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    read_counter(EV_INFLIGHT_FULL, full_before);
+    wait_cycles(150);
+    read_counter(EV_INFLIGHT_FULL, full_after);
+    note($sformatf("%0d requests in flight %s", prefetches_seen - start_count, what));
+    if (prefetches_seen - start_count != INFLIGHT_SIZE) begin
+      fail($sformatf("%0d requests in flight %s, expected %0d", prefetches_seen - start_count, what, INFLIGHT_SIZE));
+    end
+    if (full_after == full_before) fail("no candidate waited for a free in-flight entry");
+  endtask
+
+  // Every in-flight entry is allocated, completed, timed out and reused. Each burst holds two
+  // candidates more than the table, and the L2 returns no fill until the table is full.
+  task automatic test_inflight_sweep();
+    logic [31:0] counters [NUM_EVENTS];
+    logic [31:0] counts_start;
+    logic [31:0] counts_end;
+    longint start_count;
+    int next_line;
+    int burst;
+    int timeout_value;
+    watchdog_cycles = 6000;
+    model.strict = 1;
+    timeout_value = 300;
+    burst = INFLIGHT_SIZE + 2;
+    startup(16'(timeout_value), KEEP_ALL);
+    warm_pages(8, 3);
+    next_line = 0;
+
+    note("every entry allocated, then completed");
+    read_counter(EV_COMPLETION, counts_start);
+    l2_hold = 1;
+    start_count = prefetches_seen;
+    sweep_burst(next_line, burst);
+    expect_capped(start_count, "with every fill held");
+    l2_hold = 0;
+    drain(40);
+    read_counter(EV_COMPLETION, counts_end);
+    if (counts_end - counts_start != burst) begin
+      fail($sformatf("%0d completions, expected %0d", counts_end - counts_start, burst));
+    end
+
+    note("every entry reused, then timed out");
+    read_counter(EV_TIMEOUT, counts_start);
+    l2_drop_percent = 100;
+    start_count = prefetches_seen;
+    sweep_burst(next_line, burst);
+    expect_capped(start_count, "after every entry completed");
+    wait_cycles(2 * timeout_value);
+    read_counter(EV_TIMEOUT, counts_end);
+    if (counts_end - counts_start != burst) begin
+      fail($sformatf("%0d timeouts, expected %0d", counts_end - counts_start, burst));
+    end
+
+    note("every entry reused after its timeout");
+    l2_drop_percent = 0;
+    l2_hold = 1;
+    start_count = prefetches_seen;
+    sweep_burst(next_line, burst);
+    expect_capped(start_count, "after every entry timed out");
+    l2_hold = 0;
+    drain(40);
+    check_missing();
+    check_counters(EXACT_TRACKER, counters);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  // Four completions in one bank log at consecutive edges while a demand lookup wants that bank
+  // at every edge. Each log waits eight cycles and then takes one lookup, so four are lost.
+  task automatic rpt_aged_logs();
+    logic [41:0] logged [4];
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [31:0] logs_before;
+    logic [31:0] logs_after;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    longint first_fill;
+    note("recent-table logs behind a lookup at every edge");
+    for (int i = 0; i < 4; i++) logged[i] = bank_line(4, 0, i);
+    l2_hold = 1;
+    send_pair(logged[0], 2, logged[1], 5, 8'h3a);
+    send_pair(logged[2], 2, logged[3], 5, 8'h3a);
+    wait_cycles(40);
+    if (l2_fills.size() != 4) fail($sformatf("bench: %0d fills held, expected 4", l2_fills.size()));
+    read_counter(EV_RPT_LOST_LOOKUP, lost_before);
+    read_counter(EV_RPT_LOST_LOG, logs_before);
+
+    // release the fills at consecutive edges and look up their bank at every edge for sixteen edges
+    first_fill = cycle + 4;
+    foreach (l2_fills[i]) l2_fills[i].due = first_fill + i;
+    l2_hold = 0;
+    for (int i = 0; i < 16; i++) demand_accesses.push_back('{line: miss_line(0), due: first_fill + i});
+    wait_cycles(40);
+    read_counter(EV_RPT_LOST_LOOKUP, lost_after);
+    read_counter(EV_RPT_LOST_LOG, logs_after);
+    note($sformatf("%0d lookups and %0d logs lost", lost_after - lost_before, logs_after - logs_before));
+    if (lost_after - lost_before != 4 || logs_after != logs_before) begin
+      fail($sformatf("%0d lookups and %0d logs lost behind four logs, expected 4 and 0", lost_after - lost_before,
+                     logs_after - logs_before));
+    end
+
+    // check that the four logs reached the table
+    read_counter(EV_RPT_HIT, hits_before);
+    foreach (logged[i]) demand_accesses.push_back('{line: physical_line(logged[i]), due: 0});
+    wait_cycles(20);
+    read_counter(EV_RPT_HIT, hits_after);
+    if (hits_after - hits_before != 4) begin
+      fail($sformatf("%0d of the four logged lines credited", hits_after - hits_before));
+    end
+  endtask
+
+  // send a burst of candidates in filter bank 0, two a root, and check the change of three counters
+  task automatic filter_burst(logic [41:0] lines [$], string what, int lost_expected, int filter_expected,
+                              int inflight_expected);
+    logic [31:0] counts_start [3];
+    logic [31:0] counts_end [3];
+    int change [3];
+    int events [3];
+    events = '{EV_FILTER_LOST_LOOKUP, EV_FILTER_HIT, EV_INFLIGHT_HIT};
+    foreach (events[i]) read_counter(events[i], counts_start[i]);
+    for (int i = 0; i + 1 < lines.size(); i += 2) send_pair(lines[i], 3, lines[i + 1], 4, 8'h6b);
+    space_roots(lines.size() / 2, 2);
+    wait_cycles(80);
+    foreach (events[i]) begin
+      read_counter(events[i], counts_end[i]);
+      change[i] = int'(counts_end[i] - counts_start[i]);
+    end
+    note($sformatf("%s: %0d lookups lost, %0d filter hits, %0d in-flight hits", what, change[0], change[1], change[2]));
+    if (change[0] != lost_expected || change[1] != filter_expected || change[2] != inflight_expected) begin
+      fail($sformatf("%s: %0d lost, %0d filter and %0d in-flight hits, expected %0d, %0d and %0d", what, change[0],
+                     change[1], change[2], lost_expected, filter_expected, inflight_expected));
+    end
+  endtask
+
+  // Filter inserts of new lines wait while candidates of four held lines keep the bank busy. The
+  // held lines are in the filter and in flight, so a lost lookup shows as an in-flight hit.
+  task automatic filter_aged_inserts();
+    logic [41:0] held [4];
+    logic [41:0] lines [$];
+    note("filter inserts behind a lookup at every edge");
+    foreach (held[i]) held[i] = bank_line(5, 0, i);
+    l2_hold = 1;
+    send_pair(held[0], 3, held[1], 4, 8'h6b);
+    send_pair(held[2], 3, held[3], 4, 8'h6b);
+    wait_cycles(60);
+
+    // hold six inserts behind sixteen lookups, so that each insert takes one lookup
+    for (int i = 0; i < 6; i++) lines.push_back(bank_line(5, 0, 4 + i));
+    for (int i = 0; i < 16; i++) lines.push_back(held[i % 4]);
+    filter_burst(lines, "six inserts, sixteen lookups after them", 6, 10, 6);
+
+    // Six or eight inserts are followed by lookups that come before any insert has waited eight
+    // cycles. Second candidates for the new lines find their inserts in the write buffer, and the
+    // bursts reach all eight places of the buffer.
+    lines.delete();
+    for (int i = 0; i < 6; i++) lines.push_back(bank_line(5, 0, 10 + i));
+    for (int i = 0; i < 4; i++) lines.push_back(bank_line(5, 0, 10 + i));
+    filter_burst(lines, "six inserts, the first four looked up again", 0, 4, 0);
+    lines.delete();
+    for (int i = 0; i < 6; i++) lines.push_back(bank_line(5, 0, 16 + i));
+    lines.push_back(bank_line(5, 0, 20));
+    lines.push_back(bank_line(5, 0, 21));
+    lines.push_back(held[0]);
+    lines.push_back(held[1]);
+    filter_burst(lines, "six inserts, the last two looked up again", 0, 4, 0);
+    lines.delete();
+    for (int i = 0; i < 8; i++) lines.push_back(bank_line(5, 0, 22 + i));
+    lines.push_back(bank_line(5, 0, 28));
+    lines.push_back(bank_line(5, 0, 29));
+    filter_burst(lines, "eight inserts, the last two looked up again", 0, 2, 0);
+
+    // repeat the full buffer, now that every place was last left by an insert that waited
+    lines.delete();
+    for (int i = 0; i < 8; i++) lines.push_back(bank_line(4, 0, 4 + i));
+    lines.push_back(bank_line(4, 0, 10));
+    lines.push_back(bank_line(4, 0, 11));
+    filter_burst(lines, "eight more inserts, the last two looked up again", 0, 2, 0);
+    l2_hold = 0;
+  endtask
+
+  task automatic test_write_buffers();
+    logic [31:0] counters [NUM_EVENTS];
+    watchdog_cycles = 6000;
+    model.strict = 1;
+    startup(16'd1000, KEEP_ALL);
+    warm_pages(4, 2);
+    rpt_aged_logs();
+    drain(40);
+    filter_aged_inserts();
+    drain(60);
+    check_missing();
+    check_counters(EXACT_BASE | (1 << EV_RPT_HIT) | (1 << EV_EVAL_ONLY), counters);
+  endtask
