@@ -111,9 +111,11 @@ proc nearest_leaf_buffer {x y root} {
 }
 
 # Give each SRAM clock pin a buffer of its own, a twin of the nearest leaf
-# buffer of the register tree fed from the same net. Hung on the leaf's
-# net itself, the macro's pin and wire delayed the macro by up to 90 ps and
-# the leaf's registers by up to 75 ps.
+# buffer of the register tree, fed one level above that leaf. Hung on the
+# leaf's net itself, the macro's pin and wire delayed the macro by up to
+# 90 ps and the leaf's registers by up to 75 ps. Fed from the leaf's own
+# input, the twin and its wire to the macro's pin still came up to 24 ps
+# after the latest register, which took the skew over all sinks to 93 ps.
 set count 0
 foreach entry $::macro_clock_pins {
     lassign $entry name root
@@ -129,7 +131,15 @@ foreach entry $::macro_clock_pins {
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
     set net [odb::dbNet_create $block clknet_macro_$count]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set feed [[$leaf findITerm A] getNet]
+    set parent ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+    }
+    if {$parent ne "" && [string match clkbuf* [$parent getName]]} {
+        set feed [[$parent findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation $x $y
@@ -137,17 +147,18 @@ foreach entry $::macro_clock_pins {
     puts "cts_post: $name clock from [$buffer getName], twin of [$leaf getName]"
     incr count
 }
-# Put each tree buffer over an M5 strap pair of the regular pitch. A tree
-# buffer switches every cycle and was the worst drop wherever it sat
-# halfway between two straps, since its current then runs 2.7 um along the
-# thin M1 and M2 rails. The legalizer below takes it to the nearest free
-# site.
+# Put each leaf buffer of the tree over an M5 strap pair of the regular
+# pitch. A leaf buffer switches every cycle and was the worst drop wherever
+# it sat halfway between two straps, since its current then runs 2.7 um
+# along the thin M1 and M2 rails. The legalizer below takes it to the
+# nearest free site. Moved too, the buffers of the upper levels spread the
+# arrivals over all sinks by 11 ps more (85 against 74 ps at SS).
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set strap_pitch 5.4
 set strap_centre [expr {0.300 + 0.156}]
 set aligned 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+    if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_macro_* [$inst getName]]} continue
     set half [expr {double([[$inst getMaster] getWidth]) / $dbu / 2.0}]
     lassign [$inst getLocation] x y
     set centre [expr {double($x) / $dbu + $half}]
@@ -156,7 +167,7 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {round($target * $dbu)}] $y
     incr aligned
 }
-puts "cts_post: $aligned tree buffers put over an M5 strap pair"
+puts "cts_post: $aligned leaf buffers put over an M5 strap pair"
 
 global_connect
 detailed_placement
