@@ -20,7 +20,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check early \
-	signoff check-floorplan place-checks own-checks ci clean
+	signoff check-floorplan place-checks own-checks mutant-proofs ci clean
 
 include tools/equivalence.mk
 
@@ -201,6 +201,10 @@ ci:
 	$(MAKE) equivalence
 	signoff run signoff/glomma_cdp.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
 	$(MAKE) check-floorplan
+
+# Proofs that the two surviving mutants change no output
+mutant-proofs:
+	tests/mutant_proofs/prove_all.sh $(BUILD)/mutant_proofs
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
