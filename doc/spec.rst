@@ -477,6 +477,15 @@ A BIST start is ignored while the engine is busy, during the startup clear and
 during a test with their drain cycles. A start during the ``TIMEOUT`` wait is
 taken, and the wait is then run again after the new test.
 
+A failed test does not stop the block. The engine waits, and the pipeline runs
+again as after a passed test, with all nine macros in use, the failing ones
+included, whose rows need not be zero. ``BIST_RESULT`` keeps its bits, and
+``STATUS.BIST_FAIL`` (any bit of ``BIST_RESULT``) and ``STATUS.BIST_DONE`` stay
+set, until the next BIST start clears them, so a later test that passes leaves
+``BIST_RESULT`` zero. A core reset clears them too. The startup clear compares
+nothing, so after a core reset ``BIST_RESULT`` stays zero until a test started
+from the COMMAND register fails.
+
 
 Clocks and resets
 =================
@@ -569,7 +578,7 @@ Floorplan
 The outline is an L: a bounding box W x H whose north-east quadrant, W/2 x H/2,
 is cut out for the L2's miss-handling block. The die is a polygon of this
 shape, not a rectangle with blockages, and the core is the same polygon inset
-2.16 um (eight rows) on each side, for the pins and the ends of the rails.
+1.08 um (four rows) on each side, for the pins and the ends of the rails.
 
 The data flows from the west edge to the notch, and the units are placed in
 that order. The fill registers and the scanner's compare and pick fill a band
@@ -585,7 +594,7 @@ near both walls of the notch. Control and BIST take the south-east corner.
 .. code-block:: text
 
      y = H   +------+-------------------------+
-             |      | rpt0  rpt1  score       |
+             |      | score  rpt1  rpt0       |
              |      |    slot filter logic    |  dmd_* on this wall
              | fill |                         |
              | band |         tracker         |  (notch: L2 miss handling)
@@ -613,24 +622,24 @@ corner, where the loop's logic and its extra power straps need the room.
      - Pin edge faces
    * - u_slot_filter/u_rpt0
      - 8.36 x 42
-     - North edge, west half
+     - North edge, 12 um west of the notch's west wall
      - MY
      - East, slot filter logic
    * - u_slot_filter/u_rpt1
      - 8.36 x 42
-     - East of u_rpt0
-     - R0
-     - West, slot filter logic
+     - 14 um west of u_rpt0
+     - MY
+     - East, slot filter logic
    * - u_slot_filter/u_score
      - 8.36 x 42
-     - East of u_rpt1, back to back
+     - 14 um west of u_rpt1
      - MY
      - East, credit and sweep logic
    * - u_cand_queue/u_bank0, u_bank1
      - 16.72 x 21.6
-     - South edge, stacked, west of the TLB
-     - MY
-     - East, queue logic
+     - South edge, stacked 6 um apart, 20 um west of the TLB
+     - R0
+     - West, toward the scanner
    * - u_tlb/u_ways_low
      - 33.25 x 46.8
      - South edge, west of x = W/2
@@ -643,45 +652,64 @@ corner, where the loop's logic and its extra power straps need the room.
      - West, way compare
    * - u_tracker/u_issue_filter/u_bank0
      - 8.93 x 42
-     - South arm, below the notch, east of the TLB
-     - MY
-     - East, filter logic
+     - Under the notch's south wall, 50 um east of the inner corner
+     - R0
+     - West, filter logic
    * - u_tracker/u_issue_filter/u_bank1
      - 8.93 x 42
-     - East of u_bank0
+     - 14 um east of u_bank0
      - R0
      - West, filter logic
 
 Each macro has a 2 um halo on all sides, which keeps the pin edge clear for
-pin access and leaves the hold buffers just outside it. Facing pin edges are at
+pin access and leaves the hold buffers just outside it. The channel between
+the TLB ways, where the way compare takes both ways' 256-bit rows, is the
+global router's tightest area, so global placement fills it to 55% at most. Facing pin edges are at
 least 10 um apart. The floorplan script finds the macros and the pins by query
 and places them by these rules, so the same script serves the frozen outline.
 
-The pins go on M4 along vertical edges and on M5 along horizontal edges.
+The pins go on M4 along vertical edges and on M5 along horizontal edges, each
+group spread evenly over its stretch in bus order. Along the south edge they
+keep 3 um clear of the macros that stand on that edge, so that no port wire
+has to run sideways under a macro, and the TLB's ports stay out of the
+channel between the TLB ways, which holds the way compare.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 26 34 26 14
 
    * - Edge
      - Ports
+     - Stretch (um)
      - Pins
    * - West
      - ``fill_*``
+     - y = 5.0 to 195.3
      - 597
    * - Notch west wall (x = W/2, north half)
      - ``dmd_*``
+     - y = 105.2 to 195.3
      - 35
    * - Notch south wall (y = H/2, east half)
      - ``pf_*``
+     - x = 105.2 to 135.2
      - 36
-   * - South
-     - ``tlb_*``, ``axi_*``, ``clk``, ``ctrl_phase``, ``rst_n``,
-       ``ctrl_rst_n``, ``scan_*``
-     - 248
-
-At the planned 180 um side, the 597 fill pins at 0.192 um (every fourth M4
-track) take 115 um of the west edge.
+   * - South, west of the candidate queue
+     - ``scan_*``
+     - x = 5.0 to 15.2
+     - 33
+   * - South, between the candidate queue and the TLB
+     - ``tlb_*``
+     - x = 37.9 to 51.9
+     - 105
+   * - South, under the inner corner
+     - ``clk``, ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``
+     - x = 100.2 to 104.2
+     - 4
+   * - South, east part
+     - ``axi_*``
+     - x = 162.8 to 195.3
+     - 106
 
 
 Power grid and bumps
@@ -707,22 +735,36 @@ power sources at the nine crossings of its own M8 and M9 straps under its
      - Rails along the rows. They stop at the macro halos.
    * - M5, M6, M7
      - Straps over the whole L. The M5 straps also pick up the macros' M4
-       supply pins. The inner corner gets extra M7 straps from the first grid.
+       supply pins. The inner corner gets extra M7 straps from the first
+       grid. Every channel under 20 um along the north and south edges,
+       between two macros or between a macro and the outline, gets M5
+       straps at the half pitch (13 pairs in all). The TLB's 24 um channel
+       keeps the regular pitch, because the way compare there is the
+       router's tightest area.
    * - M8, M9
      - Power only. 1.6 um straps in VSS and VDD pairs every 6.25 um, eight
        pairs to a bump pitch, so that three straps of a bump's own net run
        under its pad in each direction. Sign-off counts M8 and M9 at M7's
        sheet resistance, so the mesh is dense rather than wide.
 
-Signals route on M1 to M7. Via cut pitches follow the kit's rules. The virus
-current gathers at the inner corner, where the loop's logic and clock buffers
-crowd beside the notch that has no bumps of the block. That is why the
-extra straps are there from the first grid and why the clock buffers are
-spread out of that corner. Hot spots found later are cleared with more straps
-and vias, and timing is closed again afterwards. With the dense M8 and M9
-mesh, sign-off's virus-case drop is 0.71% on VDD and 0.86% on VSS (run 004),
-and its worst points lie at the north edge between two macros and at the
-west edge, not at the inner corner.
+Signals route on M1 to M7. Via cut pitches follow the kit's rules.
+
+The drop at a cell is set mostly by how far its current runs along the
+0.018 um M1 and M2 rails to an M5 via stack, up to 2.7 um at the regular
+5.4 um pitch. The worst cells are those that switch every cycle, the tree
+buffers above all. That is why every leaf buffer of the tree is placed over
+an M5 strap pair, and why the narrow edge channels, where clock buffers sit far from
+their rail's bumps, get the extra M5 straps. With both, sign-off's drop at
+the virus power is at most 0.56% on VDD and 0.71% on VSS (0.70% and 0.89%
+at 1.25 times the power), against 0.71% and 0.86% before (run 007). The
+worst VSS point is the candidate queue's own supply pin.
+
+The virus current was expected to gather at the inner corner, where the
+loop's logic and clock buffers crowd beside the notch, so the corner has
+extra M7 straps and the tree buffers are kept 12 um clear of it. Measured,
+the corner is no hot spot: it lies 35 um from a VDD and two VSS bumps, and its
+worst drop is 2.43 mV on VDD and 2.23 mV on VSS with these measures, against
+2.76 and 2.49 mV without them (run 007).
 
 
 Clock tree
@@ -734,13 +776,18 @@ non-default rule (double width and spacing) on the trunk levels. The skew bound
 given to the tree builder is 40 ps, because the 5% derates alone spread a
 340 ps tree by about 34 ps. The macros' clock pins hang on the register tree,
 not on a separate tree: each gets a buffer of its own, a twin of the nearest
-ungated leaf buffer fed from the same net.
+ungated leaf buffer, fed one level above that leaf to make up for the
+macro's pin and wire.
 
 The ``ctrl_clk`` gate (``u_clock_div/u_gate/u_cell``) sits beside Control and
 is a node of the ``clk`` tree. The tree is balanced through it, because the
 paths between the two domains are timed as synchronous and need the same
-skew bound. Clock buffers are kept out of the inner corner by a placement
-blockage that stands while the tree is built.
+skew bound. Once the tree is built, its buffers are moved 12 um clear of the
+inner corner and each leaf buffer is placed over an M5 strap pair, and the
+tree is evened out by skew again before timing repair. Moving the upper
+levels' buffers onto the straps as well spread the arrivals by 11 ps more. A placement blockage during
+the tree step would also evict the loop's own logic when the tree is
+legalized.
 
 
 Sizes and margins
