@@ -13,44 +13,131 @@ Placing the copies
 ==================
 
 The block is an L: a bounding box W x H whose north-east quadrant, W/2 x H/2,
-is cut out. The die is 200.34 x 200.34 um, and the LEF view gives the
-polygon. The notch is meant for the
-L2's miss-handling block, which talks to the block across the notch's two
-walls. Put the miss-handling block in the notch with its demand and prefetch
-pins facing those walls.
+is cut out. The die is 200.34 x 200.34 um with the notch from (100.17,
+100.17) um to the far corner. The notch is meant for the L2's miss-handling
+block, which talks to the block across the notch's two walls. Put the
+miss-handling block in the notch with its demand and prefetch pins facing
+those walls.
 
-Place every copy in R0. A mirrored copy would move the notch, and unless W
-were a multiple of 50 um, its bumps would also leave the chip's bump grid.
+Place every copy in R0. W is not a multiple of the 50 um bump pitch, so a
+mirrored or turned copy would put its bumps 0.34 um off the package's grid,
+and the notch and the pin edges would move with it. The block uses M1 to M7
+for signals and M8 and M9 for its power. Nothing of the chip may be placed
+or routed over the L, while the notch is free for the neighbour.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power. Nothing
-of the chip may be placed or routed over it.
+The LEF abstract gives the L as a polygon on an OVERLAP layer and again on
+every metal's obstruction. The kit's technology LEF defines no OVERLAP layer,
+so OpenROAD drops that shape with a warning and reads each metal polygon as
+two rectangles. Your placer then sees the L in the obstructions, but the
+macro's size is still the 200.34 um square. Add an OVERLAP layer to your
+copy of the technology LEF, or place the notch's neighbour by coordinates.
+The abstract leaves an opening from each of the 71 notch pins to the wall,
+on the pin's own layer, so that the neighbour's wires can reach them.
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.5 um into the die. Each group is
+spread evenly over its stretch in bus order (``*_valid`` and control bits
+first, then each bus from bit 0). Pins on the notch walls stand back
+0.096 um from the wall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 30 42
+   :widths: 28 8 28 28 8
 
    * - Edge
+     - Layer
+     - Position (um)
      - Ports
-     - Neighbour
-   * - West
+     - Pins
+   * - West, x = 0
+     - M4
+     - y = 5.0 to 195.3
      - ``fill_*``
-     - The L2's data array. The 512-bit fill bus crosses it, which is why the
-       input delay is 425 ps.
-   * - Notch west wall (x = W/2, north half)
+     - 597
+   * - Notch west wall, x = 100.17
+     - M4
+     - y = 105.2 to 195.3
      - ``dmd_*``
-     - The L2's miss-handling block, in the notch.
-   * - Notch south wall (y = H/2, east half)
+     - 35
+   * - Notch south wall, y = 100.17
+     - M5
+     - x = 105.2 to 135.2
      - ``pf_*``
-     - The L2's miss-handling block, in the notch.
-   * - South
-     - ``tlb_*``, ``axi_*``, ``clk``, ``ctrl_phase``, ``rst_n``,
-       ``ctrl_rst_n``, ``scan_*``
-     - The core's second-level TLB, the control fabric, the clock and reset
-       controller and the test controller.
+     - 36
+   * - South, y = 0
+     - M5
+     - x = 5.0 to 15.2
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+   * - South, y = 0
+     - M5
+     - x = 37.9 to 51.9
+     - ``tlb_req_*``, ``tlb_resp_*``
+     - 105
+   * - South, y = 0
+     - M5
+     - x = 100.2 to 104.2
+     - ``clk`` at 100.2, then ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``
+     - 4
+   * - South, y = 0
+     - M5
+     - x = 162.8 to 195.3
+     - ``axi_*``
+     - 106
 
-The external delays that the block was closed against are given in the
-interface specification. The chip must meet them at each copy, with the
-driver and load stated there.
+Port budgets
+------------
+
+The block was closed against these external delays, in ps of the 943 ps
+core clock. Each counts from the mean clock arrival at the block's
+registers, so the block's own insertion delay is already allowed for. The
+chip must meet them at each copy with the drivers and loads stated in the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Ports
+     - Input (max)
+     - Output (max)
+     - Clock
+   * - ``fill_*``
+     - 425
+     -
+     - ``clk``
+   * - ``dmd_*``, ``pf_ready``
+     - 330
+     -
+     - ``clk``
+   * - ``pf_valid``, ``pf_line``
+     -
+     - 330
+     - ``clk``
+   * - ``tlb_*``
+     - 515
+     - 515
+     - ``clk``
+   * - ``ctrl_phase``, ``scan_en``, ``scan_in``
+     - 515
+     -
+     - ``clk``
+   * - ``scan_out``
+     -
+     - 515
+     - ``clk``
+   * - ``axi_*``
+     - 755
+     - 755
+     - ``ctrl_clk`` (1,886 ps)
+
+Every minimum delay is 0. The AXI port is clocked inside the block on every
+second ``clk`` edge, but the Liberty views time it against ``clk``. Give the
+``axi_*`` paths a multicycle of 2 for setup and 1 for hold at the chip, as
+for any path on the fabric's clock. The views' arcs carry no derate or
+uncertainty, so apply the chip's 5% derates to the block instance too.
 
 
 Bumps
@@ -70,26 +157,80 @@ all copies then land at the same local places, on the chip's bump sites with the
 right nets, and the block's IR analysis holds for all 48.
 
 
-IR drop
-=======
+Power and IR drop
+=================
+
+The block's power comes from sign-off's analysis of the workload run, the
+power virus (fills packed with valid pointers, recursion at the depth limit,
+every queue full), at the typical corner with extracted parasitics. The
+macros count at the fixed figures that the requirements give for IR
+analysis, since the kit's SRAM views have no power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Share
+     - Virus workload (mW)
+     - Of the total
+   * - Standard cells (clock tree 7.69 mW)
+     - 17.06
+     - 58%
+   * - Macros (9, at 2.0, 1.5 and 1.0 mW each)
+     - 12.16
+     - 42%
+   * - Total
+     - 29.22
+     - 100%
+
+The sustained workload that measures the block's throughput is the same run,
+so its power is this figure. Among the testbench's twelve runs it draws the
+most standard-cell power (the project's own virus check).
 
 The block is signed off for a static drop of at most 3% per rail at 1.25
-times the power-virus power, 2.4% at the virus power itself. That figure runs
-from the bumps to the cell rails inside the block. The drops of the levels
-above it (package, bumps and any chip metal in series with them) add to it,
-so the chip's IR budget must be what is left of the chip-wide limit after
-this share. Do not join the block's M8 or M9 straps to chip straps that feed
-other blocks, because their current would then flow through the block's grid
-and add to its drop.
+times the virus power, judged as 2.4% at the virus power itself. That figure
+runs from the bumps to the cell rails inside the block, with each bump taken
+as an ideal source. The block itself uses 0.70% on VDD and 0.89% on
+VSS at 1.25 times the virus power, so the levels above it (package, bumps
+and any chip metal in series with them) may take what is left of the
+chip-wide limit after this share. Do not join the block's M8 or M9 straps to
+chip straps that feed other blocks, because their current would then flow
+through the block's grid and add to its drop. The IR maps of the hand-off
+views show the drop per rail at the virus power and at 1.25 times it, with
+the limit marked on the scale.
 
 
 Clocks
 ======
 
 ``clk`` is the only clock pin. It enters on the south edge under the notch's
-inner corner, and the block's tree is balanced to within 80 ps across its
-sinks. Balance the chip's tree to the block's insertion delay as given in the
-Liberty view.
+inner corner, at x = 100.2 um. The block's tree reaches its registers and
+macros after the insertion delays below, from the pin, measured on the
+routed block with its extracted parasitics and without derates. The Liberty
+views hold the same delays in their arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Mean at the registers (ps)
+   * - Slow (SS)
+     - 328.4
+     - 402.0
+     - 381.6
+   * - Fast (FF)
+     - 171.4
+     - 218.3
+     - 202.4
+
+Balance the chip's tree so that the clock reaches the ``clk`` pin of every
+copy at the same time as the sinks that talk to the copy's ports, less the
+block's mean insertion delay. The port budgets already count from that mean,
+so a copy whose pin sees the chip's own sinks' arrival minus the mean delay
+meets them as closed.
 
 The control port runs on a 530 MHz clock that the block makes itself from
 ``clk``. For that, the chip's clock controller must drive ``ctrl_phase`` by
@@ -157,19 +298,31 @@ each request that it has taken.
 
 To run the memory test, write BIST_START while BIST_BUSY is 0. The pipeline
 stops for about 2,565 cycles plus one timeout. BIST_DONE and BIST_FAIL give the
-result, and BIST_RESULT names the failing macros.
+result, and BIST_RESULT names the failing macros, one bit each in the order
+of the specification's macro table. A failed test does not stop the block:
+the pipeline runs again on all nine macros, the failing ones included, and
+the result stays until the next BIST start or core reset. Software that
+finds BIST_FAIL set should clear CTRL.ENABLE, so that the scanner takes no fills,
+since a failing table can give wrong candidates. The startup clear after a
+core reset compares nothing, so run a test from COMMAND to check the
+macros.
 
 
 Scan
 ====
 
 Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location and balanced to within one flop. With about 12,800 flops that is
-about 800 flops a chain, so a load at the 100 MHz shift clock takes about
-8 us. ``scan_en`` is high during shift, which forces the clock gates open,
-and low in functional operation. The kit's scan flops have only an inverting
-output, so a chain can invert. The chain order and each chain's polarity come
-with the netlist.
+location and balanced to within one flop: 12,793 flops in chains of
+799 and 800. A load at the 100 MHz shift clock, which the tester puts on
+``clk``, takes about 8 us. ``scan_en`` is high during shift, which forces the
+clock gates open, and low in functional operation. The kit's scan flops have
+only an inverting output, so a chain can invert. The chain order and each
+chain's polarity follow from the scan connections of the netlist view.
+The shift mode's timing is that of the functional views: the scan ports'
+arcs and the clock's insertion delay are the same in both modes, and
+``scan_en`` has no arcs, because it is held static in both. The chip can
+therefore time its chains with the functional views and its own shift
+constraints.
 
 The four reset synchronizer flops (``stage1_q`` and ``stage2_q`` in
 ``u_core_reset_sync`` and in ``u_ctrl_reset_sync``) are not on any chain. A
@@ -181,32 +334,50 @@ the control clock gate passes each pulse of ``clk``.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the routed database into
-``build/views/``:
+``make views`` builds the hand-off views from the routed layout into
+``build/views/``, and ``make view-check`` checks the abstract and the timing
+views against the layout. Neither is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``glomma_cdp.gds``
      - The layout, merged with the kit's cell and macro layouts.
-   * - LEF
-     - The abstract: the L-shaped outline, pins, blockages on M1 to M9 and
-       the bump points.
-   * - Liberty
-     - A timing model of the block at the slow and fast corners, with the
-       clock insertion delay.
-   * - Netlist
-     - The final Verilog netlist with the scan chains, and the chain order and
-       polarity.
-   * - SPEF
-     - Parasitics extracted from the routed layout.
-   * - SDC
-     - The block's constraints for the func and shift modes.
+   * - ``glomma_cdp.v``, ``glomma_cdp_physical.v``
+     - The routed netlist, without and with the physical cells (taps, fill,
+       decap) and supply pins.
+   * - ``glomma_cdp.lef``
+     - The abstract: the L as a polygon, signal pins on M4 and M5 as placed,
+       VDD and VSS on the M9 straps that the bumps land on, obstructions over
+       the L on M1 to M9 with openings at the notch pins. Read back into the
+       routed layout, its 918 pins match the layout's in name, layer and
+       rectangle.
+   * - ``glomma_cdp_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views of the functional mode at SS, TT and FF, each written in
+       a session of its own from the constraints without input drivers, with
+       the propagated clock. Compared with the flat routed block at 14 ports
+       (setup and hold at inputs, clock to output at outputs), every figure
+       lies within 5 ps or 3%.
+   * - ``glomma_cdp.spef``
+     - Parasitics extracted from the routed layout by OpenROAD with the
+       platform's rules, as sign-off extracts them. The rules hold one model,
+       so this file serves every corner.
+   * - ``glomma_cdp_func.sdc``, ``glomma_cdp_shift.sdc``
+     - The block's constraints by mode. They take the port budgets from the
+       sign-off command's helper for the mean clock arrival. Outside this
+       machine, replace those two lines by the plain ``-clock`` form.
+   * - ``glomma_cdp_bumps.toml``
+     - The bump map as power sources: the nine strap crossings under each
+       bump's pad, in block coordinates.
+   * - ``glomma_cdp_ir_VDD.png``, ``_VSS.png``, ``_VDD_125.png``, ``_VSS_125.png``
+     - IR drop maps of the virus case per rail, at the virus power against
+       the 2.4% limit and at 1.25 times it against 3%, with the limit as a
+       black line on the scale.
 
-Figures in these views that involve the macros rest on the kit's typical-only
-fakeram models and are estimates. Until the block has passed sign-off, the
-views come from the best routed database, and the README says which targets
-are still open.
+Figures in these views that involve the macros rest on the kit's
+typical-only fakeram views and on the fixed macro power for IR analysis, so
+they are estimates: macro timing, the clock-to-output of paths from a macro,
+and the power and drop figures.
