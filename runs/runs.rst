@@ -81,3 +81,23 @@ of the routed layout.
      - 0
      - 15,500.0
      - 53.0%
+   * - 007
+     - hot-spots-and-overflow
+     - GDS, sign-off power and IR, slack and electrical on variants
+     - +18.1 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 15,453.8
+     - 52.8%
+   * - 008
+     - release
+     - GDS, whole sign-off, own checks and the release bars
+     - +23.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 15,453.8
+     - 52.8%
