@@ -40,9 +40,13 @@ set_keep_registers
 read_rtl -top glomma_cdp {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Gate clocks with the kit's ICG. The layout flow ties each inferred gate's SE
-# pin to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Gate clocks with the kit's ICG, one gate to each enable of 3 to 64 bits.
+# An ICGx1 clock pin loads the tree four times as much as a flop's, so a
+# gate costs about as much clock power as one always-clocked flop. Left to
+# the gate's own drive, an enable got a gate for every six flops, and one
+# enable had 87 gates. The layout flow builds the tree behind each gate and
+# ties each gate's SE pin to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3 -max_bits 64
 
 synthesize -stages $out_dir/stages
 report_results
