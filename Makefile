@@ -20,7 +20,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check early \
-	signoff check-floorplan place-checks own-checks mutant-proofs ci clean
+	signoff check-floorplan place-checks own-checks clock-report power-groups mutant-proofs ci clean
 
 include tools/equivalence.mk
 
@@ -168,6 +168,19 @@ place-checks:
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 check-floorplan:
 	DEF=$(FLOORPLAN_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Clock tree structure and insertion delay of a routed layout
+CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_SPEF ?= $(BUILD)/signoff/glomma_cdp/parasitics/SS.spef
+CLOCK_CORNER ?= slow
+clock-report:
+	DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) CORNER=$(CLOCK_CORNER) KIT_DIR=$(BUILD)/kit \
+		openroad -threads 4 -exit -no_init scripts/clock_tree_report.tcl
+
+# Power of the virus workload by group, from a sign-off run's inputs
+SIGNOFF_DIR ?= $(BUILD)/signoff/glomma_cdp
+power-groups:
+	SIGNOFF_DIR=$(SIGNOFF_DIR) openroad -threads 4 -exit -no_init scripts/power_groups.tcl
 
 # The project's own checks on the routed layout, for what sign-off does not
 # measure. Each one runs, and the target fails if any of them failed.
