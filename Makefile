@@ -19,7 +19,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check early \
+.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
 	signoff check-floorplan place-checks own-checks clock-report power-groups mutant-proofs ci clean
 
 include tools/equivalence.mk
@@ -141,12 +141,29 @@ $(VIEWS)/glomma_cdp.spef: $(FLOW_RESULTS)/6_final.def flow/extract_views.tcl
 $(VIEWS)/glomma_cdp_bumps.toml: $(FLOW_RESULTS)/bumps.toml
 	mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/glomma_cdp_%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
+# Constraints that stand alone: each port budget counts from a named
+# register near the mean clock arrival, measured at SS on the routed block
+$(VIEWS)/glomma_cdp_%.sdc: constraints/%.sdc $(FLOW_RESULTS)/6_final.def $(VIEWS)/glomma_cdp.spef \
+		scripts/standalone_sdc.tcl scripts/clock_reference.tcl $(KIT_LIBS)
+	mkdir -p $(VIEWS)/logs
+	MODE=$* SDC=$< DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit \
+		VIEWS=$(VIEWS) openroad -exit -no_init scripts/standalone_sdc.tcl \
+		> $(VIEWS)/logs/standalone_sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/standalone_sdc_$*.log; exit 1)
+	grep "^standalone_sdc:" $(VIEWS)/logs/standalone_sdc_$*.log
 
-# The abstract read back against the routed layout, and the timing views
-# against the flat block at every corner
+# The written constraints timed against the project's own at SS and FF,
+# and once with a widened budget that must fail
+sdc-check: $(VIEWS)/glomma_cdp_func.sdc $(VIEWS)/glomma_cdp_shift.sdc
+	status=0; \
+	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
+		SDC_WORK=$(BUILD)/checks/sdc tclsh scripts/sdc_compare.tcl || status=1; \
+	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
+		scripts/sdc_selftest.sh || status=1; \
+	exit $$status
+
+# The abstract read back against the routed layout, the timing views
+# against the flat block at every corner, and the written constraints
+# against the project's own
 view-check: views
 	status=0; \
 	DB=$(FLOW_RESULTS)/6_final.odb LEF=$(VIEWS)/glomma_cdp.lef \
@@ -155,6 +172,7 @@ view-check: views
 	grep "^view_abstract_check:" $(VIEWS)/logs/view_abstract_check.log || status=1; \
 	VIEW_DIR=$(VIEWS) KIT_DIR=$(BUILD)/kit tclsh scripts/view_timing_check.tcl || status=1; \
 	VIEW_DIR=$(VIEWS) scripts/view_selftest.sh || status=1; \
+	$(MAKE) sdc-check || status=1; \
 	exit $$status
 
 early: placed-def

@@ -366,9 +366,9 @@ views against the layout. Neither is committed.
        platform's rules, as sign-off extracts them. The rules hold one model,
        so this file serves every corner.
    * - ``glomma_cdp_func.sdc``, ``glomma_cdp_shift.sdc``
-     - The block's constraints by mode. They take the port budgets from the
-       sign-off command's helper for the mean clock arrival. Outside this
-       machine, replace those two lines by the plain ``-clock`` form.
+     - The block's constraints by mode, in plain SDC that needs no other
+       file. Every port budget counts from the clock pin of a named register
+       (``-reference_pin``), as described below.
    * - ``glomma_cdp_bumps.toml``
      - The bump map as power sources: the nine strap crossings under each
        bump's pad, in block coordinates.
@@ -376,6 +376,24 @@ views against the layout. Neither is committed.
      - IR drop maps of the virus case per rail, at the virus power against
        the 2.4% limit and at 1.25 times it against 3%, with the limit as a
        black line on the scale.
+
+The constraints in ``build/views/`` are written from ``constraints/`` by
+``scripts/standalone_sdc.tcl``. For each clock, the register whose clock
+arrival lies nearest the mean over all of the clock's registers is found on
+the routed block at SS, and each budget is given against the clock with that
+register's clock pin as its reference pin. Your timer then adds the pin's own
+arrival at every corner, so the budgets follow the block's tree as in
+sign-off. Read these files with the routed netlist, because the reference
+pins lie inside the block. A timer that ignores ``-reference_pin`` counts the
+budgets from the block's clock pin instead, and so misplaces every port's
+window by the mean insertion delay (some 370 ps at SS).
+
+At SS the written files time the block exactly as the block's own sign-off.
+At FF, sign-off counts from the register nearest the FF mean, which is
+another register, so budgets on ``ctrl_clk`` can differ by a few ps there.
+``make sdc-check`` times the routed block at SS and FF with both sets of
+constraints and fails unless the worst slacks and the ten worst paths agree
+within 0.5 ps and every port agrees within 0.5 ps plus that difference.
 
 Figures in these views that involve the macros rest on the kit's
 typical-only fakeram views and on the fixed macro power for IR analysis, so
