@@ -47,10 +47,12 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/bumps.tcl
 export BUMP_MAP_FILE = $(RESULTS_DIR)/bumps.toml
 
-# Placement: chains stitched after a first placement
+# Placement: chains stitched after a first placement, spare cells added
+# after timing repair so that the legalizer places them
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 
 # Clock tree: one root at clk, trunks on M5 to M7, timing repair only after
 # the SDC is read again with the tree. The bound is 40 ps, not 60, because

@@ -3,13 +3,15 @@
 set block [ord::get_db_block]
 set chain_count 16
 
-# Place once without chains, so that the chains follow the flops' places
+# Collect the scan flops, but for the spares, which stay off the chains
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend flops $inst
     }
 }
+
+# Place once without chains, so that the chains follow the flops' places
 if {![[lindex $flops 0] isPlaced]} {
     global_placement -density [place_density_with_lb_addon] \
         -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
@@ -67,13 +69,29 @@ proc port_net {name} {
     return $net
 }
 
+# Net after a scan input's own buffer, made on the first stitch. Stitched
+# again after the tree, a chain's first flop would otherwise sit on the
+# port's net, without the port buffer that the first placement added.
+proc scan_input_net {chain first_flop} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst "scan_in_buffer_$chain"]
+    if {$buffer eq "NULL" || $buffer eq ""} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+        [$buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        $buffer setLocation {*}[$first_flop getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+    return [[$buffer findITerm Y] getNet]
+}
+
 # Stitch chains balanced to one flop. SDFH has QN only, so each chain
 # inverts at every flop.
 set total [llength $ordered]
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [scan_input_net $chain [lindex $ordered $first]]
     foreach inst [lrange $ordered $first [expr {$first + $length - 1}]] {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -114,3 +132,25 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# Remove buffers and inverters that the new chains left without a load,
+# such as repair's copies on the old chains' first inputs
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {[regexp {^(spare_|clkbuf)} [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && $net ne "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && $net ne ""} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set changed 1
+    }
+}
+puts "scan_stitch: $removed buffers and inverters without a load removed"

@@ -357,7 +357,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     note "chain $chain: $length flops, [expr {$inversions % 2 ? "inverting" : "non-inverting"}], ends at $end"
 }
 
-# Every scan flop on a chain, balanced, and the reset synchronizers off them
+# Every scan flop on a chain, balanced, and the reset synchronizers and
+# spare flops off them
 set scan_flops 0
 foreach inst $cells {
     set name [$inst getName]
@@ -365,6 +366,12 @@ foreach inst $cells {
     if {[string match *reset_sync*stage?_q* $name]} {
         if {[dict exists $on_chain $name] || [string match SDFH* $master]} {
             fail "synchronizer flop $name is a scan flop or on a chain"
+        }
+        continue
+    }
+    if {[string match spare_* $name]} {
+        if {[dict exists $on_chain $name]} {
+            fail "spare cell $name is on a chain"
         }
         continue
     }

@@ -27,9 +27,11 @@ if [ ! -s "$netlist" ]; then
     exit 1
 fi
 
-# Count the scan flops, which the testbench expects on the chains
-flops=$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_' "$netlist")
-echo "scan_shift: $flops scan flops in $netlist"
+# Count the scan flops that the testbench expects on the chains, which
+# are all but the spares
+flops=$(grep -E '^ *SDFHx[0-9]+_ASAP7_75t_' "$netlist" | grep -cvE '^ *[^ ]+ +spare_')
+spares=$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ +spare_' "$netlist")
+echo "scan_shift: $flops scan flops and $spares spare flops in $netlist"
 if [ "$flops" -eq 0 ]; then
     echo "scan_shift: FAIL the netlist has no scan flops"
     exit 1
