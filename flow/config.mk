@@ -27,8 +27,8 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# Runs
-export NUM_CORES = 8
+# Runs: results repeat exactly only at one thread count
+export NUM_CORES = 6
 export OR_SEED = 1
 
 # Floorplan: L-shaped outline, pins, scan flops. The outline is sized from
@@ -56,12 +56,23 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 
 # Clock tree: one root at clk, trunks on M5 to M7, timing repair only after
 # the SDC is read again with the tree. The bound is 40 ps, not 60, because
-# the 5% derates alone spread a 340 ps tree by another 34 ps.
+# the 5% derates alone spread a 250 ps tree by another 25 ps. The tree is
+# built of SLVT buffers, which took the mean insertion delay at SS from 390
+# to 270 ps against the libraries' mixed threshold voltages, and its leaves
+# drive up to 40 sinks.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
-export CTS_ARGS = -max_skew 40 -apply_ndr none -sink_clustering_size 24
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+CTS_SINKS ?= 40
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+	BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -max_skew 40 -apply_ndr none -sink_clustering_size $(CTS_SINKS) -buf_list {$(CTS_BUFFERS)} \
+	-root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold repair aims 6 ps past the SDC's 8 ps hold uncertainty. Routing took
+# 3.5 ps of a 10 ps aim in the 1.0 layout, so 6 ps keeps hold met at
+# sign-off without padding paths that the uncertainty already covers.
+export HOLD_SLACK_MARGIN = 6
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Routing: M1 to M7 for signals, M8 and M9 for power only

@@ -147,47 +147,30 @@ foreach entry $::macro_clock_pins {
     puts "cts_post: $name clock from [$buffer getName], twin of [$leaf getName]"
     incr count
 }
-# Put each leaf buffer of the tree over an M5 strap pair of the regular
-# pitch. A leaf buffer switches every cycle and was the worst drop wherever
-# it sat halfway between two straps, since its current then runs 2.7 um
-# along the thin M1 and M2 rails. The legalizer below takes it to the
-# nearest free site. Moved too, the buffers of the upper levels spread the
-# arrivals over all sinks by 11 ps more (85 against 74 ps at SS).
-set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set strap_pitch 5.4
-set strap_centre [expr {0.300 + 0.156}]
-set aligned 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_macro_* [$inst getName]]} continue
-    set half [expr {double([[$inst getMaster] getWidth]) / $dbu / 2.0}]
-    lassign [$inst getLocation] x y
-    set centre [expr {double($x) / $dbu + $half}]
-    set column [expr {round(($centre - $core_x - $strap_centre) / $strap_pitch)}]
-    set target [expr {$core_x + $strap_centre + $column * $strap_pitch - $half}]
-    $inst setLocation [expr {round($target * $dbu)}] $y
-    incr aligned
-}
-puts "cts_post: $aligned leaf buffers put over an M5 strap pair"
-
 global_connect
 detailed_placement
 
 # Stitch the chains again, now keyed by the tree's leaves
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Give the trunks, the clock nets that drive tree buffers alone, their
-# non-default rule
+# Give the trunks, the clock nets from the port or a tree buffer that drive
+# tree buffers alone, their non-default rule. A clock gate's net to the
+# buffers behind it is short and stays on the default rule.
 set trunks 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads 0
     set buffers 0
+    set gated 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
+        if {[$iterm isOutputSignal]} {
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+            continue
+        }
         incr loads
         if {[string match clkbuf* [[$iterm getInst] getName]]} { incr buffers }
     }
-    if {$loads > 0 && $loads == $buffers} {
+    if {!$gated && $loads > 0 && $loads == $buffers} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunks
     }

@@ -15,3 +15,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "cts_pre: [llength $::macro_clock_pins] macro clock pins taken off the clock net"
+
+# Give the inferred clock gates the drive of an ICGx4. ICGx1 to ICGx5 have
+# the same 2.2 fF clock pin and 0.04 um2 apart in area, so the stronger
+# gate costs the free-running tree nothing and drives its registers with
+# fewer buffers behind it. The divider's gate and the spare gates stay.
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+    set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+        if {[string match u_clock_div* [$inst getName]] || [string match spare_* [$inst getName]]} continue
+        $inst swapMaster $gate_master
+        incr resized
+    }
+    puts "cts_pre: $resized clock gates resized to $::env(CLOCK_GATE_CELL)"
+}
