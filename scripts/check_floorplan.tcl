@@ -283,7 +283,7 @@ note "ports by edge: $counts"
 # Follow each chain from its scan_in port over SI pins, through any buffers
 # and inverters that placement repair put on the way, to its scan_out port.
 proc repeater {master} {
-    return [regexp {^(BUF|HB|INV)} [$master getName]]
+    return [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]
 }
 proc scan_sinks {net} {
     set sinks {}
@@ -297,7 +297,7 @@ proc scan_sinks {net} {
         } elseif {[repeater $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set inverts [string match INV* [$master getName]]
+                    set inverts [regexp {^(INV|CKINV)} [$master getName]]
                     foreach sink [scan_sinks [$output getNet]] {
                         lappend sinks [lreplace $sink 2 2 [expr {[lindex $sink 2] ^ $inverts}]]
                     }
