@@ -8,7 +8,8 @@ pins against the floorplan, budgets across boundaries and corners, the clock
 and power plans, the design's hazards) and reported only faults that they
 could show. Rows S1 to S8 and M1 to M6 are their findings, and the plan was
 changed as each row says. A second review of the settled design found the
-faults in rows R1 to R6.
+faults in rows R1 to R6. A third review, of release 1.1's clock tree, clock
+gating and spare cells, found the faults in rows C1 to C7.
 
 Tests are named by their testbench run (``+test=NAME``). The four-state reset
 check and the utilization script are the project's scripts, and the other
@@ -231,3 +232,74 @@ checks are sign-off's.
        prefetches not yet offered are discarded. FLUSH_BUSY stays high until
        every cancelled request has been answered.
      - ``+test=tlb``.
+   * - C1
+     - A later change uses a spare clock gate for eight chained flops and
+       leaves its SE pin on the tie-low net. In the shift mode its enable
+       comes from logic that the shifting flops drive, so the gate closes in
+       some cycles and every chain through those flops loses pulses. A spare
+       flop put into use stays off every chain.
+     - Moderate
+     - The specification and the integration notes say that a spare gate or
+       flop put into use gets its SE pin on ``scan_en``, and a spare flop is
+       spliced into the nearest chain by cutting one QN to SI link, before
+       the changed layout is signed off in both modes.
+     - A metal change's own sign-off and scan shift check. No change uses a
+       spare yet.
+   * - C2
+     - The chip's tree scales from SS to FF by 0.60 and the block's by 0.63
+       (225.6 and 142.4 ps). Balanced at SS only, the block's registers clock
+       7 ps late at FF against the chip's, and the narrowest port hold path
+       (+3.4 ps) fails.
+     - Moderate
+     - The integration notes ask for the balance at each corner, setup with
+       the SS view and hold with the FF view, and list the thinner hold
+       margin among the known limits.
+     - The chip's flat hold check with the FF views. Not run by the block.
+   * - C3
+     - The keep-out for the gap between the candidate queue and the TLB
+       covers only y below 30 um, so the cluster for grid point (50, 50) sits
+       between the queue and the TLB's low way, and the clusters for (10, 10)
+       and (10, 50) end about 1 um from the queue's halo, beside the 1.1
+       worst VSS point.
+     - Minor
+     - None in this release. The clusters add 0.15 uW, no drop near them is
+       above its 1.0 value, and the gap's router load stays below 100%. The
+       specification states the keep-out as built.
+     - ``scripts/ir_spots.py --against`` and the global router's report in
+       run 010.
+   * - C4
+     - The specification said that every spare is kept from later
+       optimization, but the spare flops carry no dont_touch, because the
+       tree step stops on a dont_touch flop.
+     - Minor
+     - The specification says so. All 17 spare flops reach the routed layout
+       in run 010.
+     - The scan-shift check, which counts the spare flops of the routed
+       netlist.
+   * - C5
+     - The integration notes gave the macros 12.15 mW "at 2.0, 1.5 and
+       1.0 mW each", which add up to 12.0 mW.
+     - Minor
+     - The notes say that the other 0.15 mW is the switching power of the
+       macros' output nets, which sign-off counts with the macros.
+     - The power check of run 010.
+   * - C6
+     - By the ratio of clock pin loads alone (2.2 against 0.49 fF), a gate of
+       3 or 4 flops adds as much load to the free-running tree as it removes.
+     - Minor
+     - None. A gated flop also saves its own clock-edge power while closed
+       (1.32 against 0.31 uW on average at the virus workload), so a gate's
+       1.7 uW pays from two flops. The specification now gives these
+       figures.
+     - The instance power of run 008's sign-off, split by gated and ungated
+       flops in run 009.
+   * - C7
+     - The documents gave the clock power as 4.43 and 3.5 mW without saying
+       which figure the target applies to, and a flow comment gave 250 ps
+       for the tree.
+     - Minor
+     - 4.43 mW is sign-off's clock power (the target's figure), 3.52 mW the
+       clock network group without the register pins' wire share. The
+       comment gives 230 ps.
+     - Documents only.
+

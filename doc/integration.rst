@@ -173,14 +173,14 @@ analysis, since the kit's SRAM views have no power.
    * - Share
      - Virus workload (mW)
      - Of the total
-   * - Standard cells (clock tree 7.69 mW)
-     - 17.06
-     - 58%
-   * - Macros (9, at 2.0, 1.5 and 1.0 mW each)
-     - 12.16
-     - 42%
+   * - Standard cells (sign-off clock power 4.43 mW)
+     - 13.76
+     - 53%
+   * - Macros (9, at 2.0, 1.5 and 1.0 mW each, and 0.15 mW on their output nets)
+     - 12.15
+     - 47%
    * - Total
-     - 29.22
+     - 25.91
      - 100%
 
 The sustained workload that measures the block's throughput is the same run,
@@ -190,7 +190,7 @@ most standard-cell power (the project's own virus check).
 The block is signed off for a static drop of at most 3% per rail at 1.25
 times the virus power, judged as 2.4% at the virus power itself. That figure
 runs from the bumps to the cell rails inside the block, with each bump taken
-as an ideal source. The block itself uses 0.70% on VDD and 0.89% on
+as an ideal source. The block itself uses 0.67% on VDD and 0.86% on
 VSS at 1.25 times the virus power, so the levels above it (package, bumps
 and any chip metal in series with them) may take what is left of the
 chip-wide limit after this share. Do not join the block's M8 or M9 straps to
@@ -218,17 +218,20 @@ views hold the same delays in their arcs.
      - Latest sink (ps)
      - Mean at the registers (ps)
    * - Slow (SS)
-     - 328.4
-     - 402.0
-     - 381.6
+     - 196.3
+     - 244.0
+     - 225.6
    * - Fast (FF)
-     - 171.4
-     - 218.3
-     - 202.4
+     - 122.8
+     - 158.8
+     - 142.4
 
 Balance the chip's tree so that the clock reaches the ``clk`` pin of every
 copy at the same time as the sinks that talk to the copy's ports, less the
-block's mean insertion delay. The port budgets already count from that mean,
+block's mean insertion delay, at each corner. The block's tree scales from
+SS to FF by 0.63, and its narrowest port hold path has 3.4 ps at FF, so a
+chip tree that scales otherwise must be checked for hold with the FF view,
+and for setup with the SS view. The port budgets already count from that mean,
 so a copy whose pin sees the chip's own sinks' arrival minus the mean delay
 meets them as closed.
 
@@ -328,7 +331,24 @@ The four reset synchronizer flops (``stage1_q`` and ``stage2_q`` in
 ``u_core_reset_sync`` and in ``u_ctrl_reset_sync``) are not on any chain. A
 pattern controls each domain's reset through its pin, and a change reaches the
 logic two clock pulses later. During capture, hold ``ctrl_phase`` low, so that
-the control clock gate passes each pulse of ``clk``.
+the control clock gate passes each pulse of ``clk``. The 17 spare flops
+(``spare_flop_<n>``) are on no chain, and their clock and inputs are tied
+low, so a pattern treats them as constants.
+
+
+Spare cells
+===========
+
+Every copy carries 17 clusters of spare cells on a 40 um grid, for changes
+that need new metal only. Each cluster holds a NAND2, a NOR2, an inverter, a
+buffer, an AOI21, an OAI21, an AO22 (a 2:1 mux with the cluster's inverter on
+the select), a scan flop and a clock gate, all with their inputs on the
+cluster's tie-low cell (``spare_tie_<n>``, net ``spare_low_<n>``). The
+specification lists the grid and the points left out. To use a spare, cut its
+inputs from ``spare_low_<n>``, connect them and its output in metal, put the
+SE pin of a spare gate or flop on ``scan_en``, splice a spare flop into the
+nearest chain by cutting one QN to SI link, and run the block's sign-off on
+the changed layout in both modes. The set leaks 0.15 uW at TT.
 
 
 Hand-off views
@@ -386,7 +406,7 @@ arrival at every corner, so the budgets follow the block's tree as in
 sign-off. Read these files with the routed netlist, because the reference
 pins lie inside the block. A timer that ignores ``-reference_pin`` counts the
 budgets from the block's clock pin instead, and so misplaces every port's
-window by the mean insertion delay (some 370 ps at SS).
+window by the mean insertion delay (some 220 ps at SS).
 
 At SS the written files time the block exactly as the block's own sign-off.
 At FF, sign-off counts from the register nearest the FF mean, which is

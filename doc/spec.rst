@@ -569,7 +569,8 @@ which have only an inverting output, so a chain can invert. The layout flow
 swaps them in and stitches 16 chains by location after global placement,
 balanced to within one flop, from ``scan_in[i]`` to ``scan_out[i]``. The four
 reset synchronizer flops stay off the chains, so that a test controls each
-domain's reset from its pin and not from shifted data.
+domain's reset from its pin and not from shifted data. The 17 spare flops
+(see Spare cells) stay off the chains too.
 
 
 Floorplan
@@ -752,12 +753,17 @@ Signals route on M1 to M7. Via cut pitches follow the kit's rules.
 The drop at a cell is set mostly by how far its current runs along the
 0.018 um M1 and M2 rails to an M5 via stack, up to 2.7 um at the regular
 5.4 um pitch. The worst cells are those that switch every cycle, the tree
-buffers above all. That is why every leaf buffer of the tree is placed over
-an M5 strap pair, and why the narrow edge channels, where clock buffers sit far from
-their rail's bumps, get the extra M5 straps. With both, sign-off's drop at
-the virus power is at most 0.56% on VDD and 0.71% on VSS (0.70% and 0.89%
-at 1.25 times the power), against 0.71% and 0.86% before (run 007). The
-worst VSS point is the candidate queue's own supply pin.
+buffers above all. That is why the narrow edge channels, where clock
+buffers sit far from their rail's bumps, get the extra M5 straps. Release
+1.0 also placed every leaf buffer over an M5 strap pair. The 1.1 tree draws
+less (its clock network group takes 3.52 mW against 6.78 mW, and
+sign-off's clock power, which adds the register pins' wire share, 4.43 mW
+against 7.69 mW), and without that move
+no spot of the 1.0 worst-five tables is above its 1.0 value. Sign-off's
+drop at the virus power is at most 0.54% on VDD and 0.69% on VSS (0.67% and
+0.86% at 1.25 times the power), against 0.56% and 0.71% in 1.0 (run 010).
+The worst VSS point is the candidate queue's own supply pin, and the worst
+VDD point a leaf buffer of the tree beside the queue.
 
 The virus current was expected to gather at the inner corner, where the
 loop's logic and clock buffers crowd beside the notch, so the corner has
@@ -771,23 +777,105 @@ Clock tree
 ==========
 
 The tree has one root at ``clk``, which enters on the south edge in the channel
-between the TLB macros, under the inner corner. It is built on M5 to M7, with a
-non-default rule (double width and spacing) on the trunk levels. The skew bound
-given to the tree builder is 40 ps, because the 5% derates alone spread a
-340 ps tree by about 34 ps. The macros' clock pins hang on the register tree,
-not on a separate tree: each gets a buffer of its own, a twin of the nearest
-ungated leaf buffer, fed one level above that leaf to make up for the
-macro's pin and wire.
+between the TLB macros, under the inner corner. It is built of SLVT buffers,
+BUFx4 to BUFx24, with a BUFx24 at the root, on M5 to M7, and the trunk nets
+(those from the port or a tree buffer that drive only tree buffers) get a
+non-default rule of double width and spacing. At SS the SLVT buffers set the
+insertion delay: the same tree in the libraries' mixed threshold voltages came
+to 390 ps. The trunks carry the long wires from the port across the L, where
+M5's 19 ohm/um makes the wire's own delay count. The double width halves
+their resistance and the double spacing holds their coupling down, and they
+are only 5% of the clock wire (1,490 of 29,150 um), so the rule costs little
+power.
 
+Synthesis gives every clock enable of 3 to 64 register bits one clock gate
+(624 gates for 11,285 bits, and the divider's gate). Before the tree is
+built, the gates are sized up from ICGx1 to ICGx4, which has the same 2.2 fF
+clock pin, so that a gate drives its registers with few buffers behind it. A
+gate costs about 1.7 uW at the virus workload, its 2.2 fF clock pin on the
+free-running tree and its own latch, while each register that it holds
+still saves most of its clock-edge power (1.32 uW clocked against 0.31 uW
+gated, on average), so a gate pays from two registers on. Leaves drive up to 40 sinks, and the skew bound given to the tree
+builder is 40 ps, because the 5% derates alone spread a 230 ps tree by about
+23 ps.
+
+The macros' clock pins hang on the register tree, not on a separate tree:
+each gets a buffer of its own, a twin of the nearest ungated leaf buffer,
+fed one level above that leaf to make up for the macro's pin and wire.
 The ``ctrl_clk`` gate (``u_clock_div/u_gate/u_cell``) sits beside Control and
 is a node of the ``clk`` tree. The tree is balanced through it, because the
 paths between the two domains are timed as synchronous and need the same
 skew bound. Once the tree is built, its buffers are moved 12 um clear of the
-inner corner and each leaf buffer is placed over an M5 strap pair, and the
-tree is evened out by skew again before timing repair. Moving the upper
-levels' buffers onto the straps as well spread the arrivals by 11 ps more. A placement blockage during
-the tree step would also evict the loop's own logic when the tree is
-legalized.
+inner corner, and the tree is evened out by skew again before timing repair.
+A placement blockage during the tree step would also evict the loop's own
+logic when the tree is legalized. The leaf buffers are not moved onto the
+M5 straps: with the smaller tree, no drop near the 1.0 hot spots exceeds its
+earlier value without that move.
+
+
+Spare cells
+===========
+
+The block is placed 48 times, so later changes should need new metal only.
+A spare cluster is placed on a 40 um grid from (10, 10) um over the L,
+17 clusters in all. A grid point gets no cluster where it falls in the
+notch, in a macro's 2 um halo, within 15 um of the inner corner, in the
+channel between the TLB ways or in the gap between the candidate queue and
+the TLB, which are the router's tightest areas and the IR hot spots of the
+1.0 layout. Two points shift to the nearest free row: (166.2, 89.9) um, off
+the issue filter's east bank, and (49.4, 170.1) um, off the second
+recent-table macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Kind
+     - Cell
+     - Count
+   * - Tie-low (drives the cluster's inputs)
+     - TIELOx1_ASAP7_75t_L
+     - 17
+   * - NAND2, NOR2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 17 each
+   * - Inverter, buffer
+     - INVx1_ASAP7_75t_L, BUFx2_ASAP7_75t_L
+     - 17 each
+   * - AOI21, OAI21
+     - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - 17 each
+   * - 2:1 mux (AO22 with the cluster's inverter on the select)
+     - AO22x1_ASAP7_75t_L
+     - 17
+   * - Scan flop
+     - SDFHx1_ASAP7_75t_L
+     - 17
+   * - Clock gate
+     - ICGx1_ASAP7_75t_R
+     - 17
+
+The kit has no 2:1 mux cell, so an AO22 with the cluster's inverter stands
+in for one. Every input of a cluster, the flop's clock and the gate's clock
+included, is tied to the cluster's tie-low cell, and the outputs are open.
+The spares are created after timing repair and before legalization and are
+named ``spare_<kind>_<n>``. All but the flops are kept from every later
+optimization step by dont_touch. The flops carry none, because the tree step
+stops on a dont_touch flop, and all 17 reach the routed layout. The spare
+flops stay off the scan chains and out of the clock tree, because a spare
+flop on a chain or a clock would be a register that the RTL does not have.
+The set leaks about 0.15 uW at TT.
+
+A change that puts a spare gate or flop into use must connect its SE pin to
+``scan_en``, and splice a spare flop into the nearest chain by cutting one
+QN to SI link, so that the shift mode still opens the gate and scans the
+flop. The changed layout is then signed off in both modes.
+
+The keep-out between the candidate queue and the TLB covers the gap's
+southern 30 um, where the 1.0 hot spots lay, so the cluster for (50, 50) um
+stands in the gap's northern end, and the clusters for (10, 10) and
+(10, 50) um stand about 1 um from the queue's halo. None of them raises a
+drop above its 1.0 value (run 010).
 
 
 Sizes and margins

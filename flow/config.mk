@@ -56,7 +56,7 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 
 # Clock tree: one root at clk, trunks on M5 to M7, timing repair only after
 # the SDC is read again with the tree. The bound is 40 ps, not 60, because
-# the 5% derates alone spread a 250 ps tree by another 25 ps. The tree is
+# the 5% derates alone spread a 230 ps tree by another 23 ps. The tree is
 # built of SLVT buffers, which took the mean insertion delay at SS from 390
 # to 270 ps against the libraries' mixed threshold voltages, and its leaves
 # drive up to 40 sinks.

@@ -101,3 +101,13 @@ of the routed layout.
      - 0
      - 15,453.8
      - 52.8%
+   * - 009
+     - clock-rework
+     - GDS on variants, sign-off slack, electrical, power and IR on variants
+     - +26.0
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 14,932.8
+     - 51.1%
