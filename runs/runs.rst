@@ -111,3 +111,13 @@ of the routed layout.
      - 0
      - 14,932.8
      - 51.1%
+   * - 010
+     - release-1.1
+     - GDS, whole sign-off, own checks and the release bars
+     - +26.0
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 14,932.8
+     - 51.1%

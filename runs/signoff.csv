@@ -2,16 +2,16 @@ name,figure,value
 glomma_cdp,bench_fill_to_request_cycles,9
 glomma_cdp,bench_fills_per_kcycle,1000
 glomma_cdp,bench_prefetches_per_kcycle,1000
-glomma_cdp,cell_area_um2,9662.47
+glomma_cdp,cell_area_um2,9141.49
 glomma_cdp,core_area_um2,39275.3
 glomma_cdp,die_area_um2,40136.1
 glomma_cdp,excepted_endpoints,4
 glomma_cdp,exceptions,4
-glomma_cdp,hold_slack_ns,0.00653
+glomma_cdp,hold_slack_ns,0.003359
 glomma_cdp,max_delays_ns,0.943
 glomma_cdp,period_ns,0.943
-glomma_cdp,power_mw,29.2182
-glomma_cdp,setup_slack_ns,0.023688
-glomma_cdp,synth_cells,50220
-glomma_cdp,timed_endpoints,57586
-glomma_cdp,wire_length_um,416813
+glomma_cdp,power_mw,25.9135
+glomma_cdp,setup_slack_ns,0.026031
+glomma_cdp,synth_cells,49203
+glomma_cdp,timed_endpoints,54416
+glomma_cdp,wire_length_um,422914
