@@ -302,14 +302,20 @@ each request that it has taken.
 To run the memory test, write BIST_START while BIST_BUSY is 0. The pipeline
 stops for about 2,565 cycles plus one timeout. BIST_DONE and BIST_FAIL give the
 result, and BIST_RESULT names the failing macros, one bit each in the order
-of the specification's macro table. A failed test does not stop the block:
-the pipeline runs again on all nine macros, the failing ones included, and
-the result stays until the next BIST start or core reset. Software that
-finds BIST_FAIL set should clear CTRL.ENABLE, so that the scanner takes no fills,
-since a failing table can give wrong candidates. The startup clear after a
-core reset compares nothing, so run a test from COMMAND to check the
-macros.
+of the specification's macro table.
 
+From release 1.2 on, a failed test stops the block by itself. RUNNING rises
+after the wait as usual, but the scanner takes no fill, so the block sends no
+prefetch request until a later test passes or a core reset clears the result.
+STATUS reads 0xD while the block is stopped. CTRL.ENABLE keeps the value that
+you wrote and applies again once the stop has ended, and a control reset does
+not end the stop. The startup clear after a core reset compares nothing and
+clears BIST_RESULT, so run a test from COMMAND after every core reset: a copy
+with a bad macro prefetches from the end of startup until that test fails.
+
+In release 1.1 a failed test does not stop the block. The pipeline runs again
+on all nine macros, the failing ones included, so software that finds
+BIST_FAIL set must clear CTRL.ENABLE to stop the scanner.
 
 Scan
 ====

@@ -308,8 +308,9 @@ Valid-only channels
 
 The fill and demand channels have no ready. A beat is taken at each rising
 edge of ``clk`` at which its valid is high, the core domain is out of reset and
-``STATUS.RUNNING`` is 1. A fill also needs ``CTRL.ENABLE`` to be 1. Any other
-beat is ignored and counted nowhere. The L2 can send a fill and a demand access
+``STATUS.RUNNING`` is 1. A fill also needs ``CTRL.ENABLE`` to be 1 and, from
+release 1.2 on, ``BIST_RESULT`` to be zero. Any other beat is ignored and
+counted nowhere. The L2 can send a fill and a demand access
 in each cycle.
 
 Valid/ready channels
@@ -461,14 +462,18 @@ does not define read as 0 and ignore writes.
      - 0x1
      - Bit 0 ENABLE: the scanner takes fills. With ENABLE at 0 fills are
        ignored and in-flight entries expire by timeout. Demand accesses and
-       the rest of the pipeline go on.
+       the rest of the pipeline go on. From release 1.2 on, the scanner also
+       takes no fill while BIST_RESULT is not zero, and ENABLE still reads
+       back what was written.
    * - 0x008
      - STATUS
      - RO
      - 0x42 in core reset
      - Bit 0 RUNNING, bit 1 BIST_BUSY, bit 2 BIST_DONE, bit 3 BIST_FAIL (any
        bit of BIST_RESULT), bit 4 PHASE_ERROR (sticky), bit 5 FLUSH_BUSY,
-       bit 6 CORE_RESET (the core domain is in reset).
+       bit 6 CORE_RESET (the core domain is in reset). From release 1.2 on,
+       RUNNING and BIST_FAIL both at 1 (0xD with BIST_DONE) mean that the
+       block is stopped after a failed test.
    * - 0x00C
      - COMMAND
      - WO
@@ -504,7 +509,8 @@ does not define read as 0 and ignore writes.
      - 0x0
      - Bits 8:0, one fail bit a macro: 0 RPT0, 1 RPT1, 2 SCORE, 3 QUEUE0,
        4 QUEUE1, 5 TLB0, 6 TLB1, 7 FILTER0, 8 FILTER1. Cleared by a BIST
-       start and by a core reset.
+       start and by a core reset. From release 1.2 on, any bit set stops the
+       scanner.
    * - 0x100 + 4i
      - COUNTER[i]
      - RO
@@ -788,6 +794,45 @@ which a beat still offered on the prefetch port transfers. RUNNING rises at
 edge ``max(s + 2,565, h) + TIMEOUT``. All macro rows are zero afterwards, as
 after startup.
 
+
+Stop after a failed test
+------------------------
+
+This behaviour is that of release 1.2. In release 1.1 the block runs on after
+a failed test as after a passed one.
+
+A test that finds a fault ends at edge ``s + 2,565`` with BIST_FAIL at 1, and
+RUNNING rises ``TIMEOUT`` cycles later as above. From then on the block is
+stopped: no fill is taken, so no candidate, TLB request or prefetch request
+arises from one. The stop lasts until the next BIST start or core reset.
+STATUS reads 0xD while the block is stopped (0x2D while cancelled TLB requests
+are still outstanding). These cases follow:
+
+- The first fill offered at the edge after RUNNING rises, and every later
+  one, is ignored and counted nowhere. EV_FILL does not count.
+- Demand accesses are taken from RUNNING's rise and counted, the learning
+  rounds go on, and the counters keep counting.
+- The responses to the TLB requests that the test cancelled are taken from
+  RUNNING's rise, discarded and counted in EV_TLB_RESP_DISCARD, and
+  FLUSH_BUSY falls once they are in.
+- A beat that the prefetch port offered with ``pf_ready`` low when the test
+  started stays until it transfers, which may be during the test or after
+  it. No other prefetch request transfers after the test.
+- A BIST start during the ``TIMEOUT`` wait after a failed test is taken. At
+  its edge ``s`` BIST_RESULT is cleared and the new test runs. If it passes,
+  fills are taken again from the edge after RUNNING rises.
+- A fill sampled at the edge ``s`` of a BIST start during a stop is ignored.
+- A BIST start during a stop is taken as at any other time. A passing test
+  ends the stop, and a failing one keeps the block stopped with the new
+  BIST_RESULT.
+- A core reset during a test ends the test, and one during a stop ends the
+  stop. Either clears BIST_RESULT, and after startup the block takes fills
+  again, because the startup clear compares nothing.
+- A control reset alone during a stop returns CTRL.ENABLE to 1 and leaves
+  the stop in place, because BIST_RESULT is in the core domain.
+- A write to CTRL.ENABLE during a stop is stored and reads back as written.
+  The value applies to fills once a passing test or a core reset has ended
+  the stop.
 
 In-flight timeout
 =================

@@ -477,15 +477,32 @@ A BIST start is ignored while the engine is busy, during the startup clear and
 during a test with their drain cycles. A start during the ``TIMEOUT`` wait is
 taken, and the wait is then run again after the new test.
 
-A failed test does not stop the block. The engine waits, and the pipeline runs
-again as after a passed test, with all nine macros in use, the failing ones
-included, whose rows need not be zero. ``BIST_RESULT`` keeps its bits, and
-``STATUS.BIST_FAIL`` (any bit of ``BIST_RESULT``) and ``STATUS.BIST_DONE`` stay
-set, until the next BIST start clears them, so a later test that passes leaves
-``BIST_RESULT`` zero. A core reset clears them too. The startup clear compares
-nothing, so after a core reset ``BIST_RESULT`` stays zero until a test started
-from the COMMAND register fails.
+A failed test stops the block from release 1.2 on. From the edge at which a
+test ends with any bit of ``BIST_RESULT`` set until the next BIST start or
+core reset, the scanner takes no fill, so no new candidate, translation or
+request arises. The engine still waits ``TIMEOUT`` cycles and sets
+``STATUS.RUNNING``, and the rest of the block runs as after a passed test:
+in-flight entries expire by timeout, demand accesses train the slot filter,
+the counters count, and the responses to the TLB requests that the test
+cancelled are taken and discarded. A beat that the prefetch port already
+offered when the test started stays until its handshake, so that one request
+can still transfer after the test (a valid/ready port cannot withdraw a
+beat). ``BIST_RESULT`` keeps its bits, and ``STATUS.BIST_FAIL`` (any bit of
+``BIST_RESULT``) and ``STATUS.BIST_DONE`` stay set, until the next BIST start
+clears them. A later test that passes, or a core reset, restores operation.
+The startup clear compares nothing, so after a core reset ``BIST_RESULT``
+stays zero and the block prefetches until a test started from the COMMAND
+register fails.
 
+The stop gates the scanner's enable, after its branch to the CTRL read-back:
+a fill is taken when ``fill_valid``, ``STATUS.RUNNING`` and ``CTRL.ENABLE``
+are 1 and ``BIST_RESULT`` is zero. ``CTRL.ENABLE`` itself reads back what was
+written, and a control reset, which returns it to 1, leaves the stop in
+place.
+
+In release 1.1 a failed test does not stop the block. The pipeline runs again
+on all nine macros, the failing ones included, and only software that clears
+``CTRL.ENABLE`` stops the scanner.
 
 Clocks and resets
 =================
