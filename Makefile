@@ -10,6 +10,12 @@ RTL := rtl/cdp_pkg.sv $(filter-out rtl/cdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_KINDS := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
 KIT_LIBS := $(foreach kind,$(MACRO_KINDS),$(BUILD)/kit/$(kind).lib)
 
+# Release 1.2 change: a patched copy of the RTL, testbench and model
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/stop.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
 # Layout flow
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/glomma_cdp/$(VARIANT)
@@ -19,7 +25,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit synth floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
+.PHONY: all kit synth eco-sources eco-synth eco-layout eco-timing floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
 	signoff check-floorplan place-checks own-checks clock-report power-groups mutant-proofs ci clean
 
 include tools/equivalence.mk
@@ -38,6 +44,26 @@ $(BUILD)/synth/glomma_cdp.v: $(RTL) constraints/func.sdc tools/synth.tcl $(KIT_L
 	KIT_DIR=$(BUILD)/kit $(call synthesize,$(BUILD)/synth,constraints/func.sdc,$(RTL)) \
 		> $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	@$(call synth_summary,$(BUILD)/synth/synth.log)
+
+# Copy the 1.1 sources and apply the change's patches in order
+eco-sources: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(RTL) $(wildcard tb/*.sv tb/*.svh tb/macros/*) model/cdp_model.sv $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: $$patch"; \
+		patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+# Synthesis of the patched RTL, the reference of the changed layout
+eco-synth: $(ECO)/synth/glomma_cdp.v
+$(ECO)/synth/glomma_cdp.v: $(ECO_SRC)/applied constraints/func.sdc tools/synth.tcl $(KIT_LIBS)
+	mkdir -p $(ECO)/synth
+	KIT_DIR=$(BUILD)/kit $(call synthesize,$(ECO)/synth,constraints/func.sdc,$(ECO_RTL)) \
+		> $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
+	@$(call synth_summary,$(ECO)/synth/synth.log)
 
 # Seed the flow with the synthesized netlist and the functional constraints.
 # The flow is told that these two files are old, so remove every later
@@ -64,6 +90,40 @@ route: $(FLOW_SEED)
 	$(FLOW) route
 final: $(FLOW_SEED)
 	$(FLOW) finish
+
+# Release 1.2 change in metal only. It starts from the 1.1 layout that make
+# final rebuilds, which must be the recorded one, and ends as a layout
+# variant of its own, reported and streamed by the flow.
+BASE_RESULTS := $(FLOW_WORK)/results/asap7/glomma_cdp/main
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/glomma_cdp/eco
+ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NETLIST=$(NETLIST) KIT_DIR=$(BUILD)/kit \
+	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+eco-layout: final
+	mkdir -p $(ECO_RESULTS)
+	DB=$(BASE_RESULTS)/6_final.odb DEF=$(ECO_RESULTS)/base_check.def \
+		$(call layout_script,flow/write_def.tcl) > $(ECO_RESULTS)/base_check.log 2>&1
+	for def in $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/base_check.def; do \
+		sum=$$(grep -v '^#' $$def | sha256sum | cut -d' ' -f1); \
+		if [ "$$sum" != "$$(cat eco/base.sha256)" ]; then \
+			echo "eco-layout: FAIL, $$def is not the recorded 1.1 layout"; exit 1; \
+		fi; \
+		echo "eco-layout: $$def is the recorded 1.1 layout"; \
+	done
+	BASE_DB=$(BASE_RESULTS)/6_final.odb ECO_DB=$(ECO_RESULTS)/6_1_fill.odb NET_LAYERS_TCL=$(NET_LAYERS_TCL) \
+		$(call layout_script,eco/stop_eco.tcl) > $(ECO_RESULTS)/stop_eco.log 2>&1 \
+		|| (tail -20 $(ECO_RESULTS)/stop_eco.log; exit 1)
+	grep "^stop_eco:" $(ECO_RESULTS)/stop_eco.log
+	cat $(BASE_RESULTS)/6_final.sdc constraints/func_eco.sdc > $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(BASE_RESULTS)/bumps.toml $(ECO_RESULTS)/bumps.toml
+	$(ECO_FLOW) do-6_report do-gds
+
+# Timing of the changed layout through its new gates, at SS and FF
+eco-timing:
+	DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef KIT_DIR=$(BUILD)/kit \
+		SDC_FILES="constraints/func.sdc constraints/func_eco.sdc" \
+		$(call layout_script,eco/eco_timing.tcl)
 
 # Placed layout as DEF, for sign-off's early run and for pictures
 placed-def:
