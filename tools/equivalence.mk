@@ -1,19 +1,25 @@
 # Equivalence of the placed netlist and the RTL
 
 EQUIV_DB ?= $(FLOW_RESULTS)/3_place.odb
-EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
+EQUIV_NAME ?= eqcheck
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/$(EQUIV_NAME)
+# A netlist to prove in place of the placed database's, the RTL and the
+# synthesis hints
+EQUIV_NETLIST ?=
+EQUIV_SOURCES ?= $(RTL)
+EQUIV_HINTS ?= $(BUILD)/synth/hints
 EQUIV_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # A sed script applied to the netlist, for the check's own bad input
 EQUIV_EDIT ?=
 
-.PHONY: equivalence
+.PHONY: equivalence eco-equivalence
 equivalence: $(KIT_LIBS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib
 
 # Write the placed netlist and take its scan outputs off
-	tools/write_netlist.sh $(EQUIV_DB) $(EQUIV_DIR)/in/placed.v
-	sed -E -e '/^ +scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+	$(if $(EQUIV_NETLIST),cp $(EQUIV_NETLIST),tools/write_netlist.sh $(EQUIV_DB)) $(EQUIV_DIR)/in/placed.v
+	sed -E -e '/^ +scan_out,$$/d' -e 's/, scan_out\);$$/);/' -e 's/^ +output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 		$(if $(EQUIV_EDIT),-f $(EQUIV_EDIT)) $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
 	! grep -q 'output .*scan_out' $(EQUIV_DIR)/in/net.v
 
@@ -29,12 +35,17 @@ equivalence: $(KIT_LIBS)
 # Write the reference from the RTL and copy the synthesis hints beside it
 	$(SYNTH_TOOL) ref --top glomma_cdp --remove-port scan_out \
 		$(foreach lib,$(EQUIV_DIR)/in/lib/SEQ_RVT.lib $(KIT_LIBS),--lib $(lib)) \
-		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
-	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/in/hints
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_SOURCES)
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 
 # Prove, from the real folder, since the checker refuses paths through links
 	libraries=$$(cd $(EQUIV_DIR) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -); \
 		sed "s|LIBRARIES|$$libraries|" tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml; code=$$?; \
 		if [ $$code -ne 0 ]; then echo "equivalence: FAIL, exit $$code, see $(EQUIV_DIR)/report.json"; exit 1; fi
-	@echo "equivalence: PASS, placed netlist equal to the RTL"
+	@echo "equivalence: PASS, $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),placed netlist) equal to the RTL"
+
+# Synthesis of the patched RTL of release 1.2, proved equal to that RTL
+eco-equivalence: $(ECO)/synth/glomma_cdp.v
+	$(MAKE) equivalence EQUIV_NAME=eqcheck_eco EQUIV_NETLIST=$(ECO)/synth/glomma_cdp.v \
+		EQUIV_SOURCES='$(ECO_RTL)' EQUIV_HINTS=$(ECO)/synth/hints
