@@ -25,7 +25,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit synth eco-sources eco-synth eco-layout eco-timing floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
+.PHONY: all kit synth eco-sources eco-synth eco-layout eco-timing eco-checks floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
 	signoff check-floorplan place-checks own-checks clock-report power-groups mutant-proofs ci clean
 
 include tools/equivalence.mk
@@ -273,12 +273,30 @@ own-checks:
 	scripts/virus_power.sh || status=1; \
 	exit $$status
 
-# Whole sign-off from a clean build, then the project's own checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: final
+# The same checks on the changed layout of release 1.2, with the patched
+# sources
+eco-checks:
+	status=0; \
+	CHECKS=$(ECO)/checks DESIGN_JSON=eco/design.json FOUR_STATE_NETLIST=$(ECO)/synth/glomma_cdp.v \
+		scripts/four_state.sh || status=1; \
+	CHECKS=$(ECO)/checks scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
+	DEF=$(ECO_RESULTS)/6_final.def openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
+	DEF=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef \
+		openroad -exit -no_init scripts/clock_skew.tcl || status=1; \
+	CHECKS=$(ECO)/checks POWER_RESULTS=$(ECO_RESULTS) DESIGN_JSON=eco/design.json \
+		scripts/virus_power.sh || status=1; \
+	exit $$status
+
+# Whole sign-off from a clean build, of the 1.1 layout and of its 1.2
+# change, then the project's own checks on both. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+signoff: final eco-layout eco-synth
 	status=0; \
 	signoff run signoff/glomma_cdp.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/glomma_cdp_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Landing checks: the function checks, the flow through placement, the

@@ -2,15 +2,16 @@
 # Four-state check of the control outputs
 set -u
 cd "$(dirname "$0")/.."
-work=build/checks/four_state
+work=${CHECKS:-build/checks}/four_state
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-netlist=build/synth/glomma_cdp.v
+netlist=${FOUR_STATE_NETLIST:-build/synth/glomma_cdp.v}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$work"
 status=0
 
 # List the RTL. A file given as an argument stands in for the RTL file of
 # its name, which is how the check's own bad input is run.
-python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$work/design.txt" || exit 1
+python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design" > "$work/design.txt" || exit 1
 : > "$work/rtl.f"
 while read -r file; do
     for other in "$@"; do

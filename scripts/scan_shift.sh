@@ -2,7 +2,7 @@
 # Scan shift simulation of the placed netlist
 set -u
 cd "$(dirname "$0")/.."
-work=build/checks/scan_shift
+work=${CHECKS:-build/checks}/scan_shift
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 database=${SCAN_DB:-build/flow/results/asap7/glomma_cdp/main/3_place.odb}
 mkdir -p "$work"

@@ -4,8 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 results=${POWER_RESULTS:-build/flow/results/asap7/glomma_cdp/main}
 design=${DESIGN_JSON:-design.json}
-config=signoff/glomma_cdp.toml
-work=build/checks/virus_power
+config=signoff/glomma_cdp.common.toml
+work=${CHECKS:-build/checks}/virus_power
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
@@ -23,7 +23,7 @@ done
 python3 - "$design" "$config" > "$work/runs.txt" <<'EOF' || fail "could not read the runs from $design"
 import json, sys, tomllib
 design = json.load(open(sys.argv[1]))
-workload = tomllib.load(open(sys.argv[2], "rb")).get("power", {}).get("workload", "")
+workload = tomllib.load(open(sys.argv[2], "rb"))["power"]["workload"]
 runs = [(args.replace("+", "").replace(" ", ","), args) for args in design["bench"]["plusargs"]]
 runs.sort(key=lambda run: workload not in (run[0], run[1]) and "workload" not in run[0])
 period = design["clocks"][0]["period_ns"]
@@ -40,7 +40,7 @@ sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$results/6_final.v" > "$work/netl
 python3 - "$design" > "$work/files.f" <<'EOF' || fail "could not list the bench files"
 import json, sys
 design = json.load(open(sys.argv[1]))
-print("+incdir+tb")
+print("\n".join("+incdir+" + folder for folder in design["bench"]["inc"]))
 print("\n".join(file for file in design["files"] if file.endswith("_pkg.sv")))
 if design.get("model"):
     print(design["model"])

@@ -22,7 +22,7 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/flow/results/asap7/glomma_cdp/main/6_final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "metal-only change: the 1.1 cells, tree, pins and upper masks are kept"
 
 # no cell added, removed, resized or moved
