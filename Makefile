@@ -25,7 +25,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit synth eco-sources eco-synth eco-layout eco-timing eco-checks floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
+.PHONY: all kit synth eco-sources eco-synth eco-layout eco-timing eco-checks eco-picture floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
 	signoff check-floorplan place-checks own-checks clock-report power-groups mutant-proofs ci clean
 
 include tools/equivalence.mk
@@ -136,13 +136,25 @@ placed-timing:
 		$(call layout_script,flow/placed_timing.tcl) > $(FLOW_RESULTS)/placed_timing.txt
 	grep -E "^(tns|wns|worst|failing)" $(FLOW_RESULTS)/placed_timing.txt
 
-# Layout pictures of the placed and the final block
+# Layout pictures of the placed and the final block, cells coloured by unit
 pictures:
 	mkdir -p $(BUILD)/pictures
 	for stage in 3_place 6_final; do \
 		DEF=$(FLOW_RESULTS)/$$stage.def PICTURE=$(BUILD)/pictures/glomma_cdp_$$stage.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl || exit 1; \
+		QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_overview.py || exit 1; \
 	done
+
+# Close-up of the 1.2 change: its routed DEF, the spares in use and the
+# nets that it changed
+ECO_SPARES ?= spare_nand2_5 spare_nor2_5
+ECO_NETS ?= eco_bist_failure eco_scan_enable _031675_ _010803_ _031584_ spare_low_5
+eco-picture:
+	mkdir -p $(BUILD)/pictures
+	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(BUILD)/pictures/glomma_cdp_eco.png \
+		SPARES='$(ECO_SPARES)' NETS='$(ECO_NETS)' TITLE='Release 1.2: stop after a failed memory test, in metal only' \
+		QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/eco_picture.py
+	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(BUILD)/pictures/glomma_cdp_eco_overview.png \
+		QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_overview.py
 
 # IR drop maps of the virus case, from a sign-off run's voltage files: at
 # the virus power against its 2.4% limit, and at 1.25 times it against the
