@@ -357,6 +357,44 @@ nearest chain by cutting one QN to SI link, and run the block's sign-off on
 the changed layout in both modes. The set leaks 0.15 uW at TT.
 
 
+Release 1.2
+===========
+
+Release 1.2 is the 1.1 layout with one change in metal: a failed memory test
+stops the scanner (see Programming and the interface's section on the stop).
+Every cell, the clock tree, the scan chains, the pins and the outline are
+those of 1.1, so the copies are placed as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change from 1.1
+   * - Masks
+     - M1, V1, M2, V2 and M3 change. On M1 only the landing pads of new V1
+       vias inside the cells' pins change. V3 and every layer above are
+       those of 1.1.
+   * - GDS
+     - New, for the five changed masks.
+   * - LEF abstract
+     - None. The file written from the 1.2 layout equals that of 1.1.
+   * - Netlist
+     - Two spare cells of cluster 5 are connected (``spare_nand2_5`` and
+       ``spare_nor2_5``), with two new nets, ``eco_bist_failure`` and
+       ``eco_scan_enable``, and the scanner's enable pin moves to the
+       second.
+   * - SPEF and timing views
+     - New, for the six changed nets. The port arcs are those of 1.1 (see
+       the release's run record).
+   * - Constraints
+     - The functional mode gains a two-cycle path from the test's result
+       registers to the scanner's first stage, inside the block. Port
+       budgets are unchanged.
+
+The release's make targets write the 1.2 views into ``build/views_eco/``
+(``make eco-views``) and check them as for 1.1 (``make eco-view-check``).
+
 Hand-off views
 ==============
 

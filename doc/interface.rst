@@ -650,7 +650,7 @@ candidates count at the end of their F3 cycle.
      - 0 to 1
    * - 21
      - EV_RPT_LOST_LOOKUP
-     - Demand lookups lost to a log that had waited eight cycles.
+     - Demand lookups lost to a log that had waited seven cycles.
      - 0 to 1
    * - 22
      - EV_RPT_LOST_LOG
@@ -974,8 +974,15 @@ subject to the same age rule as a stored entry, and the candidate is dropped.
 A lookup hits when its line is in the macro row or in any entry of the write
 buffer.
 
-When a write has waited eight cycles, it takes its bank in the next cycle in
-which a lookup wants the same bank. That lookup is not done. A demand lookup
+A waiting write takes its bank ahead of a lookup of the same bank once it
+has waited long enough: a recent-table log in its eighth cycle in the write
+buffer, and a filter insert in its ninth. The first of these cycles follows
+the edge that writes the entry into the buffer. A completion log enters the
+buffer at edge ``f + 3``, where ``f`` is the edge at which its fill is
+sampled, so with a lookup of its bank at every edge, the demand lookups
+sampled at edges ``f + 3`` to ``f + 9`` are done and the one sampled at edge
+``f + 10`` loses the bank to the log. A lookup that loses its bank is not
+done. A demand lookup
 counts in EV_RPT_LOST_LOOKUP and gives no credit, and a filter lookup counts in
 EV_FILTER_LOST_LOOKUP and lets the candidate on to the in-flight check.
 

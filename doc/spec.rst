@@ -213,7 +213,7 @@ each lookup, log or insert that is lost is counted.
        ``pline[28:9]`` (20 bits), slot (3), signature (8).
      - One demand lookup, one log
      - The lookup takes the bank. A log waits in an eight-entry write buffer
-       that lookups also search. A log that has waited eight cycles takes its
+       that lookups also search. A log that has waited seven cycles takes its
        bank ahead of the lookup, which then counts as a lost lookup and a
        miss. A log that finds the buffer full is dropped.
    * - Score table (``u_score``)
@@ -894,6 +894,61 @@ stands in the gap's northern end, and the clusters for (10, 10) and
 (10, 50) um stand about 1 um from the queue's halo. None of them raises a
 drop above its 1.0 value (run 010).
 
+
+Release 1.2 change
+==================
+
+Release 1.2 makes the block stop after a failed memory test (see BIST and
+startup) as a change in metal only on the 1.1 layout. The enable register
+(``u_ctrl.enable_q``) has only an inverted output, and its inverter drives
+one net that splits to the CTRL read-back and, 44 um to the west, to the
+NAND2 at the root of the scanner's load-enable tree. The nine result
+registers of the test (``u_bist.result_q``) already meet in one AND gate of
+their inverted outputs, whose output is high while no bit is set. The change
+puts two spares of cluster 5, at (131.2, 50.1) um and 9 um from the enable
+register, between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``spare_nand2_5``
+     - the no-failure net, on both inputs
+     - ``eco_bist_failure``, high after a failed test
+   * - ``spare_nor2_5``
+     - the enable register's inverted output and ``eco_bist_failure``
+     - ``eco_scan_enable``, to the NAND2's enable pin
+
+The NAND2 serves as the inverter, so that the cluster keeps its inverter and
+AO22 for a later mux. The old wire from the enable's inverter to the NAND2,
+which runs on M3 to M5, is cut at its east end on M2 and now carries
+``eco_scan_enable``, so the change draws new wire only on M2 and M3 and new
+vias only on V1 and V2. The layers from V3 up are those of 1.1.
+
+The test's result reaches the scanner's first-stage registers (``f1_*``)
+late, because its AND gate follows the result registers and the scanner's
+load-enable tree takes about 530 ps of the period. That path is given two
+cycles in the functional mode. The result changes only at a test's start,
+during the test and at a core reset, and RUNNING is low in the cycle after
+each such change, so no first-stage register loads in the cycle that would
+see the new value. An assertion beside the gate in the patched RTL checks
+this in every testbench run.
+
+After the change the clusters hold these spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Clusters
+     - Spares left
+   * - 5, at (131.2, 50.1) um
+     - inverter, buffer, AOI21, OAI21, AO22, scan flop and clock gate
+   * - the other 16
+     - all nine kinds beside the tie cell, as placed in 1.1
 
 Sizes and margins
 =================
