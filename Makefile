@@ -13,7 +13,7 @@ KIT_LIBS := $(foreach kind,$(MACRO_KINDS),$(BUILD)/kit/$(kind).lib)
 # Release 1.2 change: a patched copy of the RTL, testbench and model
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/stop.patch
+ECO_PATCHES := eco/stop.patch eco/reset_done.patch eco/bench.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 # Layout flow
@@ -25,7 +25,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit synth eco-sources eco-synth eco-layout eco-timing eco-checks eco-picture floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
+.PHONY: all kit synth eco-sources eco-synth eco-seeds eco-layout eco-timing eco-checks eco-picture \
+	eco-views eco-view-check eco-sdc-check floorplan place cts route final placed-def placed-timing pictures ir-maps views view-check sdc-check early \
 	signoff check-floorplan place-checks own-checks clock-report power-groups mutant-proofs ci clean
 
 include tools/equivalence.mk
@@ -45,9 +46,13 @@ $(BUILD)/synth/glomma_cdp.v: $(RTL) constraints/func.sdc tools/synth.tcl $(KIT_L
 		> $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	@$(call synth_summary,$(BUILD)/synth/synth.log)
 
-# Copy the 1.1 sources and apply the change's patches in order
+# Copy the 1.1 sources and apply the change's patches in order. The list of
+# patches is kept in a file that changes only with the list, so that a
+# shorter list rebuilds the copy too.
+ECO_LIST := $(ECO)/patches.txt
+$(shell mkdir -p $(ECO) && echo '$(ECO_PATCHES)' | cmp -s - $(ECO_LIST) || echo '$(ECO_PATCHES)' > $(ECO_LIST))
 eco-sources: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(RTL) $(wildcard tb/*.sv tb/*.svh tb/macros/*) model/cdp_model.sv $(ECO_PATCHES)
+$(ECO_SRC)/applied: $(RTL) $(wildcard tb/*.sv tb/*.svh tb/macros/*) model/cdp_model.sv $(ECO_PATCHES) $(ECO_LIST)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
@@ -64,6 +69,11 @@ $(ECO)/synth/glomma_cdp.v: $(ECO_SRC)/applied constraints/func.sdc tools/synth.t
 	KIT_DIR=$(BUILD)/kit $(call synthesize,$(ECO)/synth,constraints/func.sdc,$(ECO_RTL)) \
 		> $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
 	@$(call synth_summary,$(ECO)/synth/synth.log)
+
+# The patched testbench on four more seeds, each of which sets the traffic
+# and the block's start state. SEEDS="..." picks others.
+eco-seeds: $(ECO_SRC)/applied
+	CHECKS=$(ECO)/checks scripts/bench_seeds.sh
 
 # Seed the flow with the synthesized netlist and the functional constraints.
 # The flow is told that these two files are old, so remove every later
@@ -125,6 +135,23 @@ eco-timing:
 		SDC_FILES="constraints/func.sdc constraints/func_eco.sdc" \
 		$(call layout_script,eco/eco_timing.tcl)
 
+# Hand-off views of the changed layout, with the change's exception in its
+# functional constraints
+$(ECO)/constraints/func.sdc: constraints/func.sdc constraints/func_eco.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+$(ECO)/constraints/shift.sdc: constraints/shift.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+ECO_VIEW_ARGS = VARIANT=eco VIEWS=$(BUILD)/views_eco VIEW_SDC_DIR=$(ECO)/constraints \
+	IR_DIR=$(BUILD)/signoff/glomma_cdp-eco/ir IR_CONFIG=signoff/glomma_cdp_eco.toml
+eco-views: $(ECO)/constraints/func.sdc $(ECO)/constraints/shift.sdc
+	$(MAKE) views $(ECO_VIEW_ARGS)
+eco-view-check: $(ECO)/constraints/func.sdc $(ECO)/constraints/shift.sdc
+	$(MAKE) view-check $(ECO_VIEW_ARGS)
+eco-sdc-check: $(ECO)/constraints/func.sdc $(ECO)/constraints/shift.sdc
+	$(MAKE) sdc-check $(ECO_VIEW_ARGS)
+
 # Placed layout as DEF, for sign-off's early run and for pictures
 placed-def:
 	DB=$(FLOW_RESULTS)/3_place.odb DEF=$(FLOW_RESULTS)/3_place.def \
@@ -160,8 +187,9 @@ eco-picture:
 # the virus power against its 2.4% limit, and at 1.25 times it against the
 # requirement's 3%. Static drop scales with the current.
 IR_DIR ?= $(BUILD)/signoff/glomma_cdp/ir
+IR_CONFIG ?= signoff/glomma_cdp.toml
 $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv &:
-	signoff run signoff/glomma_cdp.toml --only power,ir -j 8 --out $(dir $(IR_DIR))
+	signoff run $(IR_CONFIG) --only power,ir -j 8 --out $(dir $(IR_DIR))
 ir-maps: $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
 	mkdir -p $(BUILD)/pictures
 	for net in VDD VSS; do \
@@ -176,7 +204,8 @@ ir-maps: $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
 # make final. The parasitics are extracted from the DEF by OpenROAD, as
 # sign-off extracts them, and every corner's timing view is written from
 # them in a session of its own.
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
+VIEW_SDC_DIR ?= constraints
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(VIEWS)/glomma_cdp.gds $(VIEWS)/glomma_cdp.lef $(VIEWS)/glomma_cdp.v \
 	$(VIEWS)/glomma_cdp_physical.v $(VIEWS)/glomma_cdp.spef \
@@ -185,11 +214,11 @@ VIEW_FILES := $(VIEWS)/glomma_cdp.gds $(VIEWS)/glomma_cdp.lef $(VIEWS)/glomma_cd
 views: $(VIEW_FILES) ir-maps
 	cp $(BUILD)/pictures/glomma_cdp_ir_*.png $(VIEWS)/
 
-$(VIEWS)/glomma_cdp_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/glomma_cdp.spef constraints/func.sdc \
+$(VIEWS)/glomma_cdp_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/glomma_cdp.spef $(VIEW_SDC_DIR)/func.sdc \
 		flow/block_views.tcl $(KIT_LIBS)
 	mkdir -p $(VIEWS)/logs
 	CORNER=$* DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEWS)/glomma_cdp.spef \
-		SDC=constraints/func.sdc KIT_DIR=$(BUILD)/kit VIEWS=$(VIEWS) \
+		SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit VIEWS=$(VIEWS) \
 		$(call layout_script,flow/block_views.tcl) > $(VIEWS)/logs/glomma_cdp_$*.log 2>&1 \
 		|| (tail -20 $(VIEWS)/logs/glomma_cdp_$*.log; exit 1)
 	grep -E "^(worst slack|block_views:)" $(VIEWS)/logs/glomma_cdp_$*.log
@@ -215,7 +244,7 @@ $(VIEWS)/glomma_cdp_bumps.toml: $(FLOW_RESULTS)/bumps.toml
 	cp $< $@
 # Constraints that stand alone: each port budget counts from a named
 # register near the mean clock arrival, measured at SS on the routed block
-$(VIEWS)/glomma_cdp_%.sdc: constraints/%.sdc $(FLOW_RESULTS)/6_final.def $(VIEWS)/glomma_cdp.spef \
+$(VIEWS)/glomma_cdp_%.sdc: $(VIEW_SDC_DIR)/%.sdc $(FLOW_RESULTS)/6_final.def $(VIEWS)/glomma_cdp.spef \
 		scripts/standalone_sdc.tcl scripts/clock_reference.tcl $(KIT_LIBS)
 	mkdir -p $(VIEWS)/logs
 	MODE=$* SDC=$< DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit \
@@ -228,9 +257,9 @@ $(VIEWS)/glomma_cdp_%.sdc: constraints/%.sdc $(FLOW_RESULTS)/6_final.def $(VIEWS
 sdc-check: $(VIEWS)/glomma_cdp_func.sdc $(VIEWS)/glomma_cdp_shift.sdc
 	status=0; \
 	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
-		SDC_WORK=$(BUILD)/checks/sdc tclsh scripts/sdc_compare.tcl || status=1; \
+		SDC_DIR=$(VIEW_SDC_DIR) SDC_WORK=$(VIEWS)/checks/sdc tclsh scripts/sdc_compare.tcl || status=1; \
 	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
-		scripts/sdc_selftest.sh || status=1; \
+		SDC_DIR=$(VIEW_SDC_DIR) scripts/sdc_selftest.sh || status=1; \
 	exit $$status
 
 # The abstract read back against the routed layout, the timing views
@@ -242,7 +271,8 @@ view-check: views
 		$(call layout_script,scripts/view_abstract_check.tcl) > $(VIEWS)/logs/view_abstract_check.log 2>&1 \
 		|| status=1; \
 	grep "^view_abstract_check:" $(VIEWS)/logs/view_abstract_check.log || status=1; \
-	VIEW_DIR=$(VIEWS) KIT_DIR=$(BUILD)/kit tclsh scripts/view_timing_check.tcl || status=1; \
+	VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEWS)/checks/views SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit \
+		tclsh scripts/view_timing_check.tcl || status=1; \
 	VIEW_DIR=$(VIEWS) scripts/view_selftest.sh || status=1; \
 	$(MAKE) sdc-check || status=1; \
 	exit $$status

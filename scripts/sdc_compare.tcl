@@ -19,6 +19,7 @@ set spef_file [setting SPEF build/views/glomma_cdp.spef]
 set kit_dir [setting KIT_DIR build/kit]
 set views [setting VIEW_DIR build/views]
 set work [setting SDC_WORK build/checks/sdc]
+set own_dir [setting SDC_DIR constraints]
 set modes [setting MODES {func shift}]
 set corners [setting CORNERS {slow fast}]
 set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
@@ -27,7 +28,7 @@ set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
 if {![info exists ::env(SDC_ROLE)]} {
     set files [list $def_file $spef_file {*}[lmap kind $macro_kinds { string cat $kit_dir/$kind.lib }]]
     foreach mode $modes {
-        lappend files constraints/$mode.sdc $views/glomma_cdp_$mode.sdc
+        lappend files $own_dir/$mode.sdc $views/glomma_cdp_$mode.sdc
     }
     foreach file $files {
         if {![file readable $file]} {
@@ -59,7 +60,7 @@ if {![info exists ::env(SDC_ROLE)]} {
     foreach corner $corners {
         foreach mode $modes {
             foreach role {own view} {
-                set sdc [expr {$role eq "own" ? "constraints/$mode.sdc" : "$views/glomma_cdp_$mode.sdc"}]
+                set sdc [expr {$role eq "own" ? "$own_dir/$mode.sdc" : "$views/glomma_cdp_$mode.sdc"}]
                 set log $work/${mode}_${corner}_$role.log
                 lappend sessions [list $corner $mode $role \
                     "env SDC_ROLE=$role CORNER=$corner MODE=$mode SDC=$sdc openroad -exit -no_init [info script] > $log 2>&1"]
