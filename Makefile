@@ -341,17 +341,30 @@ signoff: final eco-layout eco-synth
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# Landing checks: the function checks, the flow through placement, the
-# placed netlist's equivalence with the RTL, sign-off's early check and the
-# floorplan targets
-ci:
-	signoff run signoff/glomma_cdp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
+# Landing checks: the function checks of the 1.1 sources and of the 1.2
+# patched copy side by side, the flow through placement, the placed
+# netlist's equivalence with the RTL, sign-off's early check and the
+# floorplan targets, then the patched testbench on more seeds and the
+# patched RTL's synthesis proved equal to it
+ci: eco-sources
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/glomma_cdp.toml --only lock,design,bench,coverage,mutants -j 7 \
+		--out $(BUILD)/signoff/ci_function > $(BUILD)/signoff/ci_function.log 2>&1 & base=$$!; \
+	signoff run signoff/glomma_cdp_eco.toml --only lock,design,bench,coverage,mutants -j 7 \
+		--out $(BUILD)/signoff/ci_eco_function > $(BUILD)/signoff/ci_eco_function.log 2>&1 & change=$$!; \
+	wait $$base || status=1; \
+	wait $$change || status=1; \
+	cat $(BUILD)/signoff/ci_function.log $(BUILD)/signoff/ci_eco_function.log; \
+	exit $$status
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) place-checks
 	$(MAKE) equivalence
 	signoff run signoff/glomma_cdp.toml --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
 	$(MAKE) check-floorplan
+	$(MAKE) eco-seeds
+	$(MAKE) eco-equivalence
 
 # Proofs that the two surviving mutants change no output
 mutant-proofs:
