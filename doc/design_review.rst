@@ -9,7 +9,11 @@ and power plans, the design's hazards) and reported only faults that they
 could show. Rows S1 to S8 and M1 to M6 are their findings, and the plan was
 changed as each row says. A second review of the settled design found the
 faults in rows R1 to R6. A third review, of release 1.1's clock tree, clock
-gating and spare cells, found the faults in rows C1 to C7.
+gating and spare cells, found the faults in rows C1 to C7. The plan of
+release 1.2, a stop after a failed memory test made in metal on the spare
+cells, was reviewed before it was written (rows E1 to E5 serious, e1 to e6
+minor), and the designed change and its layout script were reviewed again
+by a reviewer who had no part in them (rows F1 to F8).
 
 Tests are named by their testbench run (``+test=NAME``). The four-state reset
 check and the utilization script are the project's scripts, and the other
@@ -302,4 +306,174 @@ checks are sign-off's.
        clock network group without the register pins' wire share. The
        comment gives 230 ps.
      - Documents only.
-
+   * - E1
+     - The 1.1 BIST fault run sends traffic after a failed test and fails
+       unless two prefetches appear, then expects STATUS running, done and
+       failed. Under 1.2 that check fails on correct RTL, so a rule of
+       addition and strengthening only cannot be kept.
+     - Serious
+     - The one reversed check is named: after a failed test no fill is
+       taken and no request appears, then a passing test runs, then the two
+       prefetches follow. The run record lists it with the specification's
+       reason.
+     - ``+test=bist`` of the patched testbench (run 011).
+   * - E2
+     - A BIST start while a beat is held on the prefetch port with
+       ``pf_ready`` low: the test fails, and the held beat transfers after
+       the test ends. A check of no request from the test's end fails on
+       correct RTL.
+     - Serious
+     - The stop covers fills. A beat held at the start still transfers, and
+       the interface says so. The check of no request counts from that
+       beat's handshake.
+     - Case 9 of ``+test=bist`` (held beat and held TLB response across a
+       failing test).
+   * - E3
+     - The change's netlist exists only after the 1.1 route and the change's
+       script, and no netlist or database may be committed, so CI cannot
+       prove it.
+     - Serious
+     - CI proves the synthesis of the patched RTL equal to that RTL and runs
+       the testbench, coverage, mutants and seeds on the patched copy. The
+       changed netlist's proofs are sign-off's equiv and rtl in
+       ``make signoff``.
+     - CI (``make eco-equivalence``, the patched function checks) and the
+       equiv and rtl checks of run 011.
+   * - E4
+     - The testbench already has the twelve runs that sign-off allows, and
+       all runs must stay under 40 s together, so more seeds as runs, or a
+       run a macro kind, break the design check or the time.
+     - Serious
+     - The seeds run in a script of the project's own (``make eco-seeds``)
+       that CI calls. The new checks sit in the existing runs, the bursts
+       in the BIST fault loop, whose nine failing cases cover all nine
+       macros.
+     - Sign-off's design and bench checks (12 runs in 4.8 s), and
+       ``make eco-seeds`` (48 runs on seeds 2 to 5).
+   * - E5
+     - A new case that fails on the 1.1 RTL had no path to a release: a
+       listed miss keeps the change's sign-off open, and a fix with a
+       register changes the clock tree that the frozen table keeps.
+     - Serious
+     - A failing case must be fixed in metal, with a spare flop named in
+       the frozen table's exceptions, or in the patched RTL by a new
+       layout. No new case failed on the 1.1 RTL for another reason than
+       the stop, so none was needed.
+     - The patched testbench with the stop's checks made notes, run on the
+       1.1 RTL: 11 runs pass, and the BIST run's misses are all fills taken
+       during a stop.
+   * - e1
+     - Gating after ``fill_valid`` eats the 425 ps input budget, and gating
+       only the first valid register leaves the scanner's data registers
+       loading, so equivalence with a fresh synthesis fails.
+     - Minor
+     - The gate sits on the enable's branch to the scanner after its split
+       to the CTRL read-back. The 1.1 slack from the enable register was
+       +167 ps, and from the result registers the path missed by 36 ps,
+       which led to the two-cycle path (specification, Release 1.2
+       change).
+     - Equiv of run 011, and the slack run without the exception in
+       run 011.
+   * - e2
+     - A fill offered in the cycle in which the result is set tests
+       nothing, since the result is set during the test while RUNNING is 0.
+     - Minor
+     - The edges are the first fill at RUNNING's rise after a failed test
+       and a fill at the edge of a BIST start during a stop.
+     - Cases 0 and 1 to 11 of ``+test=bist``.
+   * - e3
+     - A control reset alone during a stop returns ENABLE to its reset
+       value, and the stop must hold.
+     - Minor
+     - Added as an edge in the interface and as a check.
+     - Case 3 of ``+test=bist``.
+   * - e4
+     - The startup clear compares nothing, so a core reset clears the stop
+       without a test.
+     - Minor
+     - The integration notes tell software to run a test after every core
+       reset.
+     - Documents; the core reset cases of ``+test=bist``.
+   * - e5
+     - No margin given away against run 010 conflicted with a setup floor of
+       +20 ps, and the change can add no hold buffer while the router can
+       move hold on nets that it reroutes.
+     - Minor
+     - Setup at SS at least +20 ps, hold met at FF in both modes, and every
+       rerouted net that is not the change's own is listed.
+     - Run 011: setup +26.0 ps, hold +3.4 ps, six nets rerouted, all the
+       change's own.
+   * - e6
+     - A reset-done flag for the in-flight assertion is an RTL register that
+       nothing reads in the netlist.
+     - Minor
+     - The synthesis with and without the flag is the same file, sign-off's
+       rtl check passes, and the mutant draw is the same.
+     - Run 011.
+   * - F1
+     - The first layout script destroyed the wires of the nets whose pins
+       left them and routed them again on M2 and M3, which removed the
+       enable's old wire on M4 and M5 and a tie stub on M4, so the masks of
+       M4, V4 and M5 changed.
+     - Serious
+     - The script now cuts the old wires where pins left them: the enable's
+       wire to the scanner stays on M3 to M5 and carries the gated enable,
+       and only the tie's stubs to the freed pins go.
+     - Sign-off's frozen check (layers V3 and up unchanged) in run 011.
+   * - F2
+     - The two-cycle path from the test result rested on an assertion that
+       the patch did not yet hold, and a check written as "no change after
+       RUNNING" would fire at every test start during a stop.
+     - Serious
+     - The patched top checks at every edge that the result never changes
+       in a cycle in which RUNNING is 1, sampling both at the same edge.
+       The tightest case, a failure on the last read with a TIMEOUT of 0 or
+       1, still leaves the first stage two cycles.
+     - The assertion in every run of the patched testbench on the RTL, and
+       on seeds 2 to 5 (``make eco-seeds``).
+   * - F3
+     - The interface did not yet describe the stop, the STATUS value of a
+       stopped block, the resets during a stop, the rule to test after each
+       core reset, or CTRL's read-back while stopped.
+     - Serious
+     - The interface has a section on the stop after a failed test, and the
+       register table and integration notes say what 1.2 does.
+     - Documents, against the cases of ``+test=bist``.
+   * - F4
+     - The testbench and model patches were not yet in the patch list, so
+       the planted fault of the 1.1 top failed the old testbench for a
+       meaningless reason.
+     - Minor
+     - The patches are in the list, and the fault is judged on the patched
+       testbench.
+     - Sign-off's faults check in run 011.
+   * - F5
+     - The first layout script moved a neighbour's M2 stub (net
+       ``_002835_``, on a path with a hold buffer), a net that the change
+       did not touch.
+     - Minor
+     - With the old wires cut instead of rerouted, no other net moves.
+     - The frozen check's nets_rerouted (6, all the change's own) in
+       run 011.
+   * - F6
+     - The checksum covered the rebuilt 1.1 DEF, but the script reads the
+       database, which no check covered.
+     - Minor
+     - make writes a DEF from the database and checks it against the same
+       checksum before the script runs.
+     - ``make eco-layout`` in run 011.
+   * - F7
+     - The flow's final report of the changed layout would read 1.1's
+       constraints, without the two-cycle path, and disagree with
+       sign-off.
+     - Minor
+     - The changed layout's constraints are the 1.1 file with the
+       exception added.
+     - The flow's report in run 011.
+   * - F8
+     - The first script used the cluster's inverter, which the
+       specification pairs with the AO22 as the cluster's mux.
+     - Minor
+     - A spare NAND2 with both inputs tied serves as the inverter, so
+       cluster 5 keeps its mux.
+     - The specification's spare table; equiv of run 011.
