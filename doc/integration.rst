@@ -384,9 +384,15 @@ those of 1.1, so the copies are placed as before.
        ``spare_nor2_5``), with two new nets, ``eco_bist_failure`` and
        ``eco_scan_enable``, and the scanner's enable pin moves to the
        second.
-   * - SPEF and timing views
-     - New, for the six changed nets. The port arcs are those of 1.1 (see
-       the release's run record).
+   * - SPEF
+     - New. Only the change's nets and two neighbours of its new wire
+       differ, by at most 0.2 fF on the neighbours.
+   * - Timing views
+     - New. The flat timing of every port is that of 1.1, but the timing
+       model that the layout tool writes gives 61 of the ``fill_*`` inputs
+       setup and hold constraints up to 12.5 and 16.1 ps lower at SS than a
+       model written from the 1.1 layout (run 011). Time the fill port flat
+       where its margin is that small.
    * - Constraints
      - The functional mode gains a two-cycle path from the test's result
        registers to the scanner's first stage, inside the block. Port

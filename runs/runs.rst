@@ -121,3 +121,14 @@ of the routed layout.
      - 0
      - 14,932.8
      - 51.1%
+   * - 011
+     - release-1.2
+     - The 1.1 layout and the 1.2 change in metal to GDS, whole sign-off of
+       both, own checks on both, the release bars on the change
+     - +26.0
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 14,932.8
+     - 51.1%

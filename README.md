@@ -9,14 +9,84 @@ requests for their lines back to the L2, down to a recursion depth of four.
 The block is hardened once in ASAP7 as the flat partition `glomma_cdp` at a
 1.06 GHz core clock (943 ps) and placed 48 times.
 
-![Routed glomma_cdp, 200.34 um square with the north-east quarter cut out](doc/layout.png)
+![Routed glomma_cdp 1.2 by unit: the L outline, the nine SRAM macros and the cells coloured by unit](doc/layout.png)
 
-The picture is the routed layout of run 010 without the supply mesh. The IR
+The picture is the routed layout of release 1.2 (run 011), drawn by
+`make pictures` with each cell coloured by the unit it serves. The close-up
+of the 1.2 change is [doc/eco_change.png](doc/eco_change.png). The IR
 maps of the virus case are [doc/ir_vdd.png](doc/ir_vdd.png) and
 [doc/ir_vss.png](doc/ir_vss.png) at the virus power, and
 [doc/ir_vdd_125.png](doc/ir_vdd_125.png) and
 [doc/ir_vss_125.png](doc/ir_vss_125.png) at 1.25 times it, each with its limit
 as a black line on the scale.
+
+## Release 1.2
+
+Release 1.2 stops the block after a failed memory test. From the edge at
+which a test ends with any bit of BIST_RESULT set until the next test start or
+core reset, the scanner takes no fill, so the block sends no prefetch from
+tables that may hold bad data (see the [specification](doc/spec.rst), BIST
+and startup, and the [interface](doc/interface.rst), Stop after a failed
+test). In 1.1 only software could stop it, by clearing CTRL.ENABLE.
+
+The change is made in metal only, on the spare cells that 1.1 placed for
+it. The 1.1 RTL, testbench, model and flow stay as they are, so that
+`make final` rebuilds the 1.1 layout, and `make eco-layout` checks that
+layout against its recorded checksum and runs the change's script on it.
+The script connects a spare NAND2 (as an inverter) and a spare NOR2 of
+cluster 5, 9 um from the enable register, between the enable and the
+scanner's load-enable tree, reuses the old enable wire on M3 to M5 for the
+gated enable, and routes the new connections on M2 and M3. The RTL, testbench
+and model changes are patches in `eco/` that make applies to a copy, and the
+change has its own sign-off configuration, `signoff/glomma_cdp_eco.toml`,
+with the same limits, a frozen table that holds the 1.1 layout, and goals of
+no cell added, removed, resized or moved. The path from the test's result to
+the scanner is timed over two cycles, because the result changes only while
+the pipeline is stopped, which an assertion checks in every testbench run
+(see the specification, Release 1.2 change).
+
+Run 011 is a whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit efb5cfe. It rebuilt the 1.1 layout, found it equal to its recorded
+checksum, made the change on it and gave SIGNOFF PASS on both configurations:
+`glomma_cdp` (the 1.1 layout, 28 passed, with figures equal to run 010's) and
+`glomma_cdp-eco` (the 1.2 layout, 30 passed, the frozen table and the planted
+fault included). Every own check passed on both layouts. The release run
+(`signoff run signoff/glomma_cdp_eco.toml --release`) on the same build gave
+SIGNOFF PASS with nothing open (31 passed, the record check included), and
+`make eco-views` and `make eco-view-check`, with the SDC comparison of
+`make eco-sdc-check`, passed on it. Later commits change only the documents,
+the run records, the pictures, runs/signoff.csv and the tools' log excerpts.
+The frozen check found no cell added, removed, resized or moved, no change to
+the placement, the clock tree, the pins or the outline, and no change on V3
+or any layer above. Six nets were rerouted, all the change's own: the two new
+nets `eco_bist_failure` and `eco_scan_enable`, the no-failure net `_031675_`
+and the enable register's output `_010803_`, which gained a load each, the
+enable net `_031584_`, whose wire to the scanner moved to the gated enable,
+and the cluster's tie net `spare_low_5`, which lost three stubs. The masks
+that change are M1 (new via landings inside cell pins only), V1, M2, V2 and M3.
+The record is [Run 011](runs/011_release_1_2.rst).
+
+| Figure | 1.1 (run 010, commit 73d040c) | 1.2 (run 011, commit efb5cfe) |
+|---|---|---|
+| Setup slack, SS | +26.0 ps | +26.0 ps |
+| Hold slack, FF | +3.4 ps (func and shift) | +3.4 ps (func and shift) |
+| Setup slack through the change, SS (layout tool's timing) | | +78.7 ps from the enable register, +875.6 ps over two cycles from the test result |
+| Sign-off power at the virus workload | 25.91 mW | 25.91 mW |
+| Sign-off clock power | 4.43 mW | 4.43 mW |
+| Virus run, standard cells (own check) | 13.67 mW, highest of 12 runs | 13.67 mW, highest of 12 runs |
+| IR drop at the virus power, VDD and VSS | 0.54%, 0.69% | 0.54%, 0.69%, each of the ten worst spots equal to its 1.1 value |
+| Placed cells | 55,648 | 55,648 (none added, removed, resized or moved) |
+| Skew over registers (sign-off) and over all sinks (own check), SS | 30.3 ps, 47.7 ps | 30.3 ps, 47.7 ps |
+| Global-route overflow, router violations | 0, 0 | 0, 0 |
+| Masks changed from 1.1 | | M1, V1, M2, V2, M3 |
+| Spare cells left | 170 in 17 clusters | 168: cluster 5 has used its NAND2 and NOR2 |
+
+Release 1.1's records are commit 09870be, and its layout and figures come
+from commit 73d040c (run 010). Release 1.0 is commit fb13afb, and its layout
+and figures come from commit 5da3a8c (run 008). `git checkout 73d040c && make
+signoff` rebuilds 1.1 and `git checkout 5da3a8c && make signoff` rebuilds
+1.0. In a 1.2 checkout, `make final` rebuilds the 1.1 layout as the change's
+start.
 
 ## Release 1.1
 
@@ -34,9 +104,6 @@ change only the documents, the run records, the pictures, runs/signoff.csv,
 a comment in the flow settings and the floorplan check's chain tracing (see
 [Run 010](runs/010_release_1_1.rst)).
 The causes and the attempts are in [Run 009](runs/009_clock_rework.rst).
-
-Release 1.0 is commit fb13afb, and its layout and figures come from commit
-5da3a8c (run 008). `git checkout 5da3a8c && make signoff` rebuilds it.
 
 | Figure | 1.0 (run 008, commit 5da3a8c) | 1.1 (run 010, commit 73d040c) |
 |---|---|---|
@@ -72,7 +139,9 @@ overflow 0, and the outline, the pin places and the utilization band of 1.0.
 
 ## Targets and results
 
-All figures are from run 010 unless the table says otherwise.
+All figures are from run 011, on the 1.2 layout and the patched sources,
+unless the table says otherwise. Every layout figure equals run 010's on the
+1.1 layout.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -95,40 +164,51 @@ All figures are from run 010 unless the table says otherwise.
 | Scan | full scan, 16 chains | 12,793 flops on 16 chains of 799 and 800, all shifted (own check) |
 | Global-route overflow | none | 0 |
 | DRC, LVS | no error beyond a stock block's | sign-off drc and lvs pass, router 0 violations |
-| Testbench | all runs pass, also on the synthesized and final netlists | 12 of 12, gatesim 24 of 24 |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches |
+| Testbench | all runs pass, also on the synthesized and final netlists | 12 of 12 in 4.8 s, gatesim 24 of 24; 48 of 48 on seeds 2 to 5 from a random start (`make eco-seeds`) |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches (1.1 sources: 99.2%) |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors are proved to change no output (`make mutant-proofs`) |
 
 The SRAM views are typical only, and the kit's SRAMs have no power, so every
 figure on a path or a drop that touches a macro is an estimate. The kit has no
 LVS deck, so sign-off's lvs check traced the GDS's metal and vias to the
 cells' pins without extracting devices, and its drc check ran the deck on a
-sample of the die's windows. CI runs the function checks, the flow through
-placement, the equivalence proof of the placed netlist, sign-off's early check
-and the floorplan check on every landing.
+sample of the die's windows. CI runs the function checks of the 1.1 sources and of
+the 1.2 patched copy, the flow through placement, the equivalence proof of the
+placed netlist, sign-off's early check, the floorplan check, the patched
+testbench on four more seeds and the proof of the patched RTL's synthesis on
+every landing.
 
 Generated files are committed with their generators: `doc/layout.png` by
-`flow/layout_picture.tcl` (`RESOLUTION=0.5 NO_SUPPLY=1`), the IR maps by
-`make ir-maps` from sign-off's drop analysis, and `runs/signoff.csv` by
-`make signoff SIGNOFF_ARGS=--record`.
+`flow/layout_overview.py` (`make pictures`) and `doc/eco_change.png` by
+`flow/eco_picture.py` (`make eco-picture`), both from run 011's 1.2 DEF, the
+IR maps by `make eco-views` (its `ir-maps` step) from run 011's drop analysis
+of the 1.2 layout, `runs/signoff.csv` by `make signoff SIGNOFF_ARGS=--record`,
+and `runs/011_base_worst_spots.csv` from `scripts/ir_spots.py` on run 011's
+drop analysis of the 1.1 layout.
 
 ## Known limits
 
-Each weakness known at release 1.1 is listed with its effect and what would
-close it. None of them is a sign-off failure.
+Release 1.2 closed five weaknesses of 1.1: the block now stops itself after a
+failed memory test, the in-flight uniqueness assertion waits for a reset (so
+the testbench runs on other seeds, `make eco-seeds` in CI), `next_test` resets
+the page table, the memory contents and the TLB's response settings, the
+interface states the cycle in which a recent-table log takes its bank (the
+eighth in the write buffer) with a directed case, and the write-buffer case
+with eight logs in flight is in the `aligned` run. The weaknesses that remain,
+none of them a sign-off failure, are these.
 
 | Weakness | Effect | What would close it |
 |---|---|---|
-| The in-flight uniqueness assertion (`rtl/cdp_inflight.sv`, the check that no two valid entries hold one line) is gated only by `rst_n`, so it fires at time 0 in Verilator for random seeds other than 1 and 5, while the registers are still unknown. | The testbench runs seed 1 only. A run with another seed stops at time 0, before any test. The netlist is not affected, because synthesis drops assertions. | Gate the assertion with a reset-done flag. That is an RTL change to a frozen file, so it needs an equivalence run that shows the netlist unchanged and bench runs on several seeds. |
-| `next_test` in the testbench does not reset the page table, the memory contents or the TLB's response settings between the two tests of a chained run. | A second test could start from state that the first test left. The chains were ordered so that each second test starts clean, and all twelve runs pass. | A reset of the bench's models in `next_test`. The bench is locked for this release. |
-| The interface leaves open whether a recent-table log takes its bank in its 8th or its 9th buffered cycle (a filter insert takes its bank in the 9th). | The mutant that changes the recent table's age at position 7 cannot be caught until the interface pins that edge down. | A statement of the edge in the interface and a directed case that checks it. |
-| A stronger write-buffer case, with eight logs in flight, was written after the 1.0 sign-off run and left out. | The write buffers' ages are checked by the shorter case only. | Add the case once the bench is open again. |
-| After a failed BIST the pipeline keeps using the failing macros. BIST_RESULT names them and software must clear CTRL.ENABLE. | A block with a failed macro prefetches from bad data until software reacts. | A hardware stop on BIST failure, which is an RTL change. |
+| The two-cycle path from the memory test's result to the scanner rests on an assertion in the patched RTL, checked in every testbench run, not on a formal proof. | A future RTL change that lets the result change while RUNNING is high would be caught only by a run that reaches that case. | A property proof of the condition on the patched RTL. |
+| The timing model that the layout tool writes from the 1.2 layout gives 61 `fill_*` inputs setup and hold constraints up to 12.5 and 16.1 ps lower at SS than the model of the 1.1 layout, although the flat timing of those ports is the same in both layouts and the view check passes. The cause in the model writer was not found. | A chip that times the fill ports on the views alone sees up to 16 ps less hold requirement than flat timing would give in the worst case. | Flat timing of the fill ports at the chip, or a model writer that agrees with the 1.1 model. |
+| The seed runs (`make eco-seeds`) start each memory row of the simulator at its own value, so they never showed the 1.1 assertion's failure at time 0. That failure and its cure were shown in Verilator's random start by hand (run 011). | The seed runs show that the block and testbench pass from random starts, not that the reset-done flag is needed. | A seed run in the sign-off simulator's own random start. |
+| Of the write-buffer cases, only the directed case of the recent-table log's cycle catches an ageing limit of 6 in place of 7; the four-log and eight-log cases pass with it. | The cycle is checked by one case. | None needed while that case stays. |
+| The 1.1 layout's checksum in `eco/base.sha256` was taken from this project's first rebuild of the unchanged 1.1 sources, because run 010 recorded none. | The checksum ties the change's start to the 1.1 layout through the figures: run 011's sign-off of the rebuilt layout wrote runs/signoff.csv rows equal to run 010's. | None; later releases start from this checksum. |
 | The kit's technology LEF has no OVERLAP layer. | OpenROAD drops the L-shaped OVERLAP polygon of the abstract, and a placer sees the whole 200.34 um square as the block. Place the copies with the L's outline from the integration notes. | An OVERLAP layer in the chip's technology LEF. |
 | The platform has one RC model, so one SPEF serves every corner. | Wire delays at SS and FF are those of the typical model. | Corner RC rules for the kit. |
 | The SRAM macros have typical-only timing views and no power. | Every path, drop and power figure that touches a macro is an estimate (10% derate on macro cells, a fixed 12.0 mW of macro power for IR). | Characterized macro views at SS and FF with power. |
-| The hand-off constraints give each port budget against a named register's clock pin (`-reference_pin`), not as a plain number, because the mean insertion delay differs by corner (226 ps at SS, 142 ps at FF). | A timer that ignores `-reference_pin` misplaces every port window by the mean insertion delay. At FF the written files differ from sign-off by up to 1.9 ps on a port (run 010), because sign-off picks the register nearest the FF mean (see the integration notes). | One SDC per corner with plain numbers, if the chip's flow needs them. |
-| Hold repair now aims 6 ps past the 8 ps hold uncertainty instead of 10 ps, and hold at FF is met by +3.4 ps (1.0: +6.5 ps). | Flat timing of a chip with the block's netlist and SPEF can read hold a few ps worse than the block alone (different drivers at the ports, the chip's own parasitics at the pins), which could turn the narrowest port paths into small misses. | A flat hold check at the chip on the final netlists, and hold buffers at the chip side of the failing ports if it shows misses. |
+| The hand-off constraints give each port budget against a named register's clock pin (`-reference_pin`), not as a plain number, because the mean insertion delay differs by corner (226 ps at SS, 142 ps at FF). | A timer that ignores `-reference_pin` misplaces every port window by the mean insertion delay. At FF the written files differ from sign-off by up to 1.9 ps on a port, because sign-off picks the register nearest the FF mean (see the integration notes). | One SDC per corner with plain numbers, if the chip's flow needs them. |
+| Hold repair aims 6 ps past the 8 ps hold uncertainty, and hold at FF is met by +3.4 ps (1.0: +6.5 ps). The 1.2 change could add no hold buffer. | Flat timing of a chip with the block's netlist and SPEF can read hold a few ps worse than the block alone, which could turn the narrowest port paths into small misses. | A flat hold check at the chip on the final netlists, and hold buffers at the chip side of the failing ports if it shows misses. |
 | In the shift mode, OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1, so the project's own SDC comparison times only the 1,461 ungated registers' paths there. | `make sdc-check` compares the shift mode's port paths on those registers only. Sign-off times the gated registers in the shift mode itself. | A comparison in a timer that passes the gate's edge. |
 
 ## Building
@@ -141,10 +221,17 @@ you want the results outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off's lock, design, bench and mutant checks, the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout and the floorplan check |
+| `make ci` | The test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks on the 1.1 sources and on the 1.2 patched copy, the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan check, the patched testbench on four more seeds and the patched RTL's synthesis proved equal to it |
 | `make synth` | Synthesis of the RTL at 943 ps |
 | `make place`, `make cts`, `make route`, `make final` | The layout flow up to each stage; each stage saves its database |
-| `make signoff` | Rebuilds everything to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds the 1.1 layout and the 1.2 change to GDS and runs the whole sign-off of both (`signoff/glomma_cdp.toml`, `signoff/glomma_cdp_eco.toml`) and the project's own checks on both |
+| `make eco-sources`, `make eco-synth` | The 1.1 sources patched by `eco/*.patch` in `build/eco/src/`, and their synthesis |
+| `make eco-layout` | The 1.1 layout checked against its checksum, the change in metal on it, and the flow's report and GDS of the result (layout variant `eco`) |
+| `make eco-timing` | The change's paths and the worst paths of the changed layout, at SS and FF |
+| `make eco-checks` | The project's own checks on the changed layout with the patched sources |
+| `make eco-seeds`, `make eco-equivalence` | The patched testbench on seeds 2 to 5 from a random start, and the patched RTL's synthesis proved equal to it |
+| `make eco-views`, `make eco-view-check`, `make eco-sdc-check` | The hand-off views of the changed layout in `build/views_eco/`, and their checks |
+| `make pictures`, `make eco-picture` | The layout drawn by unit, and the close-up of the change |
 | `make views` | The hand-off views from the routed layout, in `build/views/` (see below) |
 | `make view-check` | The abstract read back against the layout, and each corner's timing view against the flat block |
 | `make ir-maps` | The IR maps and worst spots from a sign-off run's drop analysis |
@@ -155,8 +242,9 @@ you want the results outside the checkout.
 
 ## Hand-off views
 
-`make views` builds every view from the routed layout of `make final`; none
-is committed. The [Integration notes](doc/integration.rst) say how to place,
+`make views` builds every view of the 1.1 layout from `make final`, and
+`make eco-views` the same views of the 1.2 layout into `build/views_eco/`;
+none is committed. The [Integration notes](doc/integration.rst) say how to place,
 clock, power and test the copies.
 
 | View | File in `build/views/` |
@@ -180,6 +268,7 @@ clock, power and test the copies.
 | `constraints/` | Constraints for the functional and the scan shift mode |
 | `flow/` | Layout settings and hooks: floorplan, macros, pins, grid, scan, clock tree, repair |
 | `tools/` | Everything that names a particular tool, with their versions |
-| `scripts/`, `tests/` | The project's own checks, their bad inputs and the mutant proofs |
+| `eco/` | The 1.2 change: the patches to the RTL, testbench and model, its design file, the 1.1 layout's checksum and the scripts that make and time the change in metal |
+| `scripts/`, `tests/` | The project's own checks, their bad inputs, the planted fault and the mutant proofs |
 | `signoff/` | Sign-off configuration, the locked limits and the bump map |
 | `runs/` | The run table and a record of each run that decided something |
