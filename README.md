@@ -56,6 +56,8 @@ SIGNOFF PASS with nothing open (31 passed, the record check included), and
 `make eco-views` and `make eco-view-check`, with the SDC comparison of
 `make eco-sdc-check`, passed on it. Later commits change only the documents,
 the run records, the pictures, runs/signoff.csv and the tools' log excerpts.
+CI (`make ci`) passed on a clean clone of commit 553ca26 with an empty HOME in
+1,049 s.
 The frozen check found no cell added, removed, resized or moved, no change to
 the placement, the clock tree, the pins or the outline, and no change on V3
 or any layer above. Six nets were rerouted, all the change's own: the two new
