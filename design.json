@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {
@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/clock_1200.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,8 +1,7 @@
 # Functional mode
-# Times in ps, capacitances in fF.
-
-# Core clock
-create_clock -name clk -period 943 [get_ports clk]
+# Times in ps, capacitances in fF. The core clock clk comes first, from the
+# speed grade's clock file; this file holds no period of its own.
+set core_period [get_property [get_clocks clk] period]
 
 # Control clock
 # The clock gate in the divider passes every second core edge, so ctrl_clk
@@ -90,7 +89,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # rst_n and ctrl_rst_n are asynchronous and reach only the first stage of
 # their two-flop synchronizers. Bound their wires to one core period, so that
 # the first stage keeps nearly a whole cycle to settle.
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ctrl_rst_n}]
 if {![info exists ::env(SCAN_EN_FREE)]} {
     # An asynchronous input has no hold relation to the clock.
     set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

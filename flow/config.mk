@@ -10,8 +10,11 @@ export DESIGN_NICKNAME = glomma_cdp
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(NETLIST)
 export VERILOG_FILES = $(NETLIST)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+# Functional constraints of the grade at which the layout is hardened: the
+# build joins the grade's clock file and constraints/func.sdc
+FUNC_SDC ?= $(PROJECT_ROOT)/build/constraints/1200/func.sdc
+export FUNC_SDC
+export SDC_FILE = $(FUNC_SDC)
 
 # Leave scan_en free in the flow's constraints, so that shift paths get hold repair
 export SCAN_EN_FREE = 1

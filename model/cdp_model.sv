@@ -184,6 +184,14 @@ package cdp_model_pkg;
       scramble = scramble_value;
     endfunction
 
+    // forget every mapping and fault
+    function void reset();
+      ppage_of.delete();
+      faulting.delete();
+      vpage_of.delete();
+      retired_at.delete();
+    endfunction
+
     // give a page its mapping on first use
     function logic [27:0] lookup(logic [35:0] vpage);
       if (!ppage_of.exists(vpage)) begin
@@ -322,6 +330,9 @@ package cdp_model_pkg;
     // BIST start seen, RUNNING not yet back
     bit stopped;
 
+    // a failed memory test stops the scanner until the next BIST start or core reset
+    bit scan_stopped;
+
     // options of the run
     bit verbose;
     bit strict;
@@ -356,6 +367,7 @@ package cdp_model_pkg;
       timeout_unsure = 0;
       pf_latency = 64;
       stopped = 0;
+      scan_stopped = 0;
     endfunction
 
     // BIST start: as a flush, but outstanding TLB requests stay, cancelled, and pf_latency is kept
@@ -366,6 +378,12 @@ package cdp_model_pkg;
       tlb_outstanding = outstanding;
       foreach (tlb_outstanding[page]) tlb_cancelled[page] = 1;
       stopped = 1;
+      scan_stopped = 0;
+    endfunction
+
+    // end of a memory test with its result
+    function void memory_test_done(logic [NUM_MACROS-1:0] result);
+      scan_stopped = result != 0;
     endfunction
 
     function void pipeline_running();
@@ -539,6 +557,7 @@ package cdp_model_pkg;
       bit prefetch_fill;
       bit maybe_prefetch;
       expire(cycle);
+      if (scan_stopped) return;
       prefetch_fill = 0;
       maybe_prefetch = 0;
 
@@ -743,6 +762,10 @@ package cdp_model_pkg;
         error($sformatf("request %h repeated while its first request is in flight", pline));
         return;
       end
+      if (scan_stopped && !offered_at_flush) begin
+        error($sformatf("request %h while a failed memory test stops the scanner", pline));
+        return;
+      end
       // a beat held over a BIST start has lost its entry
       if (offered_at_flush && stopped) begin
         last_request[pline] = cycle;
@@ -855,6 +878,9 @@ package cdp_model_pkg;
       end
       if (!page_wanted.exists(vpage) || cycle - page_wanted[vpage] > 2000) begin
         error($sformatf("TLB request for page %h that no recent candidate wanted", vpage));
+      end
+      if (scan_stopped) begin
+        error($sformatf("TLB request for page %h while a failed memory test stops the scanner", vpage));
       end
       tlb_outstanding[vpage] = cycle;
     endfunction

@@ -2,7 +2,7 @@
 # Testbench runs on more seeds
 set -u
 cd "$(dirname "$0")/.."
-design=${DESIGN_JSON:-eco/design.json}
+design=${DESIGN_JSON:-design.json}
 seeds=${SEEDS:-2 3 4 5}
 work=${CHECKS:-build/checks}/bench_seeds
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell

@@ -8,7 +8,7 @@ proc fail {message} {
 if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
     fail "no readable DEF (set DEF to a layout after the clock tree)"
 }
-set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "build/constraints/1200/func.sdc"}]
 set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}

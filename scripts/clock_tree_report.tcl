@@ -54,7 +54,7 @@ if {![dict exists {slow SS typical TT fast FF} $corner]} {
     fail "CORNER is $corner, not slow, typical or fast"
 }
 set tag [dict get {slow SS typical TT fast FF} $corner]
-set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "build/constraints/1200/func.sdc"}]
 set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}

@@ -20,6 +20,7 @@ while read -r file; do
     echo "$file" >> "$work/rtl.f"
 done < "$work/design.txt"
 ls tb/macros/*.sv >> "$work/rtl.f"
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design") || exit 1
 echo tests/four_state_tb.sv >> "$work/rtl.f"
 echo "-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$work/rtl.f"
 
@@ -37,7 +38,7 @@ run() {
         status=1
     fi
 }
-run rtl "$work/rtl.f" four_state_tb 1
+run rtl "$work/rtl.f" four_state_tb 1 +period_ns=$period
 
 # The kit has cell models of RVT only, so the netlist's LVT and SLVT cells
 # are simulated as their RVT twins, which have the same function.
@@ -45,7 +46,7 @@ if [ $# -eq 0 ] && [ -f "$netlist" ]; then
     sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v"
     { ls tb/macros/*.sv; echo tests/four_state_tb.sv; echo "$work/netlist.v"
       for model in "$cells"/*.v; do echo "-v $model"; done; } > "$work/netlist.f"
-    run netlist "$work/netlist.f" four_state_tb 1 -nospecify
+    run netlist "$work/netlist.f" four_state_tb 1 -nospecify +period_ns=$period
 else
     echo "four_state: synthesized netlist not simulated (none at $netlist, or stand-ins given)"
 fi

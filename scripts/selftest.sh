@@ -39,8 +39,6 @@ expect_failure virus_power "above the virus run" \
     env DESIGN_JSON=tests/cases/virus_power_runs.json scripts/virus_power.sh
 expect_failure equivalence "equivalence: FAIL" \
     make equivalence EQUIV_EDIT=tests/cases/equivalence_inverter.sed
-expect_failure eco_equivalence "equivalence: FAIL" \
-    make eco-equivalence EQUIV_EDIT=tests/cases/equivalence_inverter.sed
 
 # Plant a macro off the die and an open supply pin in a copy of the placed database
 placed=build/flow/results/asap7/glomma_cdp/main/3_place.odb

@@ -30,7 +30,7 @@ set views [setting VIEW_DIR build/views]
 set work [setting VIEW_WORK build/checks/views]
 set netlist [setting NETLIST $views/glomma_cdp.v]
 set spef [setting SPEF $views/glomma_cdp.spef]
-set sdc [setting SDC constraints/func.sdc]
+set sdc [setting SDC build/constraints/1200/func.sdc]
 set kit_dir [setting KIT_DIR build/kit]
 set corners [setting CORNERS {slow typical fast}]
 

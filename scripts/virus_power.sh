@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 results=${POWER_RESULTS:-build/flow/results/asap7/glomma_cdp/main}
 design=${DESIGN_JSON:-design.json}
+# functional constraints of the design file's grade, as the build joins them
+SDC=${SDC:-build/constraints/1200/func.sdc}
+export SDC
 config=signoff/glomma_cdp.common.toml
 work=${CHECKS:-build/checks}/virus_power
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -13,6 +16,7 @@ fail() {
     echo "virus_power: FAIL $*"
     exit 1
 }
+[ -f "$SDC" ] || fail "no constraints at $SDC (make constraints)"
 
 # Power is judged like sign-off's, on the final netlist with its parasitics
 for file in 6_final.v 6_final.odb 6_final.spef; do
@@ -73,7 +77,7 @@ foreach kind $macro_kinds {
     read_liberty build/kit/$kind.lib
 }
 read_db $::env(RESULTS)/6_final.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC)
 read_spef $::env(RESULTS)/6_final.spef
 
 # Escape a name as SAIF does

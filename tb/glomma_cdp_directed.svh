@@ -252,6 +252,93 @@
     end
   endtask
 
+  // Eight completions in one bank log at consecutive edges, so that the write buffer fills up,
+  // while a demand lookup wants that bank at every edge. Each log takes one lookup and none is
+  // dropped.
+  task automatic rpt_full_buffer();
+    logic [41:0] logged [8];
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [31:0] logs_before;
+    logic [31:0] logs_after;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    longint first_fill;
+    note("eight recent-table logs behind a lookup at every edge");
+    for (int i = 0; i < 8; i++) logged[i] = bank_line(4, 0, 12 + i);
+    l2_hold = 1;
+    for (int i = 0; i < 8; i += 2) send_pair(logged[i], 2, logged[i + 1], 5, 8'h3b);
+    wait_cycles(60);
+    if (l2_fills.size() != 8) fail($sformatf("bench: %0d fills held, expected 8", l2_fills.size()));
+    read_counter(EV_RPT_LOST_LOOKUP, lost_before);
+    read_counter(EV_RPT_LOST_LOG, logs_before);
+
+    // release the fills at consecutive edges and look up their bank at every edge for 24 edges
+    first_fill = cycle + 4;
+    foreach (l2_fills[i]) l2_fills[i].due = first_fill + i;
+    l2_hold = 0;
+    for (int i = 0; i < 24; i++) demand_accesses.push_back('{line: miss_line(0), due: first_fill + i});
+    wait_cycles(50);
+    read_counter(EV_RPT_LOST_LOOKUP, lost_after);
+    read_counter(EV_RPT_LOST_LOG, logs_after);
+    note($sformatf("%0d lookups and %0d logs lost", lost_after - lost_before, logs_after - logs_before));
+    if (lost_after - lost_before != 8 || logs_after != logs_before) begin
+      fail($sformatf("%0d lookups and %0d logs lost behind eight logs, expected 8 and 0", lost_after - lost_before,
+                     logs_after - logs_before));
+    end
+
+    // check that the eight logs reached the table
+    read_counter(EV_RPT_HIT, hits_before);
+    foreach (logged[i]) demand_accesses.push_back('{line: physical_line(logged[i]), due: 0});
+    wait_cycles(24);
+    read_counter(EV_RPT_HIT, hits_after);
+    if (hits_after - hits_before != 8) begin
+      fail($sformatf("%0d of the eight logged lines credited", hits_after - hits_before));
+    end
+  endtask
+
+  // A log that meets a lookup of its bank in every cycle takes the bank in its eighth cycle in
+  // the write buffer. The completing fill is sampled at edge f and its log enters the buffer at
+  // f + 3, so the lookups sampled at f + 3 to f + 9 keep the bank and the one at f + 10 is lost.
+  task automatic rpt_log_cycle();
+    logic [41:0] logged [2];
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    longint fill_edge;
+    note("cycle in which a recent-table log takes its bank");
+    foreach (logged[trial]) begin
+      logged[trial] = bank_line(4, 0, 20 + trial);
+      l2_hold = 1;
+      send_one(logged[trial], 2, 8'h3c);
+      memory[physical_line(logged[trial])] = junk_line();
+      wait_cycles(40);
+      if (l2_fills.size() != 1) fail($sformatf("bench: %0d fills held, expected 1", l2_fills.size()));
+      read_counter(EV_RPT_LOST_LOOKUP, lost_before);
+
+      // lookups of the bank at f + 3 to f + 9, and at f + 10 in the second trial
+      fill_edge = cycle + 4;
+      l2_fills[0].due = fill_edge;
+      l2_hold = 0;
+      for (int d = 3; d <= 9 + trial; d++) demand_accesses.push_back('{line: miss_line(0), due: fill_edge + d});
+      wait_cycles(30);
+      read_counter(EV_RPT_LOST_LOOKUP, lost_after);
+      note($sformatf("lookups at f + 3 to f + %0d: %0d lost", 9 + trial, lost_after - lost_before));
+      if (lost_after - lost_before != trial) begin
+        fail($sformatf("%0d lookups lost with lookups at f + 3 to f + %0d, expected %0d", lost_after - lost_before,
+                       9 + trial, trial));
+      end
+    end
+
+    // both logs reached the table
+    read_counter(EV_RPT_HIT, hits_before);
+    foreach (logged[trial]) demand_accesses.push_back('{line: physical_line(logged[trial]), due: 0});
+    wait_cycles(20);
+    read_counter(EV_RPT_HIT, hits_after);
+    if (hits_after - hits_before != 2) fail($sformatf("%0d of the two logged lines credited", hits_after - hits_before));
+  endtask
+
   // send a burst of candidates in filter bank 0, two a root, and check the change of three counters
   task automatic filter_burst(logic [41:0] lines [$], string what, int lost_expected, int filter_expected,
                               int inflight_expected);
@@ -331,6 +418,10 @@
     drain(40);
     filter_aged_inserts();
     drain(60);
+    rpt_full_buffer();
+    drain(40);
+    rpt_log_cycle();
+    drain(40);
     check_missing();
     check_counters(EXACT_BASE | (1 << EV_RPT_HIT) | (1 << EV_EVAL_ONLY), counters);
   endtask

@@ -1079,16 +1079,48 @@
                                       "u_cand_queue.u_bank0.", "u_cand_queue.u_bank1.", "u_tlb.u_ways_low.",
                                       "u_tlb.u_ways_high.", "u_issue_filter.u_bank0.", "u_issue_filter.u_bank1."};
 
-  // one memory test from the COMMAND register with the macro models' fault as chosen; the fault is
-  // taken away when the test ends, and the result must be exactly the expected bits
-  task automatic bist_run(logic [NUM_MACROS-1:0] expected, string what);
+  // a prefetch beat held at the port over the start of the last memory test
+  bit bist_held_beat = 0;
+
+  // prefetches seen when the held beat transferred
+  longint beat_requests = 0;
+
+  // a root whose eight words all point into pages 0 to 3
+  task automatic send_pointers(int number, logic [7:0] sig);
+    logic [41:0] targets [8];
+    foreach (targets[slot]) targets[slot] = page_line(slot % 4, (8 * number + slot) % 62);
+    send_root(targets, 8'hff, sig);
+  endtask
+
+  // Start a memory test from the COMMAND register. It acts at the edge of the B transfer. While a
+  // failed test stops the scanner, fills are offered at every edge of the write, and none of them
+  // may be taken, the one at the start edge included.
+  task automatic bist_start_test(output longint start_edge);
     logic [31:0] data;
     logic [1:0] resp;
-    longint start_edge;
+    logic [31:0] fills_before;
+    logic [31:0] fills_after;
+    bit stopped;
+    stopped = model.scan_stopped;
+    if (stopped) begin
+      read_counter(EV_FILL, fills_before);
+      for (int i = 0; i < 12; i++) send_pointers(i, 8'h7c);
+    end
     run_state = RUN_UNSURE;
     write_reg(REG_COMMAND, 32'h1);
     start_edge = cycle;
+    if (stopped && fill_valid !== 1'b1) fail("bench: no fill offered at the start edge of the memory test");
+
+    // a beat still waiting at the port stays until its handshake
     @(posedge clk);
+    bist_held_beat = pf_waiting;
+    if (bist_held_beat) begin
+      if (!model.has_candidate(pf_waiting_line)) begin
+        fail($sformatf("prefetch beat %h offered at the memory test start matches no candidate", pf_waiting_line));
+      end
+      exempt_valid = 1;
+      exempt_line = pf_waiting_line;
+    end
     model.bist_start();
     run_state = RUN_OFF;
 
@@ -1096,16 +1128,102 @@
     expect_status(32'hf, 32'h2, "memory test busy, not done, no failure and the pipeline stopped");
     axi_read(REG_BIST_RESULT, data, resp);
     if (data != 0) fail($sformatf("BIST_RESULT %h after the start of a test", data));
+    if (stopped) begin
+      read_counter(EV_FILL, fills_after);
+      if (fills_after != fills_before) begin
+        fail($sformatf("%0d fills taken around a memory test start while stopped", fills_after - fills_before));
+      end
+    end
+  endtask
 
-    // the test ends at s + 2,565; RUNNING rises TIMEOUT cycles later
+  // the test ends at s + 2,565; the fault is taken away then
+  task automatic bist_test_end(longint start_edge, logic [NUM_MACROS-1:0] expected);
     while (cycle < start_edge + 2570) @(posedge clk);
     fakeram7_fault::clear();
-    wait_running(start_edge + 2565 + regs.effective_timeout());
+    model.memory_test_done(expected);
+  endtask
+
+  // RUNNING rises TIMEOUT cycles after the later of the test end and the held beat's transfer.
+  // With rise_fills, fills come at the edges around the rise, and after a failed test none of them
+  // may be taken.
+  task automatic bist_resume(longint start_edge, logic [NUM_MACROS-1:0] expected, string what, bit rise_fills = 0);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] fills_before;
+    logic [31:0] fills_after;
+    longint restart_edge;
+    longint requests_before;
+    longint tlb_before;
+    restart_edge = start_edge + 2565;
+    if (bist_held_beat) begin
+      while (cycle < start_edge + 2600) @(posedge clk);
+      pf_ready_percent = 100;
+      while (exempt_valid) @(posedge clk);
+      beat_requests = prefetches_seen;
+      note($sformatf("beat held through the test transferred at %0d", last_request_cycle));
+      if (last_request_cycle > restart_edge) restart_edge = last_request_cycle;
+    end
+    if (rise_fills) begin
+      read_counter(EV_FILL, fills_before);
+      requests_before = prefetches_seen;
+      tlb_before = tlb_requests_seen;
+      for (int i = 0; i < 4; i++) begin
+        send_pointers(i, 8'h7d);
+        demand_fills[demand_fills.size() - 1].due = restart_edge + regs.effective_timeout() - 1 + i;
+      end
+    end
+    wait_running(restart_edge + regs.effective_timeout());
     axi_read(REG_BIST_RESULT, data, resp);
     if (data != 32'(expected)) fail($sformatf("BIST_RESULT %h with %s, expected %h", data, what, expected));
     if (expected != 0) expect_status(32'hf, 32'hd, "running again, memory test done and failed");
     else expect_status(32'hf, 32'h5, "running again, memory test done without failure");
     note($sformatf("BIST_RESULT %h with %s", data, what));
+    if (rise_fills) begin
+      drain(30);
+      read_counter(EV_FILL, fills_after);
+      note($sformatf("%0d of the fills around RUNNING's rise taken", fills_after - fills_before));
+      if (expected != 0 && fills_after != fills_before) fail("fill taken at RUNNING's rise after a failed test");
+      if (expected != 0 && (prefetches_seen != requests_before || tlb_requests_seen != tlb_before)) begin
+        fail("request after the fills at RUNNING's rise after a failed test");
+      end
+    end
+  endtask
+
+  // one memory test from the COMMAND register with the macro models' fault as chosen; the fault is
+  // taken away when the test ends, and the result must be exactly the expected bits
+  task automatic bist_run(logic [NUM_MACROS-1:0] expected, string what, bit rise_fills = 0);
+    longint start_edge;
+    bist_start_test(start_edge);
+    bist_test_end(start_edge, expected);
+    bist_resume(start_edge, expected, what, rise_fills);
+  endtask
+
+  // While a failed test stops the scanner, a burst of fills whose every word is a pointer is not
+  // taken, so nothing is requested. Demand accesses still count.
+  task automatic stopped_burst(string what);
+    logic [31:0] fills_before;
+    logic [31:0] fills_after;
+    logic [31:0] demands_before;
+    logic [31:0] demands_after;
+    longint requests_before;
+    longint tlb_before;
+    read_counter(EV_FILL, fills_before);
+    read_counter(EV_DEMAND, demands_before);
+    requests_before = prefetches_seen;
+    tlb_before = tlb_requests_seen;
+    for (int i = 0; i < 4; i++) send_pointers(i, 8'h7e);
+    for (int i = 0; i < 4; i++) demand_accesses.push_back('{line: miss_line(i % 2), due: 0});
+    drain(40);
+    read_counter(EV_FILL, fills_after);
+    read_counter(EV_DEMAND, demands_after);
+    if (fills_after != fills_before) fail($sformatf("%0d fills taken after %s", fills_after - fills_before, what));
+    if (demands_after - demands_before != 4) begin
+      fail($sformatf("%0d of 4 demand accesses counted after %s", demands_after - demands_before, what));
+    end
+    if (prefetches_seen != requests_before || tlb_requests_seen != tlb_before) begin
+      fail($sformatf("%0d prefetches and %0d TLB requests after %s", prefetches_seen - requests_before,
+                     tlb_requests_seen - tlb_before, what));
+    end
   endtask
 
   // a fault of a macro model, as fakeram7_fault takes it
@@ -1118,13 +1236,37 @@
     bit value;
   } fault_case_t;
 
+  function automatic string choose_fault(fault_case_t item);
+    fakeram7_fault::choose(macro_paths[item.macro], item.kind, item.row, item.other, item.bit_index, item.value);
+    return $sformatf("%s fault in %s (row %0d, other %0d, bit %0d, value %0d)", item.kind.name(),
+                     macro_paths[item.macro], item.row, item.other, item.bit_index, item.value);
+  endfunction
+
+  // two pointers to warm pages give two prefetches
+  task automatic expect_two_prefetches(logic [41:0] targets [8], logic [7:0] sig, string what);
+    longint requests_before;
+    requests_before = prefetches_seen;
+    send_root(targets, 8'b0000_0011, sig);
+    drain(30);
+    if (prefetches_seen != requests_before + 2) fail($sformatf("no prefetches %s", what));
+    check_missing();
+  endtask
+
   task automatic test_bist_fault();
     fault_case_t cases [12];
+    fault_case_t last_case;
     logic [31:0] data;
     logic [1:0] resp;
+    logic [31:0] discards_before;
+    logic [31:0] counters [NUM_EVENTS];
     logic [41:0] targets [8];
+    logic [NUM_MACROS-1:0] expected;
     longint requests_before;
-    watchdog_cycles = 45000;
+    longint tlb_before;
+    longint start_edge;
+    longint wait_end;
+    string what;
+    watchdog_cycles = 60000;
     model.strict = 1;
     startup(16'd64, KEEP_ALL);
 
@@ -1143,34 +1285,134 @@
     cases[10] = '{MACRO_TLB1, fakeram7_fault::ADDRESS, 0, 63, 0, 1'b0};
     cases[11] = '{MACRO_FILTER0, fakeram7_fault::STUCK, 200, 0, 32, 1'b0};
 
-    foreach (cases[i]) begin
-      string what;
-      what = $sformatf("%s fault in %s (row %0d, other %0d, bit %0d, value %0d)", cases[i].kind.name(),
-                       macro_paths[cases[i].macro], cases[i].row, cases[i].other, cases[i].bit_index, cases[i].value);
-      fakeram7_fault::choose(macro_paths[cases[i].macro], cases[i].kind, cases[i].row, cases[i].other,
-                             cases[i].bit_index, cases[i].value);
-      bist_run(NUM_MACROS'(1) << cases[i].macro, what);
+    // Every failed test stops the scanner until the next start. Some cases add a check of the
+    // stop: the fills at RUNNING's rise (0), CTRL.ENABLE written (2), a control reset (3), a start
+    // in the wait after a failed test (5 and 6) and a beat and TLB response held over the test (9).
+    for (int i = 0; i < 12; i++) begin
+      what = choose_fault(cases[i]);
+      expected = NUM_MACROS'(1) << cases[i].macro;
 
-      // a later test of good memories clears the result
-      if (i == 8) bist_run('0, "no fault");
+      // Start the next case's test in this one's wait, which a longer TIMEOUT leaves room for. The
+      // start is taken and clears the result.
+      if (i == 5) begin
+        write_reg(REG_TIMEOUT, 32'd300);
+        bist_start_test(start_edge);
+        bist_test_end(start_edge, expected);
+        axi_read(REG_BIST_RESULT, data, resp);
+        if (data != 32'(expected)) fail($sformatf("BIST_RESULT %h with %s, expected %h", data, what, expected));
+        expect_status(32'hf, 32'hc, "memory test done and failed, the pipeline waiting");
+        wait_end = start_edge + 2565 + regs.effective_timeout();
+        note($sformatf("%s found; next test started in the wait", what));
+        i++;
+        what = choose_fault(cases[i]);
+        expected = NUM_MACROS'(1) << cases[i].macro;
+      end
+
+      // hold a prefetch beat at the port and a TLB response over the test
+      if (i == 9) begin
+        note("prefetch beat and TLB response held over a failing test");
+        tlb_hold = 1;
+        tlb_before = tlb_requests_seen;
+        send_one(page_line(7, 3), 0, 8'h7b);
+        while (tlb_requests_seen == tlb_before) @(posedge clk);
+        pf_ready_percent = 0;
+        send_one(page_line(1, 40), 0, 8'h7b);
+        while (pf_valid !== 1'b1) @(posedge clk);
+        wait_cycles(4);
+      end
+
+      bist_start_test(start_edge);
+      if (i == 6 && start_edge >= wait_end) fail("bench: memory test started after the wait");
+      if (i == 9 && !bist_held_beat) fail("bench: no prefetch beat held at the memory test start");
+      bist_test_end(start_edge, expected);
+      bist_resume(start_edge, expected, what, i == 0);
+      if (i == 6) write_reg(REG_TIMEOUT, 32'd64);
+      if (i == 9) begin
+        read_counter(EV_TLB_RESP_DISCARD, discards_before);
+        tlb_hold = 0;
+      end
+      stopped_burst(what);
+
+      // the held TLB response is taken and discarded while stopped; no request after the beat
+      if (i == 9) begin
+        read_counter(EV_TLB_RESP_DISCARD, data);
+        if (data != discards_before + 1) fail($sformatf("%0d TLB responses discarded while stopped", data - discards_before));
+        if (prefetches_seen != beat_requests) begin
+          fail($sformatf("%0d requests after the handshake of the held beat", prefetches_seen - beat_requests));
+        end
+      end
+
+      // CTRL.ENABLE reads back what was written, and a fill is still not taken
+      if (i == 2) begin
+        note("CTRL.ENABLE written while stopped");
+        write_reg(REG_CTRL, 32'h0);
+        axi_read(REG_CTRL, data, resp);
+        write_reg(REG_CTRL, 32'h1);
+        axi_read(REG_CTRL, data, resp);
+        if (data != 32'h1) fail($sformatf("CTRL %h after writing ENABLE 1", data));
+        stopped_burst("CTRL.ENABLE written back to 1");
+      end
+
+      // a control reset alone sets ENABLE back to 1, and the stop holds
+      if (i == 3) begin
+        note("control reset while stopped");
+        write_reg(REG_CTRL, 32'h0);
+        ctrl_reset_request = 1;
+        regs.reset();
+        wait_cycles(6);
+        while ((cycle + 1) % 2 != 0) @(posedge clk);
+        ctrl_reset_request = 0;
+        wait_cycles(16);
+        axi_read(REG_CTRL, data, resp);
+        if (data != 32'h1) fail($sformatf("CTRL %h after a control reset, expected ENABLE 1", data));
+        axi_read(REG_BIST_RESULT, data, resp);
+        if (data != 32'(expected)) fail($sformatf("BIST_RESULT %h after a control reset, expected %h", data, expected));
+        expect_status(32'hf, 32'hd, "running, memory test done and failed after a control reset");
+        write_reg(REG_TIMEOUT, 32'd64);
+        write_reg(REG_LEARN, {24'h0, KEEP_ALL});
+        stopped_burst("a control reset");
+      end
+
+      // a later test of good memories clears the result, and the scanner takes fills again
+      if (i == 8) begin
+        bist_run('0, "no fault");
+        note("traffic after a passing memory test");
+        warm_pages(0, 4);
+        foreach (targets[slot]) targets[slot] = page_line(slot % 4, 2 * slot + 32);
+        expect_two_prefetches(targets, 8'h72, "after a passing memory test");
+      end
     end
 
-    // After a failed test the pipeline runs as after a good one, and the result stays. The fault is
-    // gone, and the test left all rows zero.
+    // After a failed test the scanner takes no fill, so nothing is requested, while the pipeline
+    // runs and the result stays. A test that passes starts the scanner again. The fault is gone,
+    // and the test left all rows zero.
     note("traffic after a failed memory test");
-    warm_pages(0, 4);
     foreach (targets[slot]) targets[slot] = page_line(slot % 4, 2 * slot + 16);
     requests_before = prefetches_seen;
+    tlb_before = tlb_requests_seen;
     send_root(targets, 8'b0000_0011, 8'h71);
     drain(30);
-    if (prefetches_seen != requests_before + 2) fail("no prefetches after a failed memory test");
+    if (prefetches_seen != requests_before || tlb_requests_seen != tlb_before) begin
+      fail("request after a failed memory test");
+    end
     check_missing();
     axi_read(REG_BIST_RESULT, data, resp);
     if (data != 32'(NUM_MACROS'(1) << cases[11].macro)) fail($sformatf("BIST_RESULT %h not kept while running", data));
     expect_status(32'hf, 32'hd, "running, memory test done and failed");
+    bist_run('0, "no fault");
+    warm_pages(0, 4);
+    expect_two_prefetches(targets, 8'h71, "after a passing memory test that followed a failed one");
 
-    // a core reset clears the result and BIST_DONE, and the startup clear compares nothing, even
-    // with a fault on
+    // counters went on through the stops
+    counter_sums_hold = 0;
+    check_counters(EXACT_BASE, counters);
+
+    // a core reset clears the stop, the result and BIST_DONE, and the startup clear compares
+    // nothing, even with a fault on
+    last_case = '{MACRO_RPT1, fakeram7_fault::STUCK, 9, 0, 4, 1'b1};
+    expected = NUM_MACROS'(1) << last_case.macro;
+    bist_run(expected, choose_fault(last_case));
+    stopped_burst("the test before the core reset");
     note("core reset after a failed memory test, with a fault during the startup clear");
     fakeram7_fault::choose(macro_paths[MACRO_SCORE], fakeram7_fault::STUCK, 0, 0, 0, 1'b1);
     core_reset_request = 1;
@@ -1188,6 +1430,30 @@
     axi_read(REG_BIST_RESULT, data, resp);
     if (data != 0) fail($sformatf("BIST_RESULT %h after a core reset", data));
     expect_status(32'hf, 32'h1, "running, no memory test done after the core reset");
+    warm_pages(0, 4);
+    foreach (targets[slot]) targets[slot] = page_line(slot % 4, 2 * slot + 48);
+    expect_two_prefetches(targets, 8'h73, "after a core reset that followed a failed test");
+
+    // a core reset in the middle of a failing test clears the stop as well
+    last_case = '{MACRO_TLB0, fakeram7_fault::STUCK, 40, 0, 200, 1'b1};
+    what = choose_fault(last_case);
+    note($sformatf("core reset during a memory test with %s", what));
+    bist_start_test(start_edge);
+    while (cycle < start_edge + 1200) @(posedge clk);
+    fakeram7_fault::clear();
+    core_reset_request = 1;
+    wait_cycles(3);
+    model.core_reset();
+    run_state = RUN_OFF;
+    wait_cycles(8);
+    core_reset_request = 0;
+    wait_startup();
+    axi_read(REG_BIST_RESULT, data, resp);
+    if (data != 0) fail($sformatf("BIST_RESULT %h after a core reset during a test", data));
+    expect_status(32'hf, 32'h1, "running, no memory test done after the core reset");
+    warm_pages(0, 4);
+    foreach (targets[slot]) targets[slot] = page_line(slot % 4, 2 * slot + 1);
+    expect_two_prefetches(targets, 8'h74, "after a core reset during a failing test");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1345,8 +1611,9 @@
 
   //--------------------------------------------------------------------------
 
-  // start a second test in the same run: the traffic settings go back to their
-  // first values, and the test's own startup resets the block and the model
+  // start a second test in the same run: the traffic and TLB settings go back to
+  // their first values, the page table and memory are emptied, and the test's own
+  // startup resets the block and the model
   task automatic next_test(string name);
     note($sformatf("next test %s", name));
     watchdog_base = cycle;
@@ -1366,6 +1633,17 @@
     counter_sums_hold = 1;
     exempt_valid = 0;
     model.strict = 0;
+
+    // TLB responses
+    tlb_latency_min = 6;
+    tlb_latency_max = 10;
+    tlb_hold = 0;
+    tlb_reorder = 0;
+    tlb_ready_after_valid = 0;
+
+    // page table and line contents
+    pages.reset();
+    memory.delete();
   endtask
 
   // Sign-off takes twelve runs, so four of them run a second test after the first

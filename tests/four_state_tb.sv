@@ -3,7 +3,13 @@
 
 module four_state_tb;
 
-  localparam real PERIOD_NS = 0.943;
+  // The core clock period comes from the design file, as +period_ns
+  real period_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "four_state: no +period_ns given");
+    end
+  end
   localparam int RESET_CYCLES = 16;
   localparam int SETTLE_CYCLES = 8;
   localparam int RUN_CYCLES = 3000;
@@ -75,7 +81,7 @@ module four_state_tb;
     .scan_out(scan_out)
   );
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  always #(period_ns / 2.0) clk = ~clk;
 
   // Drive the control clock's phase, high in every second core cycle
   always @(posedge clk) begin

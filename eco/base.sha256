@@ -1,1 +1,0 @@
-c78e5bb7027e37db067c2fc7d85af88b21b34ab2d043a9a6d5cbc5be826c9013

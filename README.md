@@ -29,6 +29,10 @@ tables that may hold bad data (see the [specification](doc/spec.rst), BIST
 and startup, and the [interface](doc/interface.rst), Stop after a failed
 test). In 1.1 only software could stop it, by clearing CTRL.ENABLE.
 
+The make targets, files and configuration named in this section are those
+of commit 5eed4d1, which rebuilds release 1.2. Main has since folded the
+1.2 change into its RTL, testbench and model and has no metal-only flow.
+
 The change is made in metal only, on the spare cells that 1.1 placed for
 it. The 1.1 RTL, testbench, model and flow stay as they are, so that
 `make final` rebuilds the 1.1 layout, and `make eco-layout` checks that
@@ -223,17 +227,13 @@ you want the results outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks on the 1.1 sources and on the 1.2 patched copy, the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan check, the patched testbench on four more seeds and the patched RTL's synthesis proved equal to it |
-| `make synth` | Synthesis of the RTL at 943 ps |
+| `make ci` | The test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks at the 1,200 MHz grade side by side with the lock, design and bench checks at the 1,060 MHz grade, the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan check and the testbench on four more seeds |
+| `make constraints` | Each grade's functional constraints, its clock file (`constraints/clock_1200.sdc`, `constraints/clock_1060.sdc`) joined with `constraints/func.sdc`, in `build/constraints/GRADE/` |
+| `make synth` | Synthesis of the RTL at the layout's grade (`GRADE=1200`, 833 ps) |
 | `make place`, `make cts`, `make route`, `make final` | The layout flow up to each stage; each stage saves its database |
-| `make signoff` | Rebuilds the 1.1 layout and the 1.2 change to GDS and runs the whole sign-off of both (`signoff/glomma_cdp.toml`, `signoff/glomma_cdp_eco.toml`) and the project's own checks on both |
-| `make eco-sources`, `make eco-synth` | The 1.1 sources patched by `eco/*.patch` in `build/eco/src/`, and their synthesis |
-| `make eco-layout` | The 1.1 layout checked against its checksum, the change in metal on it, and the flow's report and GDS of the result (layout variant `eco`) |
-| `make eco-timing` | The change's paths and the worst paths of the changed layout, at SS and FF |
-| `make eco-checks` | The project's own checks on the changed layout with the patched sources |
-| `make eco-seeds`, `make eco-equivalence` | The patched testbench on seeds 2 to 5 from a random start, and the patched RTL's synthesis proved equal to it |
-| `make eco-views`, `make eco-view-check`, `make eco-sdc-check` | The hand-off views of the changed layout in `build/views_eco/`, and their checks |
-| `make pictures`, `make eco-picture` | The layout drawn by unit, and the close-up of the change |
+| `make signoff` | Builds the layout to GDS and runs the whole sign-off at both grades side by side (`signoff/glomma_cdp_1200.toml`, `signoff/glomma_cdp.toml`), then the project's own checks |
+| `make seeds` | The testbench on seeds 2 to 5 from a random start |
+| `make pictures` | The layout drawn by unit |
 | `make views` | The hand-off views from the routed layout, in `build/views/` (see below) |
 | `make view-check` | The abstract read back against the layout, and each corner's timing view against the flat block |
 | `make ir-maps` | The IR maps and worst spots from a sign-off run's drop analysis |
@@ -244,9 +244,8 @@ you want the results outside the checkout.
 
 ## Hand-off views
 
-`make views` builds every view of the 1.1 layout from `make final`, and
-`make eco-views` the same views of the 1.2 layout into `build/views_eco/`;
-none is committed. The [Integration notes](doc/integration.rst) say how to place,
+`make views` builds every view of the layout from `make final`; none is
+committed. The [Integration notes](doc/integration.rst) say how to place,
 clock, power and test the copies.
 
 | View | File in `build/views/` |
@@ -267,10 +266,9 @@ clock, power and test the copies.
 | `rtl/` | The RTL, one module per file |
 | `tb/`, `model/` | The self-checking testbench, the macro models and the reference model |
 | `doc/` | Specification, interface, design review and integration notes |
-| `constraints/` | Constraints for the functional and the scan shift mode |
+| `constraints/` | Constraints for the functional and the scan shift mode, and each speed grade's clock file |
 | `flow/` | Layout settings and hooks: floorplan, macros, pins, grid, scan, clock tree, repair |
 | `tools/` | Everything that names a particular tool, with their versions |
-| `eco/` | The 1.2 change: the patches to the RTL, testbench and model, its design file, the 1.1 layout's checksum and the scripts that make and time the change in metal |
 | `scripts/`, `tests/` | The project's own checks, their bad inputs, the planted fault and the mutant proofs |
 | `signoff/` | Sign-off configuration, the locked limits and the bump map |
 | `runs/` | The run table and a record of each run that decided something |
