@@ -12,7 +12,7 @@ EQUIV_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # A sed script applied to the netlist, for the check's own bad input
 EQUIV_EDIT ?=
 
-.PHONY: equivalence eco-equivalence
+.PHONY: equivalence
 equivalence: $(KIT_LIBS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib
@@ -44,8 +44,3 @@ equivalence: $(KIT_LIBS)
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml; code=$$?; \
 		if [ $$code -ne 0 ]; then echo "equivalence: FAIL, exit $$code, see $(EQUIV_DIR)/report.json"; exit 1; fi
 	@echo "equivalence: PASS, $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),placed netlist) equal to the RTL"
-
-# Synthesis of the patched RTL of release 1.2, proved equal to that RTL
-eco-equivalence: $(ECO)/synth/glomma_cdp.v
-	$(MAKE) equivalence EQUIV_NAME=eqcheck_eco EQUIV_NETLIST=$(ECO)/synth/glomma_cdp.v \
-		EQUIV_SOURCES='$(ECO_RTL)' EQUIV_HINTS=$(ECO)/synth/hints

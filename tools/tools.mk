@@ -20,7 +20,3 @@ export TREE_BALANCE_TCL := $(abspath tools/tree_balance.tcl)
 # Simulation and equivalence
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
-
-# Layers of single nets, a command of the layout tool's own, sourced by
-# the metal-only change
-NET_LAYERS_TCL := $(abspath tools/net_layers.tcl)
