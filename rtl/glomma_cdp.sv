@@ -263,11 +263,24 @@ module glomma_cdp
   );
 
   // The scanner takes no fill while the last memory test has a failure.
-  assign scan_enable = ctrl_enable & ~|bist_result;
+  // The failure, the OR of the result bits, is registered beside the
+  // scanner's enable gate, and CTRL.ENABLE goes straight from its register
+  // into that gate, so that a configuration write still takes effect at
+  // the edge at which axi_bvalid rises.
+  logic bist_failed_q;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bist_failed_q <= 1'b0;
+    end else begin
+      bist_failed_q <= |bist_result;
+    end
+  end
+  assign scan_enable = ctrl_enable & ~bist_failed_q;
 
-  // The result reaches the scanner on a two-cycle path, which needs the
-  // pipeline stopped in every cycle after the result changes. The two
-  // registers here serve this check alone.
+  // The result never changes while RUNNING is 1, so the registered failure
+  // equals the OR of the result bits in every cycle in which the scanner
+  // can take a fill, and the register loses no cycle. The two registers
+  // here serve these checks alone.
   logic [NUM_MACROS-1:0] result_before;
   bit reset_seen = 1'b0;
   always @(posedge clk) begin
@@ -276,6 +289,7 @@ module glomma_cdp
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
       assert (bist_result == result_before || !run);
+      assert (bist_failed_q == |bist_result || !run);
     end
   end
 
