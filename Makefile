@@ -36,7 +36,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	FUNC_SDC=$(SDC) OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all kit constraints synth seeds floorplan place cts route final placed-def placed-timing pictures \
+.PHONY: all kit constraints synth seeds floorplan place cts route final placed-def placed-timing path-classes pictures \
 	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks clock-report \
 	power-groups mutant-proofs ci clean
 
@@ -98,6 +98,20 @@ placed-timing:
 	DB=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_RESULTS)/3_place.sdc KIT_DIR=$(BUILD)/kit \
 		$(call layout_script,flow/placed_timing.tcl) > $(FLOW_RESULTS)/placed_timing.txt
 	grep -E "^(tns|wns|worst|failing)" $(FLOW_RESULTS)/placed_timing.txt
+
+# Failing endpoints by class, the slack histogram, every port's slack at
+# SS and FF and the paths that the release plan names, of the placed
+# layout (CLASS_STAGE=3_place, parasitics estimated) or the routed one
+# (CLASS_STAGE=6_final, with the flow's extracted parasitics)
+CLASS_STAGE ?= 3_place
+CLASS_OUT ?= $(BUILD)/path_classes/$(VARIANT)_$(CLASS_STAGE)
+path-classes: $(SDC)
+	mkdir -p $(CLASS_OUT)
+	DB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(SDC) KIT_DIR=$(BUILD)/kit OUT=$(CLASS_OUT) \
+		SPEF=$(if $(filter 6_final,$(CLASS_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
+		$(call layout_script,scripts/path_classes.tcl) > $(CLASS_OUT)/path_classes.log 2>&1 \
+		|| (tail -20 $(CLASS_OUT)/path_classes.log; exit 1)
+	grep "^path_classes:" $(CLASS_OUT)/path_classes.log
 
 # Layout pictures of the placed and the final block, cells coloured by unit
 pictures:

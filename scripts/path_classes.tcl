@@ -1,0 +1,230 @@
+# Endpoint classes of a placed or routed database, before fixing paths
+#
+# DB     the database
+# SDC    the functional constraints of the grade
+# SPEF   parasitics of a routed layout; without it they are estimated from
+#        the placement
+# KIT_DIR the macros' Liberty
+# OUT    folder for the tables
+#
+# Writes, at SS for setup and at FF for hold:
+#   classes.csv  failing setup endpoints grouped by unit and by start and
+#                end register (or macro or port), with their count, worst
+#                slack and total negative slack
+#   histogram.csv endpoint setup slack in 10 ps bins
+#   ports.csv    worst setup slack at SS and hold slack at FF of each port
+#   worst.csv    the 50 worst setup endpoints at SS
+#   hold_worst.csv the 50 worst hold endpoints at FF
+#   named.txt    the paths that the release plan names: tlb_req_ready,
+#                pf_ready and CTRL.ENABLE to the scanner
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(OUT)
+file mkdir $out
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+        read_liberty -corner $corner $::env(KIT_DIR)/$kind.lib
+    }
+}
+read_db $::env(DB)
+
+# Read the parasitics ahead of the constraints, since the port budgets
+# count from the mean clock arrival of the built tree
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF)
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    set parasitics "extracted, clocks propagated"
+} else {
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "path_classes: parasitics $parasitics"
+
+# A pin's class: port, macro or register, and its unit and register name
+proc pin_class {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        regsub {\[[0-9]+\]$} $name {} base
+        return [list port top $base]
+    }
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    set inst_name [get_full_name $inst]
+    set parts [split $inst_name .]
+    if {[llength $parts] > 1} {
+        set unit [join [lrange $parts 0 end-1] .]
+    } else {
+        set unit top
+    }
+    set leaf [lindex $parts end]
+    regsub {\$.*$} $leaf {} leaf
+    regsub -all {\\?\[[0-9]+\\?\]} $leaf {} leaf
+    if {[string match fakeram7_* $cell]} {
+        return [list macro $unit $leaf]
+    }
+    return [list register $unit $leaf]
+}
+
+# Setup at SS: every endpoint's worst path
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+set worst ""
+set tns 0.0
+set failing 0
+set classes {}
+set bins {}
+foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    set bin [expr {int(floor($slack / 10.0)) * 10}]
+    dict incr bins $bin
+    if {$slack >= 0} continue
+    incr failing
+    set tns [expr {$tns + $slack}]
+    lassign [pin_class [get_property $path startpoint]] start_kind start_unit start_name
+    lassign [pin_class [get_property $path endpoint]] end_kind end_unit end_name
+    if {$start_kind eq "port"} {
+        set kind "input port"
+    } elseif {$end_kind eq "port"} {
+        set kind "output port"
+    } elseif {$start_kind eq "macro" || $end_kind eq "macro"} {
+        set kind "macro"
+    } else {
+        set kind "register to register"
+    }
+    set key [list $kind $end_unit $start_unit.$start_name $end_unit.$end_name]
+    if {![dict exists $classes $key]} {
+        dict set classes $key [list 0 0.0 0.0]
+    }
+    lassign [dict get $classes $key] count class_worst class_tns
+    if {$count == 0 || $slack < $class_worst} { set class_worst $slack }
+    dict set classes $key [list [expr {$count + 1}] $class_worst [expr {$class_tns + $slack}]]
+}
+puts [format "path_classes: endpoints %d, failing %d, worst slack %.1f ps, total negative slack %.1f ps" \
+    [llength $paths] $failing $worst $tns]
+
+set file [open $out/classes.csv w]
+puts $file "kind,unit,start,end,endpoints,worst_ps,tns_ps"
+set rows {}
+dict for {key value} $classes {
+    lappend rows [concat $key $value]
+}
+foreach row [lsort -real -index 5 $rows] {
+    lassign $row kind unit start end count class_worst class_tns
+    puts $file [format "%s,%s,%s,%s,%d,%.1f,%.1f" $kind $unit $start $end $count $class_worst $class_tns]
+}
+close $file
+
+# Failing endpoints by kind and by unit
+set by_kind {}
+set by_unit {}
+foreach row $rows {
+    lassign $row kind unit start end count
+    dict incr by_kind $kind $count
+    dict incr by_unit $unit $count
+}
+dict for {kind count} $by_kind {
+    puts "path_classes: kind $kind: $count failing endpoints"
+}
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $by_unit] {
+    puts "path_classes: unit $unit: $count failing endpoints"
+}
+
+# The worst endpoints, met or not
+set file [open $out/worst.csv w]
+puts $file "slack_ps,start,end"
+set ranked [lsort -real -index 0 [lmap path $paths {
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
+}]]
+foreach row [lrange $ranked 0 49] {
+    puts $file [format "%.1f,%s,%s" {*}$row]
+}
+close $file
+
+# Hold at FF: the worst endpoints
+set hold_paths [find_timing_paths -path_delay min -corner fast -group_path_count 200000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+set file [open $out/hold_worst.csv w]
+puts $file "slack_ps,start,end"
+set ranked [lsort -real -index 0 [lmap path $hold_paths {
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
+}]]
+foreach row [lrange $ranked 0 49] {
+    puts $file [format "%.1f,%s,%s" {*}$row]
+}
+close $file
+puts [format "path_classes: hold at FF, worst slack %.1f ps" [lindex $ranked 0 0]]
+
+set file [open $out/histogram.csv w]
+puts $file "slack_from_ps,endpoints"
+foreach bin [lsort -integer [dict keys $bins]] {
+    puts $file "$bin,[dict get $bins $bin]"
+}
+close $file
+
+# Each port's worst setup slack at SS and hold slack at FF
+proc port_slack {port delay corner} {
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay $delay -corner $corner]
+    } else {
+        set paths [find_timing_paths -to $port -path_delay $delay -corner $corner]
+    }
+    if {[llength $paths] == 0} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set file [open $out/ports.csv w]
+puts $file "port,direction,setup_ss_ps,hold_ff_ps"
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in {clk rst_n ctrl_rst_n}} continue
+    set setup [port_slack $port max slow]
+    set hold [port_slack $port min fast]
+    puts $file [format "%s,%s,%s,%s" $name [get_property $port direction] \
+        [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}] \
+        [expr {$hold eq "" ? "untimed" : [format %.1f $hold]}]]
+}
+close $file
+
+# The named paths
+set named $out/named.txt
+close [open $named w]
+foreach port {tlb_req_ready pf_ready} {
+    foreach {delay corner what} {max slow "setup at SS" min fast "hold at FF"} {
+        set file [open $named a]
+        puts $file "== $port, $what"
+        close $file
+        report_checks -from [get_ports $port] -path_delay $delay -corner $corner \
+            -fields {fanout cap slew} -digits 1 >> $named
+    }
+}
+set enable [get_cells u_ctrl.enable_q*]
+set scanner [get_cells u_fill_scan.*]
+if {[llength $enable] == 0 || [llength $scanner] == 0} {
+    puts "path_classes: FAIL no CTRL.ENABLE register or no scanner cell found"
+    exit 1
+}
+foreach {delay corner what} {max slow "setup at SS" min fast "hold at FF"} {
+    set file [open $named a]
+    puts $file "== CTRL.ENABLE to the scanner, $what"
+    close $file
+    report_checks -from $enable -to $scanner -path_delay $delay -corner $corner \
+        -fields {fanout cap slew} -digits 1 >> $named
+}
+puts "path_classes: tables in $out"
