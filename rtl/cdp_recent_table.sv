@@ -9,9 +9,11 @@ module cdp_recent_table
 
   input  logic lookup_valid,
   input  logic [LINE_BITS-1:0] lookup_line,
+  input  logic lookup_bank,
 
   input  logic log_valid,
   input  logic [LINE_BITS-1:0] log_line,
+  input  logic log_bank,
   input  logic [SLOT_BITS-1:0] log_slot,
   input  logic [SIG_BITS-1:0] log_sig,
 
@@ -48,41 +50,46 @@ module cdp_recent_table
     logic [2:0] age;
   } pending_t;
 
-  logic [9:0] unused_line_bits;
+  logic [11:0] unused_line_bits;
 
-  assign unused_line_bits = {lookup_line[33:29], log_line[33:29]};
+  assign unused_line_bits = {lookup_line[33:29], lookup_line[0], log_line[33:29], log_line[0]};
 
   // Write buffer, oldest entry first
   pending_t buffer_q [BUFFER_ENTRIES];
   logic [BUFFER_ENTRIES-1:0] buffer_valid_q;
 
   // Find the oldest buffered log of each bank
+  logic [BUFFER_ENTRIES-1:0] first_hot [2];
+  logic [BUFFER_ENTRIES-1:0] entry_aged;
   logic [1:0] bank_pending;
   logic [1:0] bank_aged;
   logic [2:0] bank_first [2];
 
   always_comb begin
+    for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+      entry_aged[i] = buffer_q[i].age == AGE_LIMIT;
+    end
     for (int k = 0; k < 2; k++) begin
-      bank_pending[k] = 1'b0;
+      logic seen;
+      seen = 1'b0;
       bank_first[k] = '0;
-      for (int i = BUFFER_ENTRIES - 1; i >= 0; i--) begin
-        if (buffer_valid_q[i] && (buffer_q[i].bank == 1'(k))) begin
-          bank_pending[k] = 1'b1;
+      for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+        first_hot[k][i] = buffer_valid_q[i] && (buffer_q[i].bank == 1'(k)) && !seen;
+        if (first_hot[k][i]) begin
           bank_first[k] = 3'(i);
         end
+        seen = seen || (buffer_valid_q[i] && (buffer_q[i].bank == 1'(k)));
       end
-      bank_aged[k] = bank_pending[k] && (buffer_q[bank_first[k]].age == AGE_LIMIT);
+      bank_pending[k] = |first_hot[k];
+      bank_aged[k] = |(first_hot[k] & entry_aged);
     end
   end
 
   // Give the bank to the lookup unless its oldest log has aged out
-  logic lookup_bank;
   logic lookup_lost;
   logic [1:0] bank_read;
   logic [1:0] bank_write;
 
-  // Spread lines aligned to 128 bytes or more over both banks
-  assign lookup_bank = lookup_line[0] ^ lookup_line[6] ^ lookup_line[12] ^ lookup_line[18];
   assign lookup_lost = lookup_valid && bank_aged[lookup_bank];
 
   always_comb begin
@@ -208,48 +215,74 @@ module cdp_recent_table
   assign credit_sig = credit_sig_q;
   assign credit_slot = credit_slot_q;
 
-  // Compact the buffer, age what stays, append the new log
+  // Compact the buffer, age what stays, append the new log. The lookup
+  // decides late which banks write, so the moves are worked out for each
+  // of the four choices from the buffer alone, and the bank writes pick
+  // one of them.
+  logic [BUFFER_ENTRIES-1:0] move [4][BUFFER_ENTRIES];
+  logic [BUFFER_ENTRIES:0] append [4];
+  pending_t aged [BUFFER_ENTRIES];
   pending_t buffer_next [BUFFER_ENTRIES];
   logic [BUFFER_ENTRIES-1:0] buffer_valid_next;
   logic log_lost;
-  logic log_bank;
-
-  assign log_bank = log_line[0] ^ log_line[6] ^ log_line[12] ^ log_line[18];
 
   always_comb begin
-    logic [3:0] fill_index;
-    logic written;
-    fill_index = '0;
+    for (int choice = 0; choice < 4; choice++) begin
+      logic [BUFFER_ENTRIES-1:0] keep;
+      logic [3:0] kept;
+      keep = buffer_valid_q & ~((choice % 2 == 1 ? first_hot[0] : '0) | (choice / 2 == 1 ? first_hot[1] : '0));
+      for (int j = 0; j < BUFFER_ENTRIES; j++) begin
+        move[choice][j] = '0;
+      end
+      kept = '0;
+      for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+        for (int j = 0; j <= i; j++) begin
+          move[choice][j][i] = keep[i] && (kept == 4'(j));
+        end
+        kept = kept + 4'(keep[i]);
+      end
+      append[choice] = '0;
+      append[choice][kept] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+      aged[i] = buffer_q[i];
+      if (!entry_aged[i]) begin
+        aged[i].age = buffer_q[i].age + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [BUFFER_ENTRIES-1:0] source;
+    logic [BUFFER_ENTRIES:0] slot_free;
+    slot_free = append[bank_write];
     buffer_valid_next = '0;
-    for (int i = 0; i < BUFFER_ENTRIES; i++) begin
-      buffer_next[i] = buffer_q[i];
-    end
-    for (int i = 0; i < BUFFER_ENTRIES; i++) begin
-      written = 1'b0;
-      for (int k = 0; k < 2; k++) begin
-        if (bank_write[k] && (bank_first[k] == 3'(i))) begin
-          written = 1'b1;
+    for (int j = 0; j < BUFFER_ENTRIES; j++) begin
+      source = move[bank_write][j];
+      buffer_next[j] = buffer_q[j];
+      if (source != '0) begin
+        buffer_next[j] = '0;
+        for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+          if (source[i]) begin
+            buffer_next[j] = buffer_next[j] | aged[i];
+          end
         end
+        buffer_valid_next[j] = 1'b1;
       end
-      if (buffer_valid_q[i] && !written) begin
-        buffer_next[fill_index[2:0]] = buffer_q[i];
-        if (buffer_q[i].age != AGE_LIMIT) begin
-          buffer_next[fill_index[2:0]].age = buffer_q[i].age + 3'd1;
-        end
-        buffer_valid_next[fill_index[2:0]] = 1'b1;
-        fill_index = fill_index + 4'd1;
+      if (log_valid && slot_free[j]) begin
+        buffer_next[j].bank = log_bank;
+        buffer_next[j].row = log_line[8:1];
+        buffer_next[j].tag = log_line[28:9];
+        buffer_next[j].slot = log_slot;
+        buffer_next[j].sig = log_sig;
+        buffer_next[j].age = '0;
+        buffer_valid_next[j] = 1'b1;
       end
     end
-    log_lost = log_valid && (fill_index == 4'(BUFFER_ENTRIES));
-    if (log_valid && !log_lost) begin
-      buffer_next[fill_index[2:0]].bank = log_bank;
-      buffer_next[fill_index[2:0]].row = log_line[8:1];
-      buffer_next[fill_index[2:0]].tag = log_line[28:9];
-      buffer_next[fill_index[2:0]].slot = log_slot;
-      buffer_next[fill_index[2:0]].sig = log_sig;
-      buffer_next[fill_index[2:0]].age = '0;
-      buffer_valid_next[fill_index[2:0]] = 1'b1;
-    end
+    log_lost = log_valid && slot_free[BUFFER_ENTRIES];
   end
 
   always_ff @(posedge clk) begin

@@ -42,9 +42,15 @@ module cdp_slot_filter
   output logic ev_eval_delay_drop
 );
 
+  // Spread lines aligned to 128 bytes or more over both table banks
+  function automatic logic table_bank(logic [LINE_BITS-1:0] line);
+    return line[0] ^ line[6] ^ line[12] ^ line[18];
+  endfunction
+
   // Demand port registers
   logic dmd_valid_q;
   logic [LINE_BITS-1:0] dmd_line_q;
+  logic dmd_bank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -54,9 +60,12 @@ module cdp_slot_filter
     end
   end
 
+  // Register each line's table bank beside it, so that the write buffer
+  // of the recent-prefetch table gets it at the clock edge
   always_ff @(posedge clk) begin
     if (dmd_valid) begin
       dmd_line_q <= dmd_line;
+      dmd_bank_q <= table_bank(dmd_line);
     end
   end
 
@@ -90,6 +99,7 @@ module cdp_slot_filter
   logic [LINE_BITS-1:0] table_log_line_q;
   logic [SLOT_BITS-1:0] table_log_slot_q;
   logic [SIG_BITS-1:0] table_log_sig_q;
+  logic table_log_bank_q;
   logic log_any;
 
   assign log_any = log_valid || delayed_valid;
@@ -105,6 +115,7 @@ module cdp_slot_filter
   always_ff @(posedge clk) begin
     if (log_any) begin
       table_log_line_q <= log_valid ? log_line : delayed_line;
+      table_log_bank_q <= table_bank(log_valid ? log_line : delayed_line);
       table_log_slot_q <= log_valid ? log_slot : delayed_slot;
       table_log_sig_q <= log_valid ? log_sig : delayed_sig;
     end
@@ -121,8 +132,10 @@ module cdp_slot_filter
     .flush(flush),
     .lookup_valid(dmd_valid_q),
     .lookup_line(dmd_line_q),
+    .lookup_bank(dmd_bank_q),
     .log_valid(table_log_valid_q),
     .log_line(table_log_line_q),
+    .log_bank(table_log_bank_q),
     .log_slot(table_log_slot_q),
     .log_sig(table_log_sig_q),
     .credit_valid(credit_valid),
