@@ -38,7 +38,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 
 .PHONY: all kit constraints synth seeds floorplan place cts route final placed-def placed-timing path-classes pictures \
 	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks clock-report \
-	power-groups mutant-proofs ci clean
+	power-groups mutant-proofs rtl-proofs ci clean
 
 include tools/equivalence.mk
 
@@ -301,6 +301,11 @@ ci: constraints
 # Proofs that the two surviving mutants change no output
 mutant-proofs:
 	tests/mutant_proofs/prove_all.sh $(BUILD)/mutant_proofs
+
+# Proofs that the RTL timing fixes keep the next state of 1.2, each seen to
+# fail on a planted bug
+rtl-proofs:
+	tests/rtl_proofs/prove_all.sh $(BUILD)/rtl_proofs
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
