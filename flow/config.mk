@@ -53,6 +53,7 @@ export BUMP_MAP_FILE = $(RESULTS_DIR)/bumps.toml
 # Placement: chains stitched after a first placement, spare cells added
 # after timing repair so that the legalizer places them
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
@@ -72,10 +73,10 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_
 export CTS_ARGS = -max_skew 40 -apply_ndr none -sink_clustering_size $(CTS_SINKS) -buf_list {$(CTS_BUFFERS)} \
 	-root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold repair aims 6 ps past the SDC's 8 ps hold uncertainty. Routing took
-# 3.5 ps of a 10 ps aim in the 1.0 layout, so 6 ps keeps hold met at
-# sign-off without padding paths that the uncertainty already covers.
-export HOLD_SLACK_MARGIN = 6
+# Hold repair aims 11 ps past the SDC's 8 ps hold uncertainty. At 833 ps
+# sign-off read the input ports' hold paths (scan_in, fill_data) up to 4 ps
+# below the flow's own figures, and the specification asks for 5 ps at FF.
+export HOLD_SLACK_MARGIN = 11
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Routing: M1 to M7 for signals, M8 and M9 for power only
