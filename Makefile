@@ -264,7 +264,7 @@ CONFIG_1060 := signoff/glomma_cdp.toml
 # Whole sign-off from a clean build, at both grades side by side, then the
 # project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv,
 # each grade under its own configuration's name.
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 signoff: final constraints
 	status=0; \
 	signoff run $(CONFIG_1200) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_1200.log 2>&1 & fast=$$!; \
