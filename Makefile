@@ -211,7 +211,7 @@ view-check: views
 	grep "^view_abstract_check:" $(VIEWS)/logs/view_abstract_check.log || status=1; \
 	VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEWS)/checks/views SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit \
 		tclsh scripts/view_timing_check.tcl || status=1; \
-	VIEW_DIR=$(VIEWS) scripts/view_selftest.sh || status=1; \
+	VIEW_DIR=$(VIEWS) SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit scripts/view_selftest.sh || status=1; \
 	$(MAKE) sdc-check || status=1; \
 	exit $$status
 

@@ -33,14 +33,33 @@ fi
 expect_failure view_abstract_check "pin clk is INPUT" \
     env DB="$database" LEF="$work/moved.lef" tools/layout_batch.sh scripts/view_abstract_check.tcl
 
-# Delay one output of the slow view by more than the tolerance
-if ! tclsh tests/cases/view_liberty_late.tcl "$views/glomma_cdp_slow.lib" "$work/late/glomma_cdp_slow.lib"; then
-    echo "view_selftest: FAIL could not write the late view"
+# Lower the setup constraint of one fill input by four times the
+# tolerance there, and delay one output, in a copy of the slow view
+bad=$work/shifted/glomma_cdp_slow.lib
+if ! tclsh tests/cases/view_liberty_shift.tcl "$views/glomma_cdp_slow.lib" "$bad.setup" fill_valid setup -20 ||
+    ! tclsh tests/cases/view_liberty_shift.tcl "$bad.setup" "$bad" pf_valid delay 60; then
+    echo "view_selftest: FAIL could not write the shifted view"
     exit 1
 fi
-expect_failure view_timing_check "pf_valid .* MISS" \
-    env VIEW_DIR="$work/late" VIEW_WORK="$work/timing" NETLIST="$views/glomma_cdp.v" \
-    SPEF="$views/glomma_cdp.spef" CORNERS=slow tclsh scripts/view_timing_check.tcl
+
+# Expect the check to fail on both ports
+echo "view_selftest: view_timing_check"
+output=$(env VIEW_DIR="$work/shifted" VIEW_WORK="$work/timing" NETLIST="$views/glomma_cdp.v" \
+    SPEF="$views/glomma_cdp.spef" CORNERS=slow tclsh scripts/view_timing_check.tcl 2>&1)
+code=$?
+missed=""
+for message in "fill_valid setup .* MISS" "pf_valid output_early .* MISS" "FAIL 2 figures ask less"; do
+    if printf '%s\n' "$output" | grep -q "$message"; then
+        echo "view_selftest: view_timing_check fails as expected: $(printf '%s\n' "$output" | grep -m 1 "$message")"
+    else
+        missed="$missed '$message'"
+    fi
+done
+if [ $code -eq 0 ] || [ -n "$missed" ]; then
+    echo "view_selftest: FAIL view_timing_check gave exit $code without$missed"
+    printf '%s\n' "$output" | tail -5
+    failures=$((failures + 1))
+fi
 
 if [ $failures -ne 0 ]; then
     echo "view_selftest: FAIL ($failures bad inputs not caught)"

@@ -1,18 +1,19 @@
 # Timing views against the flat block
 
-# Allow 5 ps or 3% of the flat figure, whichever is larger. The view is
-# written by the layout tool and read by OpenSTA, whose delay calculation
-# differs from the layout tool's by up to 5 ps on a single arc. The share
-# stays below the 5% derates, so a view that counts them twice fails.
+# A view fails where it asks less of the chip than the flat block does: a
+# lower setup or hold requirement at an input, a smaller latest or a larger
+# earliest clock-to-output at an output. Allow 5 ps or 3% of the flat
+# figure, whichever is larger, because the view is written by the layout
+# tool and read by OpenSTA, whose delay calculation differs from the layout
+# tool's by up to 5 ps on a single arc. The share stays below the 5%
+# derates, so a view that leaves them out fails.
 set tolerance_ps 5.0
 set tolerance_share 0.03
 
-# Compare one or two ports of each interface
-set input_ports {fill_valid fill_data[511] dmd_valid pf_ready tlb_resp_valid tlb_req_ready axi_wvalid scan_in[0]}
-set output_ports {pf_valid pf_line[0] tlb_req_valid tlb_resp_ready axi_rvalid scan_out[0]}
-
-# Name the control port, whose clock is divided in the block
+# Name the control port, whose clock is divided in the block, and the
+# resets, which the block bounds by a maximum delay
 set control_ports {axi_*}
+set reset_ports {rst_n ctrl_rst_n}
 
 proc fail {message} {
     puts "view_timing_check: FAIL $message"
@@ -34,8 +35,30 @@ set sdc [setting SDC build/constraints/1200/func.sdc]
 set kit_dir [setting KIT_DIR build/kit]
 set corners [setting CORNERS {slow typical fast}]
 
+# Read the block's ports from the netlist, one name per bit
+proc block_ports {netlist} {
+    set in [open $netlist]
+    set ports {}
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*(input|output)\s+(?:\[([0-9]+):([0-9]+)\]\s+)?(\w+)\s*;} $line -> direction high low name]} {
+            if {$high eq ""} {
+                lappend ports [list $direction $name $name]
+                continue
+            }
+            for {set bit $high} {$bit >= $low} {incr bit -1} {
+                lappend ports [list $direction "$name\[$bit\]" $name]
+            }
+        } elseif {[llength $ports] && [regexp {^\s*(wire|endmodule)} $line]} {
+            break
+        }
+    }
+    close $in
+    return $ports
+}
+
 # Run the sessions: each corner's flat timing and its view apart
 if {![info exists ::env(VIEW_ROLE)]} {
+    set started [clock seconds]
     foreach file [list $netlist $spef $sdc] {
         if {![file readable $file]} {
             fail "no readable $file (make views)"
@@ -47,6 +70,11 @@ if {![info exists ::env(VIEW_ROLE)]} {
             fail "no view of the $corner corner at $views/glomma_cdp_$corner.lib"
         }
     }
+    set ports [lsearch -all -inline -not -index 1 [block_ports $netlist] clk]
+    if {![llength $ports]} {
+        fail "no ports in $netlist"
+    }
+    puts "view_timing_check: [llength $ports] ports of $netlist, corners $corners"
 
     # Time the flat block at every corner at once, one session each
     set sessions {}
@@ -55,8 +83,10 @@ if {![info exists ::env(VIEW_ROLE)]} {
         lappend sessions "env VIEW_ROLE=flat CORNER=$corner sta -exit -no_init -no_splash [info script] > $work/flat_$corner.log 2>&1 &"
     }
     exec sh -c "[join $sessions \n]\nwait"
+    puts "view_timing_check: flat timing done in [expr {[clock seconds] - $started}] s"
 
-    # Read a session's figures from its log
+    # Read a session's figures from its log. A port without a path gives
+    # the word none.
     proc read_figures {log role corner} {
         set in [open $log]
         set text [read $in]
@@ -77,14 +107,13 @@ if {![info exists ::env(VIEW_ROLE)]} {
         return $figures
     }
 
-    set expected {}
-    foreach port $input_ports {
-        lappend expected "$port setup" "$port hold"
-    }
-    foreach port $output_ports {
-        lappend expected "$port output_late" "$port output_early"
-    }
+    # Compare the figures. The shortfall is what the view asks less than
+    # the flat block, so a negative one is a pessimistic view.
+    set csv_file $work/view_timing_check.csv
+    set csv [open $csv_file w]
+    puts $csv "corner,port,direction,figure,flat_ps,view_ps,shortfall_ps,allowed_ps,verdict"
     set misses 0
+    set compared 0
     foreach corner $corners {
         set flat_figures [read_figures $work/flat_$corner.log flat $corner]
         puts "view_timing_check: $corner view timing (log $work/view_$corner.log)"
@@ -92,74 +121,134 @@ if {![info exists ::env(VIEW_ROLE)]} {
             > $work/view_$corner.log 2>@1}
         set view_figures [read_figures $work/view_$corner.log view $corner]
 
-        # Compare each figure of the flat block with the view's
-        foreach key $expected {
-            lassign $key port kind
-            foreach role {flat view} {
-                if {![dict exists [set ${role}_figures] $key]} {
-                    fail "the $corner $role session has no $kind figure at $port"
+        set counts {input 0 output 0}
+        set corner_misses 0
+        set worst {}
+        set most {}
+        set above 0
+        foreach entry $ports {
+            lassign $entry direction port
+            set kinds [expr {$direction eq "input" ? {setup hold} : {output_late output_early}}]
+            set counted 0
+            foreach kind $kinds {
+                set key "$port $kind"
+                foreach role {flat view} {
+                    if {![dict exists [set ${role}_figures] $key]} {
+                        fail "the $corner $role session has no $kind figure at $port"
+                    }
                 }
+                set flat [dict get $flat_figures $key]
+                set view [dict get $view_figures $key]
+                if {$flat eq "none" && $view eq "none"} {
+                    continue
+                }
+
+                # A figure that the view lacks asks nothing of the chip
+                if {$view eq "none"} {
+                    puts "view_timing_check: $corner $port $kind flat $flat ps, none in the view MISS"
+                    puts $csv "$corner,$port,$direction,$kind,$flat,,,,MISS"
+                    incr corner_misses
+                    continue
+                }
+                if {$flat eq "none"} {
+                    puts $csv "$corner,$port,$direction,$kind,,$view,,,pass"
+                    continue
+                }
+                set shortfall [expr {$kind eq "output_early" ? $view - $flat : $flat - $view}]
+                set allowed [expr {max($tolerance_ps, $tolerance_share * abs($flat))}]
+                set verdict pass
+                if {$shortfall > $allowed} {
+                    set verdict MISS
+                    incr corner_misses
+                    puts [format "view_timing_check: %s %s %s flat %.1f ps view %.1f ps asks %.1f ps less, %.1f allowed MISS" \
+                        $corner $port $kind $flat $view $shortfall $allowed]
+                } elseif {-$shortfall > $allowed} {
+                    incr above
+                }
+                if {![llength $worst] || $shortfall > [lindex $worst 0]} {
+                    set worst [list $shortfall $kind $port]
+                }
+                if {![llength $most] || $shortfall < [lindex $most 0]} {
+                    set most [list $shortfall $kind $port]
+                }
+                puts $csv [format "%s,%s,%s,%s,%.2f,%.2f,%.2f,%.2f,%s" \
+                    $corner $port $direction $kind $flat $view $shortfall $allowed $verdict]
+                incr compared
+                set counted 1
             }
-            set flat [dict get $flat_figures $key]
-            set view [dict get $view_figures $key]
-            set difference [expr {$view - $flat}]
-            set allowed [expr {max($tolerance_ps, $tolerance_share * abs($flat))}]
-            set verdict pass
-            if {abs($difference) > $allowed} {
-                set verdict MISS
-                incr misses
-            }
-            puts [format "view_timing_check: %-7s %-14s %-12s flat %7.1f ps  view %7.1f ps  difference %6.1f ps  %s" \
-                $corner $port $kind $flat $view $difference $verdict]
+            dict incr counts $direction $counted
         }
+
+        # Summarize the corner
+        if {![llength $worst]} {
+            fail "the $corner corner has no figure in both sessions"
+        }
+        puts [format "view_timing_check: %s %d inputs and %d outputs compared, largest shortfall %.1f ps (%s at %s), %d misses" \
+            $corner [dict get $counts input] [dict get $counts output] {*}$worst $corner_misses]
+        puts [format "view_timing_check: %s %d figures ask more than flat beyond the tolerance, most %.1f ps (%s at %s)" \
+            $corner $above [expr {-[lindex $most 0]}] {*}[lrange $most 1 2]]
+        incr misses $corner_misses
     }
-    set count [expr {[llength $expected] * [llength $corners]}]
+    close $csv
+    puts "view_timing_check: every figure in $csv_file, [expr {[clock seconds] - $started}] s in all"
     if {$misses > 0} {
-        fail "$misses of $count figures differ by more than ${tolerance_ps} ps or [expr {100 * $tolerance_share}]%"
+        fail "$misses figures ask less than flat timing by more than ${tolerance_ps} ps or [expr {100 * $tolerance_share}]%"
     }
-    puts "view_timing_check: PASS $count figures within ${tolerance_ps} ps or [expr {100 * $tolerance_share}]%"
+    puts "view_timing_check: PASS $compared figures ask no less than flat timing, within ${tolerance_ps} ps or [expr {100 * $tolerance_share}]%"
     exit 0
 }
 
 set corner $::env(CORNER)
 set role $::env(VIEW_ROLE)
 
-# Name the figures, counted from the edges of clk at the block's pin. An
-# input's setup figure is the time before the capturing edge by which it
-# must arrive, and its hold figure the time after the launching edge
-# before which it must not change. An output's figures are its latest and
-# earliest arrival.
-proc report_figures {input_ports output_ports capture_cycles} {
-    foreach port $input_ports {
-        foreach {kind delay} {setup max hold min} {
-            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $delay] 0]
-            if {$path eq ""} {
-                puts "view_timing_check: no $kind path from $port"
-                continue
+# Print every port's figures, counted from the edges of clk at the block's
+# pin. An input's setup figure is the time before the capturing edge by
+# which it must arrive, and its hold figure the time after the launching
+# edge before which it must not change. An output's figures are its latest
+# and earliest arrival. Each is read from the slack and arrival at the port
+# itself, which is far quicker than one path search per port.
+proc report_figures {ports control_ports} {
+    set period [get_property [get_clocks clk] period]
+    foreach entry $ports {
+        lassign $entry direction name
+        set port [get_ports $name]
+        set pin [sta::get_port_pin_error port $port]
+        set vertex [lindex [$pin vertices] 0]
+        if {$direction eq "input"} {
+            set cycles [expr {[string match $control_ports $name] ? 2 : 1}]
+
+            # A port that reaches no enabled endpoint, unconnected or held
+            # constant, is an endpoint itself, with a slack of no meaning
+            set ends [get_fanout -from $port -endpoints_only -trace_arcs enabled]
+            foreach {kind side} {setup max hold min} {
+                set slack [get_property $port slack_$side]
+                set path [sta::vertex_worst_slack_path $vertex $side]
+                if {![llength $ends] || $path eq "NULL" || ![string is double -strict $slack] || abs($slack) > 1e6} {
+                    puts "figure $name $kind none"
+                    continue
+                }
+                set start [sta::time_sta_ui [$path arrival]]
+                if {$kind eq "setup"} {
+                    puts [format "figure %s setup %.2f" $name [expr {$cycles * $period - $start - $slack}]]
+                } else {
+                    puts [format "figure %s hold %.2f" $name [expr {$start - $slack}]]
+                }
             }
-            set start [get_property [lindex [get_property $path points] 0] arrival]
-            set slack [get_property $path slack]
-            if {$kind eq "setup"} {
-                set period [get_property [get_property $path endpoint_clock] period]
-                set cycles [expr {[dict exists $capture_cycles $port] ? [dict get $capture_cycles $port] : 1}]
-                puts [format "figure %s setup %.2f" $port [expr {$cycles * $period - $start - $slack}]]
-            } else {
-                puts [format "figure %s hold %.2f" $port [expr {$start - $slack}]]
+        } else {
+            foreach {kind side} {output_late max output_early min} {
+                set path [sta::vertex_worst_arrival_path $vertex $side]
+                set arrival [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
+                if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                    puts "figure $name $kind none"
+                    continue
+                }
+                puts [format "figure %s %s %.2f" $name $kind $arrival]
             }
-        }
-    }
-    foreach port $output_ports {
-        foreach {kind delay} {output_late max output_early min} {
-            set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $delay] 0]
-            if {$path eq ""} {
-                puts "view_timing_check: no path to $port"
-                continue
-            }
-            puts [format "figure %s %s %.2f" $port $kind \
-                [get_property [lindex [get_property $path points] end] arrival]]
         }
     }
 }
+
+set ports [lsearch -all -inline -not -index 1 [block_ports $netlist] clk]
 
 # Time the flat block
 if {$role eq "flat"} {
@@ -177,6 +266,7 @@ if {$role eq "flat"} {
     read_verilog $netlist
     link_design glomma_cdp
     read_spef $spef
+    puts "view_timing_check: $corner flat block read"
 
     # Read the block's constraints without drivers, as the views were
     # written. The port delays then count from the clock's source, because
@@ -193,8 +283,17 @@ if {$role eq "flat"} {
     # credit the path that it shares with the capture, which the chip's own
     # launch does not share.
     set sta_crpr_enabled 0
+
+    # Time the resets' setup as ordinary inputs of clk. Their maximum delay
+    # ignores the clock's latency, which no setup arc of a view can carry,
+    # so the view holds the figure of an ordinary input instead.
+    set resets [get_ports $reset_ports]
+    unset_path_exceptions -setup -from $resets
+    set_input_delay 0 -max -clock clk $resets
+
     puts "period [get_property [get_clocks clk] period]"
-    report_figures $input_ports $output_ports {}
+    report_figures $ports $control_ports
+    puts "view_timing_check: $corner flat figures written"
     exit 0
 }
 
@@ -234,19 +333,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # Time every port against clk. The control port's clock is generated in
 # the block at half the rate, so the chip gives its inputs two cycles.
-foreach port $input_ports {
-    set_input_delay 0 -clock clk [get_ports $port]
-}
-foreach port $output_ports {
-    set_output_delay 0 -clock clk [get_ports $port]
-}
+set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_delay 0 -clock clk $inputs
+set_output_delay 0 -clock clk [all_outputs]
 set control_inputs [get_ports -filter "direction == input" $control_ports]
 set_multicycle_path -setup 2 -from $control_inputs
 set_multicycle_path -hold 1 -from $control_inputs
-set capture_cycles {}
-foreach port $input_ports {
-    if {[string match $control_ports $port]} {
-        dict set capture_cycles $port 2
-    }
-}
-report_figures $input_ports $output_ports $capture_cycles
+report_figures $ports $control_ports
+puts "view_timing_check: $corner view figures written"
