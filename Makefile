@@ -10,6 +10,12 @@ RTL := rtl/cdp_pkg.sv $(filter-out rtl/cdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_KINDS := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
 KIT_LIBS := $(foreach kind,$(MACRO_KINDS),$(BUILD)/kit/$(kind).lib)
 
+# Sign-off configurations and design files of the two grades
+CONFIG_1200 := signoff/glomma_cdp_1200.toml
+CONFIG_1060 := signoff/glomma_cdp.toml
+DESIGN_1200 := design.json
+DESIGN_1060 := design_1060.json
+
 # Speed grades. The layout is hardened at the 1,200 MHz grade and signed
 # off at both. Each grade's core clock period stands in one place, its
 # clock file constraints/clock_GRADE.sdc; the functional constraints
@@ -251,15 +257,10 @@ own-checks: constraints
 	DEF=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
 	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(SDC) \
 		openroad -exit -no_init scripts/clock_skew.tcl || status=1; \
-	for grade in $(GRADES); do \
-		CHECKS=$(BUILD)/checks/$$grade DESIGN_JSON=$$(sed -n "s/^design = \"\(.*\)\"/\1/p" $(CONFIG_$$grade)) \
-			SDC=$(BUILD)/constraints/$$grade/func.sdc scripts/virus_power.sh || status=1; \
-	done; \
+	$(foreach grade,$(GRADES),CHECKS=$(BUILD)/checks/$(grade) DESIGN_JSON=$(DESIGN_$(grade)) \
+		SDC=$(BUILD)/constraints/$(grade)/func.sdc scripts/virus_power.sh || status=1;) \
 	exit $$status
 
-# Sign-off configurations of the two grades, on the one layout
-CONFIG_1200 := signoff/glomma_cdp_1200.toml
-CONFIG_1060 := signoff/glomma_cdp.toml
 
 # Whole sign-off from a clean build, at both grades side by side, then the
 # project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv,
