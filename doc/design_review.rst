@@ -13,7 +13,11 @@ gating and spare cells, found the faults in rows C1 to C7. The plan of
 release 1.2, a stop after a failed memory test made in metal on the spare
 cells, was reviewed before it was written (rows E1 to E5 serious, e1 to e6
 minor), and the designed change and its layout script were reviewed again
-by a reviewer who had no part in them (rows F1 to F8).
+by a reviewer who had no part in them (rows F1 to F8). The plan of release
+2.0, the 1.2 GHz grade as a new layout from RTL with the 1.2 function folded
+into it, was reviewed once by a reviewer who had no part in it (rows G1 to
+G3 serious, g1 and g2 minor). Rows E1 to F8 name the make targets of
+commit 5eed4d1, which rebuilds release 1.2.
 
 Tests are named by their testbench run (``+test=NAME``). The four-state reset
 check and the utilization script are the project's scripts, and the other
@@ -477,3 +481,64 @@ checks are sign-off's.
      - A spare NAND2 with both inputs tied serves as the inverter, so
        cluster 5 keeps its mux.
      - The specification's spare table; equiv of run 011.
+   * - G1
+     - Once the bench, model and limits locked for 2.0 differ from those of
+       an older commit, ``make signoff`` at 1.0's, 1.1's or 1.2's commit
+       fails sign-off's lock check, while the README says each can be
+       rebuilt.
+     - Serious
+     - The README says that an older commit rebuilds its layout and that
+       only the lock check fails there, because it compares the project
+       with the current release's locked files, and that the release's own
+       run record stands.
+     - README, Release 2.0.
+   * - G2
+     - With the port budgets kept in picoseconds, a TLB-edge input has
+       288 ps inside the block at 833 ps. ``tlb_req_ready`` enables the
+       request register and was the worst setup path at FF in 1.1
+       (+229.9 ps at 943 ps); scaled to SS it could land between +22 and
+       -31 ps, short of the +10 ps target.
+     - Serious
+     - Every port's setup slack at SS and hold slack at FF is reported
+       before any fix, the ready inputs by name (``make path-classes``).
+       A ready that enables a wide register would be cut to one select
+       level before registers beside the pins, and a port that still
+       missed would be listed with the budget it needs.
+     - Run 012's port tables. With ideal clocks after placement
+       ``tlb_req_ready`` had +56.2 ps at SS and ``pf_ready`` +64.2 ps, and
+       on the final layout +38.4 and +72.7 ps at SS and +20.7 and +29.2 ps
+       of hold at FF, so neither needed the cut. Sign-off's slack in run 013
+       (+16.3 ps worst setup, +9.8 ps worst hold).
+   * - G3
+     - A register on the gated scanner enable (``ctrl_enable &
+       ~|bist_result``) takes one more fill under the old CTRL.ENABLE after
+       a write, against the interface's rule that a configuration write
+       takes effect at the edge at which ``axi_bvalid`` rises. The
+       CTRL.ENABLE to scanner path was not among the paths to report.
+     - Serious
+     - Only the failure, the OR of the result bits, is registered beside
+       the gate, and CTRL.ENABLE stays direct. The enable-to-scanner path
+       is reported with the ready inputs.
+     - The locked testbench's control and BIST runs (``+test=axi_fabric``,
+       ``+test=ctrl_reset``, ``+test=bist``) on the RTL and both netlists,
+       the two assertions beside the gate, and the faults check (run 013);
+       the enable-to-scanner path in run 012 (+245.3 ps after placement,
+       +224.3 ps at SS on the final layout).
+   * - g1
+     - The lock's tb/ and model/ already hold the 1.2 patch, so on a commit
+       with only the lock copied, ``make eco-sources`` applies the patch
+       twice and CI fails.
+     - Minor
+     - The lock copy, the fold of the patches and the removal of the
+       metal-only flow landed in one commit.
+     - CI on that commit.
+   * - g2
+     - With one place for the period, design.json says 0.833 ns, so a
+       943 ps power run would simulate at 833 ps, and a ``--record`` of
+       only slack and power would mix 2.0 and 1.2 figures under one name.
+     - Minor
+     - The 1.06 GHz grade has its own design file at 0.943 ns
+       (design_1060.json) and is signed off whole on the same layout, and
+       each grade is recorded under its own configuration's name.
+     - Runs/signoff.csv rows ``glomma_cdp_1200`` and ``glomma_cdp`` of run
+       013.

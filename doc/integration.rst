@@ -4,7 +4,9 @@ Integration notes
 
 glomma_cdp is hardened once and placed 48 times, one copy beside each L2 of
 the processor. All copies are the same layout, with the same bumps, pins and
-timing. These notes give what you need to place, connect, clock, power,
+timing. The layout serves two speed grades, with the core clock at 1.2 GHz
+(833 ps) or at 1.06 GHz (943 ps). Both grades take the same place in the
+chip: outline, pins, bumps and port budgets are the same. These notes give what you need to place, connect, clock, power,
 program and test the copies. The ports and registers are specified in the
 interface specification, and the block's design in the specification.
 
@@ -90,8 +92,8 @@ first, then each bus from bit 0). Pins on the notch walls stand back
 Port budgets
 ------------
 
-The block was closed against these external delays, in ps of the 943 ps
-core clock. Each counts from the mean clock arrival at the block's
+The block was closed against these external delays, in ps, at both
+grades. Each counts from the mean clock arrival at the block's
 registers, so the block's own insertion delay is already allowed for. The
 chip must meet them at each copy with the drivers and loads stated in the
 interface specification.
@@ -131,12 +133,13 @@ interface specification.
    * - ``axi_*``
      - 755
      - 755
-     - ``ctrl_clk`` (1,886 ps)
+     - ``ctrl_clk`` (1,666 ps or 1,886 ps)
 
 Every minimum delay is 0. The AXI port is clocked inside the block on every
 second ``clk`` edge, but the Liberty views time it against ``clk``. Give the
 ``axi_*`` paths a multicycle of 2 for setup and 1 for hold at the chip, as
-for any path on the fabric's clock. The views' arcs carry no derate or
+for any path on the fabric's clock. The views' setup and hold arcs include
+the block's 5% derates, but its clock-to-output arcs carry no derate or
 uncertainty, so apply the chip's 5% derates to the block instance too.
 
 
@@ -218,26 +221,28 @@ views hold the same delays in their arcs.
      - Latest sink (ps)
      - Mean at the registers (ps)
    * - Slow (SS)
-     - 196.3
-     - 244.0
-     - 225.6
+     - 207.0
+     - 256.2
+     - 238.0
    * - Fast (FF)
-     - 122.8
-     - 158.8
-     - 142.4
+     - 131.6
+     - 167.3
+     - 151.9
 
 Balance the chip's tree so that the clock reaches the ``clk`` pin of every
 copy at the same time as the sinks that talk to the copy's ports, less the
 block's mean insertion delay, at each corner. The block's tree scales from
-SS to FF by 0.63, and its narrowest port hold path has 3.4 ps at FF, so a
+SS to FF by 0.64, and its narrowest port hold path has about 12 ps at FF
+(the layout tool's timing of the routed block), so a
 chip tree that scales otherwise must be checked for hold with the FF view,
 and for setup with the SS view. The port budgets already count from that mean,
 so a copy whose pin sees the chip's own sinks' arrival minus the mean delay
 meets them as closed.
 
-The control port runs on a 530 MHz clock that the block makes itself from
-``clk``. For that, the chip's clock controller must drive ``ctrl_phase`` by
-these rules:
+The control port runs on a clock of half the core rate (600 MHz, or
+530 MHz in the 1.06 GHz grade) that the block makes itself from ``clk``.
+For that, the chip's clock controller must drive ``ctrl_phase`` by these
+rules:
 
 - The fabric's clock is ``clk`` divided by two, from the same source, so that
   every rising edge of the fabric's clock is a rising edge of ``clk``.
@@ -313,6 +318,7 @@ not end the stop. The startup clear after a core reset compares nothing and
 clears BIST_RESULT, so run a test from COMMAND after every core reset: a copy
 with a bad macro prefetches from the end of startup until that test fails.
 
+Release 2.0 keeps this behaviour cycle for cycle and register for register.
 In release 1.1 a failed test does not stop the block. The pipeline runs again
 on all nine macros, the failing ones included, so software that finds
 BIST_FAIL set must clear CTRL.ENABLE to stop the scanner.
@@ -321,7 +327,7 @@ Scan
 ====
 
 Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location and balanced to within one flop: 12,793 flops in chains of
+location and balanced to within one flop: 12,794 flops in chains of
 799 and 800. A load at the 100 MHz shift clock, which the tester puts on
 ``clk``, takes about 8 us. ``scan_en`` is high during shift, which forces the
 clock gates open, and low in functional operation. The kit's scan flops have
@@ -357,49 +363,112 @@ nearest chain by cutting one QN to SI link, and run the block's sign-off on
 the changed layout in both modes. The set leaks 0.15 uW at TT.
 
 
-Release 1.2
+Release 2.0
 ===========
 
-Release 1.2 is the 1.1 layout with one change in metal: a failed memory test
-stops the scanner (see Programming and the interface's section on the stop).
-Every cell, the clock tree, the scan chains, the pins and the outline are
-those of 1.1, so the copies are placed as before.
+Release 2.0 is a new layout from RTL, hardened at 833 ps, with the function
+of release 1.2 in its RTL. Outline, pins and their order, bump map and port
+budgets are those of 1.2, so the copies are placed as before, but every
+mask is new.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Item
-     - Change from 1.1
-   * - Masks
-     - M1, V1, M2, V2 and M3 change. On M1 only the landing pads of new V1
-       vias inside the cells' pins change. V3 and every layer above are
-       those of 1.1.
-   * - GDS
-     - New, for the five changed masks.
+     - Change from 1.2
+   * - Masks, GDS
+     - Every mask changes: cells, tree, chains and wires are new.
    * - LEF abstract
-     - None. The file written from the 1.2 layout equals that of 1.1.
-   * - Netlist
-     - Two spare cells of cluster 5 are connected (``spare_nand2_5`` and
-       ``spare_nor2_5``), with two new nets, ``eco_bist_failure`` and
-       ``eco_scan_enable``, and the scanner's enable pin moves to the
-       second.
-   * - SPEF
-     - New. Only the change's nets and two neighbours of its new wire
-       differ, by at most 0.2 fF on the neighbours.
-   * - Timing views
-     - New. The flat timing of every port is that of 1.1, but the timing
-       model that the layout tool writes gives 61 of the ``fill_*`` inputs
-       setup and hold constraints up to 12.5 and 16.1 ps lower at SS than a
-       model written from the 1.1 layout (run 011). Time the fill port flat
-       where its margin is that small.
+     - The same outline, pins and supply straps.
+   * - Netlist, SPEF, timing views
+     - New. The views are timed at 833 ps.
    * - Constraints
-     - The functional mode gains a two-cycle path from the test's result
-       registers to the scanner's first stage, inside the block. Port
-       budgets are unchanged.
+     - Each grade's clock file sets the core clock, and the functional
+       constraints count from it. The two-cycle path of 1.2 is gone, because
+       the test's failure is now registered beside the scanner's enable
+       gate.
+   * - Register behaviour
+     - Unchanged: every register and every cycle that the interface states
+       is as in 1.2.
 
-The release's make targets write the 1.2 views into ``build/views_eco/``
-(``make eco-views``) and check them as for 1.1 (``make eco-view-check``).
+The port windows below are read from the timing views of release 2.0 at
+the block's ``clk`` pin (``make view-check`` writes every port's figures).
+A setup figure is the time before the pin's clock edge by which an input
+must be stable, a hold figure the time after it for which it must stay, and
+a clock-to-output figure the time after the edge at which an output changes.
+They do not depend on the period, so they hold at both grades, and the
+external delays of Port budgets fit inside them at each grade with the
+block's own slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Setup at SS (ps, worst)
+     - Hold at FF (ps, worst)
+     - Clock to output at SS (ps, latest)
+     - Clock to output at FF (ps, earliest)
+   * - ``fill_*``
+     - 112.8
+     - 122.7
+     -
+     -
+   * - ``dmd_*``
+     - 84.2
+     - 100.0
+     -
+     -
+   * - ``pf_ready``
+     - 150.5
+     - 95.5
+     -
+     -
+   * - ``pf_valid``, ``pf_line``
+     -
+     -
+     - 514.5
+     - 176.9
+   * - ``tlb_*`` inputs
+     - 3.7
+     - 109.1
+     -
+     -
+   * - ``tlb_*`` outputs
+     -
+     -
+     - 442.3
+     - 184.8
+   * - ``axi_*`` inputs, against ``clk``
+     - 145.8
+     - 110.2
+     -
+     -
+   * - ``axi_*`` outputs, against ``clk``
+     -
+     -
+     - 502.1
+     - 181.5
+   * - ``ctrl_phase``
+     - -38.0
+     - 104.5
+     -
+     -
+   * - ``scan_in``
+     - -32.3
+     - 122.7
+     -
+     -
+   * - ``scan_out``
+     -
+     -
+     - 458.9
+     - 179.2
+
+The hold figures are large because the block's tree delays its registers'
+clock by about 150 ps after the pin at FF, and the inputs run to
+their registers through hold buffers.
 
 Hand-off views
 ==============
@@ -428,9 +497,10 @@ views against the layout. Neither is committed.
    * - ``glomma_cdp_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing views of the functional mode at SS, TT and FF, each written in
        a session of its own from the constraints without input drivers, with
-       the propagated clock. Compared with the flat routed block at 14 ports
-       (setup and hold at inputs, clock to output at outputs), every figure
-       lies within 5 ps or 3%.
+       the propagated clock, at the 1.2 GHz grade's 833 ps. Compared with
+       the flat routed block at every port (setup and hold at inputs, the
+       latest and earliest clock to output at outputs), no figure asks less
+       than flat timing by more than 5 ps or 3%.
    * - ``glomma_cdp.spef``
      - Parasitics extracted from the routed layout by OpenROAD with the
        platform's rules, as sign-off extracts them. The rules hold one model,
@@ -456,7 +526,7 @@ arrival at every corner, so the budgets follow the block's tree as in
 sign-off. Read these files with the routed netlist, because the reference
 pins lie inside the block. A timer that ignores ``-reference_pin`` counts the
 budgets from the block's clock pin instead, and so misplaces every port's
-window by the mean insertion delay (some 220 ps at SS).
+window by the mean insertion delay (some 240 ps at SS).
 
 At SS the written files time the block exactly as the block's own sign-off.
 At FF, sign-off counts from the register nearest the FF mean, which is

@@ -36,8 +36,8 @@ each input and output has 2.0 ns.
      - 1
      -
      -
-     - Core clock, 943 ps. Carries the tester's 100 MHz clock in the shift
-       mode.
+     - Core clock, 833 ps in the 1.2 GHz grade and 943 ps in the 1.06 GHz
+       grade. Carries the tester's 100 MHz clock in the shift mode.
    * - ``rst_n``
      - in
      - 1
@@ -56,7 +56,7 @@ each input and output has 2.0 ns.
      - clk
      - in 515 ps
      - High in every core cycle that ends on a rising edge of the fabric's
-       530 MHz clock.
+       clock, at half the core rate.
    * - ``fill_valid``
      - in
      - 1

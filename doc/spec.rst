@@ -11,7 +11,9 @@ prefetch requests for their lines back to the L2. The fills of prefetched lines
 are scanned in turn, down to a recursion depth of four.
 
 The block is hardened once in ASAP7 as one flat partition, ``glomma_cdp``, and
-the same layout is placed 48 times. The core clock runs at 1.06 GHz (943 ps).
+the same layout is placed 48 times. It comes in two speed grades with one
+layout: the core clock runs at 1.2 GHz (833 ps) or at 1.06 GHz (943 ps). The
+layout is hardened at 833 ps and signed off at both periods.
 Timing figures in this document are at the slow corner (SS, 0.63 V, 100 C)
 unless they say otherwise. The ports, the registers and the outcome of each
 race that can be seen from the ports are specified in the interface
@@ -182,7 +184,7 @@ candidates for one line in consecutive cycles never both allocate. The free
 entry is chosen from the registered valid vector, and the new entry is written
 at the end of I2, where the next candidate's match sees it. The sizing
 parameter ``INFLIGHT_ENTRIES`` sets the width of this compare, and I2 must
-close at 943 ps at the chosen size.
+close at 833 ps at the chosen size.
 
 One prefetch a cycle is sustained while each entry's round trip, from
 allocation to the completing fill, is at most ``INFLIGHT_ENTRIES`` cycles and
@@ -500,6 +502,16 @@ are 1 and ``BIST_RESULT`` is zero. ``CTRL.ENABLE`` itself reads back what was
 written, and a control reset, which returns it to 1, leaves the stop in
 place.
 
+From release 2.0 the OR of ``BIST_RESULT`` is registered beside the gate
+(``bist_failed_q``), and ``CTRL.ENABLE`` goes straight from its register
+into it, so a configuration write still takes effect at the edge at which
+``axi_bvalid`` rises. The result changes only while ``STATUS.RUNNING`` is 0
+(at a test's start, during the test and at a core reset), so the registered
+failure equals the OR of the result in every cycle in which a fill can be
+taken, and the register loses no cycle. Two assertions beside the gate check
+both facts in every testbench run. Release 1.2 gated the enable with the
+result directly, which needed a two-cycle path.
+
 In release 1.1 a failed test does not stop the block. The pipeline runs again
 on all nine macros, the failing ones included, and only software that clears
 ``CTRL.ENABLE`` stops the scanner.
@@ -517,11 +529,11 @@ Clocks and resets
      - Domain
    * - clk
      - Port ``clk``
-     - 943 ps
+     - 833 ps (1.2 GHz grade), 943 ps (1.06 GHz grade)
      - All units but the control registers
    * - ctrl_clk
      - ``clk`` through the clock gate in ``u_clock_div``
-     - 1,886 ps
+     - 1,666 ps, 1,886 ps
      - AXI4-Lite port, configuration registers, counter read mux
    * - scan_clk
      - Port ``clk`` in the shift mode
@@ -574,8 +586,8 @@ The block is signed off in two modes.
    * - Mode
      - Description
    * - func
-     - Functional operation with BIST. ``clk`` at 943 ps, ``ctrl_clk``
-       generated from it, ``scan_en`` low.
+     - Functional operation with BIST. ``clk`` at 833 ps or 943 ps by speed
+       grade, ``ctrl_clk`` generated from it, ``scan_en`` low.
    * - shift
      - Scan shift at 100 MHz. The chip's clock controller puts the tester's
        clock on ``clk``, ``scan_en`` is high and forces the clock gates open
@@ -895,60 +907,42 @@ stands in the gap's northern end, and the clusters for (10, 10) and
 drop above its 1.0 value (run 010).
 
 
-Release 1.2 change
-==================
+Speed grades
+============
 
-Release 1.2 makes the block stop after a failed memory test (see BIST and
-startup) as a change in metal only on the 1.1 layout. The enable register
-(``u_ctrl.enable_q``) has only an inverted output, and its inverter drives
-one net that splits to the CTRL read-back and, 44 um to the west, to the
-NAND2 at the root of the scanner's load-enable tree. The nine result
-registers of the test (``u_bist.result_q``) already meet in one AND gate of
-their inverted outputs, whose output is high while no bit is set. The change
-puts two spares of cluster 5, at (131.2, 50.1) um and 9 um from the enable
-register, between them:
+One layout serves both grades. It is hardened at the 1.2 GHz grade's
+833 ps and signed off at 833 ps and at the 1.06 GHz grade's 943 ps, each
+with its own limits and design file. Both grades keep the uncertainties
+(30 ps setup, 8 ps hold), the port budgets in picoseconds, the outline, the
+pins and the bump map, so either grade takes the same place in the chip.
+Every cycle that the interface states is the same in both.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 30 48
-
-   * - Spare
-     - Inputs
-     - Output
-   * - ``spare_nand2_5``
-     - the no-failure net, on both inputs
-     - ``eco_bist_failure``, high after a failed test
-   * - ``spare_nor2_5``
-     - the enable register's inverted output and ``eco_bist_failure``
-     - ``eco_scan_enable``, to the NAND2's enable pin
-
-The NAND2 serves as the inverter, so that the cluster keeps its inverter and
-AO22 for a later mux. The old wire from the enable's inverter to the NAND2,
-which runs on M3 to M5, is cut at its east end on M2 and now carries
-``eco_scan_enable``, so the change draws new wire only on M2 and M3 and new
-vias only on V1 and V2. The layers from V3 up are those of 1.1.
-
-The test's result reaches the scanner's first-stage registers (``f1_*``)
-late, because its AND gate follows the result registers and the scanner's
-load-enable tree takes about 530 ps of the period. That path is given two
-cycles in the functional mode. The result changes only at a test's start,
-during the test and at a core reset, and RUNNING is low in the cycle after
-each such change, so no first-stage register loads in the cycle that would
-see the new value. An assertion beside the gate in the patched RTL checks
-this in every testbench run.
-
-After the change the clusters hold these spares:
+Four changes made the 833 ps layout from the 1.2 design (run 012):
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - Clusters
-     - Spares left
-   * - 5, at (131.2, 50.1) um
-     - inverter, buffer, AOI21, OAI21, AO22, scan flop and clock gate
-   * - the other 16
-     - all nine kinds beside the tie cell, as placed in 1.1
+   * - Change
+     - Reason
+   * - Test failure registered beside the scanner's enable gate
+     - Release 1.2 gated the enable with the result registers directly,
+       on a two-cycle path. The register needs no exception (see BIST and
+       startup).
+   * - Recent-table bank registered beside the line, write-buffer moves
+       worked out for each choice of bank writes
+     - The write buffer's compaction was the worst class at both periods.
+       The next state is the same as 1.2's, which ``make rtl-proofs``
+       proves.
+   * - Hold repair aimed at 11 ps
+     - Sign-off reads the input ports' hold paths up to 4 ps below the
+       flow's figures.
+   * - Every input port keeps its buffer
+     - Timing-driven placement folded a port buffer into the gate behind it.
+
+Release 1.2 made the stop in metal on the 1.1 spare cells, and commit
+5eed4d1 rebuilds that layout. From release 2.0 the stop is in the RTL, and
+all 17 spare clusters hold their nine kinds again (see Spare cells).
 
 Sizes and margins
 =================
@@ -1071,24 +1065,32 @@ With 30 ps of setup uncertainty the time left inside is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 25 20
+   :widths: 28 18 18 18 18
 
    * - Ready input
-     - Period
      - External delay
-     - Left inside
+     - Left inside at 833 ps
+     - Left inside at 943 ps
+     - Clock
    * - ``pf_ready``
-     - 943 ps
      - 330 ps
+     - 473 ps
      - 583 ps
+     - ``clk``
    * - ``tlb_req_ready``
-     - 943 ps
      - 515 ps
+     - 288 ps
      - 398 ps
+     - ``clk``
    * - ``axi_bready``, ``axi_rready``
-     - 1,886 ps
      - 755 ps
+     - 881 ps
      - 1,101 ps
+     - ``ctrl_clk``
+
+The external delays are wire delays outside the block, so they stay the same
+in picoseconds in both grades, and the 1.2 GHz grade leaves 110 ps less
+inside (220 ps on the control clock).
 
 ``tlb_req_ready`` has the least room, so the TLB request register stands at
 the south edge next to its pins. The minimum input delay is zero while the port
@@ -1105,11 +1107,12 @@ the bumps to the cell rails.
 
 For IR analysis each macro counts at a fixed power: 2.0 mW for each 64x256,
 1.5 mW for each 128x64 and 1.0 mW for each 256x32 or 256x34, 12.0 mW for the
-nine. Sign-off adds these figures to the macro's Liberty power, and the kit's
+nine, at 943 ps. At 833 ps the figures scale with the clock and are rounded
+up: 2.27, 1.70 and 1.14 mW, 13.64 mW for the nine. Sign-off adds these figures to the macro's Liberty power, and the kit's
 fakeram Liberty charges about 3 mW a macro at each clock edge, which would
 count 38.8 mW. The flow and sign-off therefore read a run-time copy of each
 fakeram Liberty, made by a script from the kit's file, with its power groups
-removed and its timing kept. Macro power is then exactly 12.0 mW.
+removed and its timing kept. Macro power is then exactly the figure above.
 
 Threshold voltage
 -----------------
