@@ -132,3 +132,24 @@ of the routed layout.
      - 0
      - 14,932.8
      - 51.1%
+   * - 012
+     - speed-grade-paths
+     - Synthesis and placement at 833 ps, four layouts to GDS, sign-off
+       slack and electrical on three of them
+     - +16.3
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 14,981.8
+     - 51.2%
+   * - 013
+     - release-2.0
+     - GDS, whole sign-off at both grades, own checks and the release bars
+     - +16.3
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 14,981.8
+     - 51.2%

@@ -6,19 +6,117 @@ words that look like virtual addresses near the line's own address, learns
 which word slots of which load signatures lead to timely prefetches,
 translates the chosen pointers through its own TLB and sends prefetch
 requests for their lines back to the L2, down to a recursion depth of four.
-The block is hardened once in ASAP7 as the flat partition `glomma_cdp` at a
-1.06 GHz core clock (943 ps) and placed 48 times.
+The block is hardened once in ASAP7 as the flat partition `glomma_cdp` and
+placed 48 times. One layout serves two speed grades: it is hardened at the
+1.2 GHz grade's core clock (833 ps) and signed off at 833 ps and at the
+1.06 GHz grade's 943 ps.
 
-![Routed glomma_cdp 1.2 by unit: the L outline, the nine SRAM macros and the cells coloured by unit](doc/layout.png)
+![Routed glomma_cdp 2.0 by unit: the L outline, the nine SRAM macros and the cells coloured by unit](doc/layout.png)
 
-The picture is the routed layout of release 1.2 (run 011), drawn by
-`make pictures` with each cell coloured by the unit it serves. The close-up
-of the 1.2 change is [doc/eco_change.png](doc/eco_change.png). The IR
-maps of the virus case are [doc/ir_vdd.png](doc/ir_vdd.png) and
+The picture is the routed layout of release 2.0 (run 013), drawn by
+`make pictures` with each cell coloured by the unit it serves. The IR maps of
+the virus case at 833 ps are [doc/ir_vdd.png](doc/ir_vdd.png) and
 [doc/ir_vss.png](doc/ir_vss.png) at the virus power, and
 [doc/ir_vdd_125.png](doc/ir_vdd_125.png) and
 [doc/ir_vss_125.png](doc/ir_vss_125.png) at 1.25 times it, each with its limit
 as a black line on the scale.
+
+Release 2.0 is signed off at both grades: `make signoff` from a clean
+checkout of commit 9bb8d22 gave SIGNOFF PASS on `glomma_cdp_1200` (833 ps)
+and on `glomma_cdp` (943 ps), every own check passed, and `signoff run
+--release` passed on both with nothing open (run 013). Nothing is pending.
+Later commits change only the documents, the run records, the pictures and
+runs/signoff.csv.
+
+## Release 2.0
+
+Release 2.0 adds the 1.2 GHz speed grade: core clock 833 ps at SS (0.63 V,
+100 C) with 5% OCV, hold at FF, control clock 1,666 ps divided from it, scan
+shift at 100 MHz. Uncertainties, port budgets in picoseconds, outline, pin
+places and order and bump map are those of the 1.06 GHz grade, so either
+grade takes the same place in the chip. The block is a new layout from RTL,
+hardened at 833 ps, with the function of release 1.2 folded into its RTL,
+testbench and model. Every cycle that the interface states is unchanged.
+
+Each grade has its own sign-off configuration and limits:
+`signoff/glomma_cdp_1200.toml` (design file `design.json`, 0.833 ns) and
+`signoff/glomma_cdp.toml` (`design_1060.json`, 0.943 ns). Each grade's
+core clock period stands once, in `constraints/clock_1200.sdc` or
+`constraints/clock_1060.sdc`, and the functional constraints, the synthesis
+and the flow count from it.
+
+Run 013 is a whole `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 9bb8d22: synthesis at 833 ps, the layout to GDS, the whole
+sign-off of both grades side by side on that layout and the project's own
+checks. `glomma_cdp_1200` gave SIGNOFF PASS with 29 checks passed (frozen,
+antenna, rebuilt, levels and record had nothing to judge), and `glomma_cdp`
+SIGNOFF PASS with 28 (faults also had nothing to judge, since the planted
+1.1 scanner is judged once, in the 1.2 GHz configuration). `signoff run
+--release` on the same build gave SIGNOFF PASS on both with nothing open (30
+and 29 checks passed, the record check included). `make views` and
+`make view-check`, with `make sdc-check`, passed on the same layout. CI
+(`make ci`) passed on a clean clone of commit 0c6045f, whose sources, flow
+and scripts are those of the landed tip, with an empty HOME in 1,274 s, run
+beside the release checks. The record is [Run 013](runs/013_release_2_0.rst).
+
+| Figure | 1.2 at 943 ps (run 011) | 2.0 at 833 ps (run 013) | 2.0 at 943 ps (run 013) |
+|---|---|---|---|
+| Core clock period | 943 ps | 833 ps | 943 ps |
+| Setup slack, SS | +26.0 ps | +16.3 ps | +126.3 ps |
+| Hold slack, FF, func and shift | +3.4 ps | +9.8 ps | +9.8 ps |
+| Sign-off power at the virus workload, TT | 25.91 mW | 30.03 mW | 26.49 mW |
+| Standard-cell power (sign-off power less macros) | 13.76 mW | 16.21 mW (at most 17.13 mW) | 14.34 mW |
+| Energy per cycle, standard cells | 12.98 pJ | 13.51 pJ (+4.1%) | 13.52 pJ |
+| Leakage at TT (sign-off) | 0.089 mW | 0.134 mW | 0.134 mW |
+| Virus run, standard cells at TT (own check) | 13.67 mW, highest of 12 runs | 16.07 mW, highest of 12 runs | 14.20 mW, highest of 12 runs |
+| Cells, synthesized and placed | 49,376 and 55,648 | 48,557 and 55,990 | same layout |
+| SLVT share of the cells (own check) | 4.8% | 10.0% | same layout |
+| Skew over registers (sign-off) and over all sinks (own check), SS | 30.3 ps, 47.7 ps | 31.8 ps, 49.2 ps | same layout |
+| Insertion delay at the registers, SS, min, mean and max | 210.4, 225.6, 244.0 ps | 221.5, 238.0, 255.7 ps | same layout |
+| IR drop at the virus power, VDD and VSS (limit 2.4%) | 0.54%, 0.69% | 0.59%, 0.78% | 0.52%, 0.69% |
+| Utilization over the L-shaped core (own check) | 51.1% | 51.2% | same layout |
+| Spare cells | 168 (cluster 5 used two for 1.2) | 170 in 17 clusters | same layout |
+| Fill-to-request latency without contention | 9 cycles, 8.49 ns | 9 cycles, 7.50 ns | 9 cycles, 8.49 ns |
+| Global-route overflow, router violations | 0, 0 | 1 track on one M5 edge over its adjusted capacity, 0 | same layout |
+
+### Paths and fixes
+
+Run 012 synthesized and placed the folded 1.2 RTL at 833 ps on the 1.1
+floorplan with scan, clock gates, OCV and uncertainty in, and read the paths
+by class (`make path-classes`) before fixing any. With ideal clocks after
+placement only one class failed: the TLB's refill, which reads both ways,
+compares the tags and writes the set back in one cycle (80 endpoints, worst
+-20.8 ps, TNS -432 ps). The flow's repair after the tree closed it by sizing.
+On the whole layout the worst classes were those of 943 ps, and hold missed
+the target at the input ports.
+
+| Class | Slack before | Fix | Slack after |
+|---|---|---|---|
+| Recent table write buffer, `dmd_line_q` and `buffer_valid_q` to `buffer_q` | +12.8 ps (flow) | The line's bank registered beside it in the slot filter, the buffer's moves worked out from the buffer alone for each choice of bank writes, so the lookup picks one at the end. The next state is proved equal to 1.2's (`make rtl-proofs`). 1,408 fewer synthesized cells. | +25.1 ps (flow) |
+| Test failure to the scanner's enable, a two-cycle path in 1.2 | missed by 36 ps at 943 ps in one cycle | The OR of the result registered beside the gate, CTRL.ENABLE kept direct, no exception. 4 more cells. | +224.3 ps from CTRL.ENABLE and +210.5 ps from the failure register to the scanner at SS (final layout, layout tool's timing) |
+| Input ports' hold at FF (`scan_in`, `fill_data`) | +0.7 ps (sign-off) | Hold repair aimed at 11 ps in place of 6 | +9.8 ps (sign-off) |
+| `fill_valid`, whose port buffer the placer had folded away | electrical check failed | A hook after global placement keeps every input's buffer | passes, and `fill_valid` to the scanner's first stage is the worst path |
+| Event counters' carry, in-flight timer compare, score table read-modify-write | +16 to +24 ps (flow) | None, since each meets the +10 ps target | unchanged |
+| `tlb_req_ready`, `pf_ready` (ready inputs that enable the request registers) | +56.2 and +64.2 ps (placement) | None needed: the cut to one select level was not used | +38.4 and +72.7 ps at SS, +20.7 and +29.2 ps of hold at FF (final layout, layout tool's timing) |
+
+Synthesis gives 48,557 cells against 1.2's 49,376. The 833 ps target alone
+added 585 (49,961 for the folded 1.2 RTL), the registered failure 4, and the
+write buffer's rework took 1,408 away. The placed layout has 55,990 cells
+against 55,648, after scan, tree, repair and the 170 spares. The record of
+the attempts is [Run 012](runs/012_speed_grade_paths.rst).
+
+### Older releases
+
+Release 1.2's layout and figures come from commit efb5cfe (run 011), and its
+records from commit 5eed4d1, release 1.1's from commit 73d040c (run 010,
+records at 09870be) and release 1.0's from commit 5da3a8c (run 008, records
+at fb13afb). `git checkout 5eed4d1 && make signoff` rebuilds 1.2 (the 1.1
+layout and its metal-only change), and the same at 73d040c or 5da3a8c
+rebuilds 1.1 or 1.0. At an older commit every layout and check rebuilds as
+recorded except sign-off's lock check, which compares the project with the
+bench, model and limits locked for the current release, which that commit
+does not carry. That one check fails there, and the release's own run
+record stands.
 
 ## Release 1.2
 
@@ -87,11 +185,7 @@ The record is [Run 011](runs/011_release_1_2.rst).
 | Masks changed from 1.1 | | M1, V1, M2, V2, M3 |
 | Spare cells left | 170 in 17 clusters | 168: cluster 5 has used its NAND2 and NOR2 |
 
-Release 1.1's records are commit 09870be, and its layout and figures come
-from commit 73d040c (run 010). Release 1.0 is commit fb13afb, and its layout
-and figures come from commit 5da3a8c (run 008). `git checkout 73d040c && make
-signoff` rebuilds 1.1 and `git checkout 5da3a8c && make signoff` rebuilds
-1.0. In a 1.2 checkout, `make final` rebuilds the 1.1 layout as the change's
+In a 1.2 checkout, `make final` rebuilds the 1.1 layout as the change's
 start.
 
 ## Release 1.1
@@ -145,77 +239,71 @@ overflow 0, and the outline, the pin places and the utilization band of 1.0.
 
 ## Targets and results
 
-All figures are from run 011, on the 1.2 layout and the patched sources,
-unless the table says otherwise. Every layout figure equals run 010's on the
-1.1 layout.
+All figures are from run 013 on the 2.0 layout, at the 1.2 GHz grade unless
+the row names the 1.06 GHz grade.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 943 ps | setup slack +26.0 ps (func, SS) |
-| Hold at FF, 8 ps uncertainty | no violation | hold slack +3.4 ps (func and shift) |
-| Control clock, divided and synchronous | 1,886 ps | timed with the core clock, included above |
-| Scan shift clock | 100 MHz | setup slack +7.51 ns (shift, SS) |
-| Throughput, sustained workload | 1,000 fills and 1,000 prefetches per 1,000 cycles | 1,000 and 1,000 (workload run) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 833 ps, and 943 ps for the 1.06 GHz grade | setup slack +16.3 ps at 833 ps (at least +10 ps), +126.3 ps at 943 ps |
+| Hold at FF, 8 ps uncertainty | at least +5 ps in both modes | +9.8 ps (func and shift) |
+| Control clock, divided and synchronous | 1,666 ps (1,886 ps) | timed with the core clock, included above |
+| Scan shift clock | 100 MHz | setup slack +7.58 ns (shift, SS) |
+| Throughput, sustained workload | 1,000 fills and 1,000 prefetches per 1,000 cycles | 1,000 and 1,000 at both grades (workload run) |
 | Fill-to-request latency without contention | at most 11 cycles | 9 cycles (latency run) |
-| Cells | about 50,000, at most 100,000 | 49,203 synthesized, 55,648 placed with scan, tree, repair and spares |
+| Cells | about 50,000, at most 100,000 | 48,557 synthesized, 55,990 placed with scan, tree, repair and spares |
 | Macros | nine, 5,637.9 um2 | nine, 5,638.0 um2 |
-| Outline | 200.34 um L, at most 40,136.2 um2 | 40,136.1 um2 |
-| Utilization over the L-shaped core, routed | 53%, band 48 to 58% | 51.1% (own check) |
+| Outline | 200.34 um L, at most 40,136.2 um2 | 40,136.1 um2, pins and bumps of 1.2 |
+| Utilization over the L-shaped core, routed | 53%, band 48 to 58% | 51.2% (own check) |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal wire above M7 |
-| SLVT share | at most 32% of cells | 4.8% (own check) |
-| Clock skew over all sinks with macros | at most 80 ps | 47.7 ps at SS, own check over all sinks without derates; 30.3 ps over registers (sign-off) |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 0.54% VDD, 0.69% VSS (0.67% and 0.86% at 1.25 times) |
-| Power at the virus workload | | 25.91 mW, of which 12.15 mW the macros' fixed figures for IR and their output nets |
-| Virus power at least every other run | workload highest | 13.67 mW, the highest of the 12 runs, standard cells (own check) |
-| Scan | full scan, 16 chains | 12,793 flops on 16 chains of 799 and 800, all shifted (own check) |
-| Global-route overflow | none | 0 |
+| SLVT share | at most 32% of cells | 10.0% (own check) |
+| Clock skew over all sinks with macros | at most 80 ps | 49.2 ps at SS, own check over all sinks without derates; 31.8 ps over registers (sign-off) |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 0.59% VDD, 0.78% VSS at 833 ps (0.73% and 0.98% at 1.25 times) |
+| Standard-cell power at the virus workload | at most 17.13 mW at 833 ps | 16.21 mW (sign-off power 30.03 mW less the macros' 13.81 mW), leakage 0.134 mW with 10.0% SLVT |
+| Virus power at least every other run | workload highest | 16.07 mW at 833 ps and 14.20 mW at 943 ps, each the highest of the 12 runs, standard cells (own check) |
+| Scan | full scan, 16 chains | 12,794 flops on 16 chains of 799 and 800, all shifted (own check) |
+| Spare cells | 17 clusters, as in 1.1 | 170 cells in 17 clusters |
+| Global-route overflow | none | one M5 edge one track over its adjusted capacity, with free tracks |
 | DRC, LVS | no error beyond a stock block's | sign-off drc and lvs pass, router 0 violations |
-| Testbench | all runs pass, also on the synthesized and final netlists | 12 of 12 in 4.8 s, gatesim 24 of 24; 48 of 48 on seeds 2 to 5 from a random start (`make eco-seeds`) |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches (1.1 sources: 99.2%) |
+| Testbench | all runs pass, also on the synthesized and final netlists | 12 of 12 at each grade, gatesim 24 of 24; 48 of 48 on seeds 2 to 5 from a random start (`make seeds`) |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors are proved to change no output (`make mutant-proofs`) |
 
 The SRAM views are typical only, and the kit's SRAMs have no power, so every
 figure on a path or a drop that touches a macro is an estimate. The kit has no
 LVS deck, so sign-off's lvs check traced the GDS's metal and vias to the
 cells' pins without extracting devices, and its drc check ran the deck on a
-sample of the die's windows. CI runs the function checks of the 1.1 sources and of
-the 1.2 patched copy, the flow through placement, the equivalence proof of the
-placed netlist, sign-off's early check, the floorplan check, the patched
-testbench on four more seeds and the proof of the patched RTL's synthesis on
-every landing.
+sample of the die's windows. CI runs the function checks of both grades, the
+flow through placement, the equivalence proof of the placed netlist,
+sign-off's early check, the floorplan check and the testbench on four more
+seeds on every landing.
 
 Generated files are committed with their generators: `doc/layout.png` by
-`flow/layout_overview.py` (`make pictures`) and `doc/eco_change.png` by
-`flow/eco_picture.py` (`make eco-picture`), both from run 011's 1.2 DEF, the
-IR maps by `make eco-views` (its `ir-maps` step) from run 011's drop analysis
-of the 1.2 layout, `runs/signoff.csv` by `make signoff SIGNOFF_ARGS=--record`,
-and `runs/011_base_worst_spots.csv` from `scripts/ir_spots.py` on run 011's
-drop analysis of the 1.1 layout.
+`flow/layout_overview.py` (`make pictures`) from run 013's DEF, the IR maps by
+`make views` (its `ir-maps` step) from run 013's drop analysis at 833 ps,
+`runs/signoff.csv` by `make signoff SIGNOFF_ARGS=--record`, and the run 012
+tables by `scripts/path_classes.tcl` (`make path-classes`). The 1.2 close-up
+`doc/eco_change.png` was drawn at commit 5eed4d1 by that commit's
+`flow/eco_picture.py`.
 
 ## Known limits
 
-Release 1.2 closed five weaknesses of 1.1: the block now stops itself after a
-failed memory test, the in-flight uniqueness assertion waits for a reset (so
-the testbench runs on other seeds, `make eco-seeds` in CI), `next_test` resets
-the page table, the memory contents and the TLB's response settings, the
-interface states the cycle in which a recent-table log takes its bank (the
-eighth in the write buffer) with a directed case, and the write-buffer case
-with eight logs in flight is in the `aligned` run. The weaknesses that remain,
-none of them a sign-off failure, are these.
+Release 2.0 closed two weaknesses of 1.2: the stop after a failed test needs
+no timing exception, and hold at FF has +9.8 ps in place of +3.4 ps.
+The weaknesses that remain, none of them a sign-off failure, are these.
 
 | Weakness | Effect | What would close it |
 |---|---|---|
-| The two-cycle path from the memory test's result to the scanner rests on an assertion in the patched RTL, checked in every testbench run, not on a formal proof. | A future RTL change that lets the result change while RUNNING is high would be caught only by a run that reaches that case. | A property proof of the condition on the patched RTL. |
-| The timing model that the layout tool writes from the 1.2 layout gives 61 `fill_*` inputs setup and hold constraints up to 12.5 and 16.1 ps lower at SS than the model of the 1.1 layout, although the flat timing of those ports is the same in both layouts and the view check passes. The cause in the model writer was not found. | A chip that times the fill ports on the views alone sees up to 16 ps less hold requirement than flat timing would give in the worst case. | Flat timing of the fill ports at the chip, or a model writer that agrees with the 1.1 model. |
-| The seed runs (`make eco-seeds`) start each memory row of the simulator at its own value, so they never showed the 1.1 assertion's failure at time 0. That failure and its cure were shown in Verilator's random start by hand (run 011). | The seed runs show that the block and testbench pass from random starts, not that the reset-done flag is needed. | A seed run in the sign-off simulator's own random start. |
-| Of the write-buffer cases, only the directed case of the recent-table log's cycle catches an ageing limit of 6 in place of 7; the four-log and eight-log cases pass with it. | The cycle is checked by one case. | None needed while that case stays. |
-| The 1.1 layout's checksum in `eco/base.sha256` was taken from this project's first rebuild of the unchanged 1.1 sources, because run 010 recorded none. | The checksum ties the change's start to the 1.1 layout through the figures: run 011's sign-off of the rebuilt layout wrote runs/signoff.csv rows equal to run 010's. | None; later releases start from this checksum. |
+| The registered test failure equals the OR of the result in every cycle in which the scanner can take a fill, because the result never changes while RUNNING is 1. Two assertions beside the gate check both facts in every testbench run; neither is a formal proof. | A future RTL change that lets the result change while RUNNING is high would take or drop one fill, and only a run that reaches that case would show it. | A property proof of the two assertions. |
+| The layout tool's model writer adds delay where two inputs of one cell switch together (an AO32 with two inputs on one net, for one), which OpenSTA does not, so the 2.0 views ask up to 18.7 ps more hold (at SS) than flat timing, on 57 to 61 figures per corner, nearly all of the `fill_*` inputs. The 1.1 model asked up to 10.9 ps more than flat timing on 61 fill inputs, where the 1.2 model equals flat timing; that difference follows the layout, and its mechanism in the writer was not found. | The views are pessimistic there, in the safe direction: a chip that times the fill port on the views alone sees a few ps less margin than it has. The view check (every port, every corner) passes. | Flat timing of the fill port at the chip. |
+| The seed runs (`make seeds`) start each memory row of the simulator at its own value, so they never showed the 1.1 assertion's failure at time 0. That failure and its cure were shown in Verilator's random start by hand (run 011). | The seed runs show that the block and testbench pass from random starts, not that the reset-done flag is needed. | A seed run in the sign-off simulator's own random start. |
+| Of the write-buffer cases, only the directed case of the recent-table log's cycle catches an ageing limit of 6 in place of 7; the four-log and eight-log cases pass with it. | The cycle is checked by one case. The compacted write buffer of 2.0 is also proved equal to 1.2's (`make rtl-proofs`). | None needed while that case stays. |
+| The 1.06 GHz grade is signed off on the layout hardened at 833 ps, so it carries the faster grade's cells and power. | At 943 ps the block has +126.3 ps of setup slack and draws the 2.0 layout's leakage. | A layout of its own, if the slower grade's power matters. |
 | The kit's technology LEF has no OVERLAP layer. | OpenROAD drops the L-shaped OVERLAP polygon of the abstract, and a placer sees the whole 200.34 um square as the block. Place the copies with the L's outline from the integration notes. | An OVERLAP layer in the chip's technology LEF. |
 | The platform has one RC model, so one SPEF serves every corner. | Wire delays at SS and FF are those of the typical model. | Corner RC rules for the kit. |
-| The SRAM macros have typical-only timing views and no power. | Every path, drop and power figure that touches a macro is an estimate (10% derate on macro cells, a fixed 12.0 mW of macro power for IR). | Characterized macro views at SS and FF with power. |
-| The hand-off constraints give each port budget against a named register's clock pin (`-reference_pin`), not as a plain number, because the mean insertion delay differs by corner (226 ps at SS, 142 ps at FF). | A timer that ignores `-reference_pin` misplaces every port window by the mean insertion delay. At FF the written files differ from sign-off by up to 1.9 ps on a port, because sign-off picks the register nearest the FF mean (see the integration notes). | One SDC per corner with plain numbers, if the chip's flow needs them. |
-| Hold repair aims 6 ps past the 8 ps hold uncertainty, and hold at FF is met by +3.4 ps (1.0: +6.5 ps). The 1.2 change could add no hold buffer. | Flat timing of a chip with the block's netlist and SPEF can read hold a few ps worse than the block alone, which could turn the narrowest port paths into small misses. | A flat hold check at the chip on the final netlists, and hold buffers at the chip side of the failing ports if it shows misses. |
-| In the shift mode, OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1, so the project's own SDC comparison times only the 1,461 ungated registers' paths there. | `make sdc-check` compares the shift mode's port paths on those registers only. Sign-off times the gated registers in the shift mode itself. | A comparison in a timer that passes the gate's edge. |
+| The SRAM macros have typical-only timing views and no power. | Every path, drop and power figure that touches a macro is an estimate (10% derate on macro cells, a fixed 13.64 mW of macro power for IR at 833 ps and 12.0 mW at 943 ps). | Characterized macro views at SS and FF with power. |
+| The hand-off constraints give each port budget against a named register's clock pin (`-reference_pin`), not as a plain number, because the mean insertion delay differs by corner (238 ps at SS, 152 ps at FF). | A timer that ignores `-reference_pin` misplaces every port window by the mean insertion delay. At FF the written files differ from sign-off by up to 2.3 ps on a port, because sign-off picks the register nearest the FF mean (see the integration notes). | One SDC per corner with plain numbers, if the chip's flow needs them. |
+| In the shift mode, OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1, so the project's own SDC comparison times only the ungated registers' paths there. | `make sdc-check` compares the shift mode's port paths on those registers only. Sign-off times the gated registers in the shift mode itself. | A comparison in a timer that passes the gate's edge. |
+| The global router ends with one gcell edge on M5 one track over its adjusted capacity, with free tracks left. | None seen: the detailed router ends with no violation and sign-off's routing and drc checks pass. | A lower adjustment on M5. |
 
 ## Building
 
@@ -235,12 +323,14 @@ you want the results outside the checkout.
 | `make seeds` | The testbench on seeds 2 to 5 from a random start |
 | `make pictures` | The layout drawn by unit |
 | `make views` | The hand-off views from the routed layout, in `build/views/` (see below) |
-| `make view-check` | The abstract read back against the layout, and each corner's timing view against the flat block |
+| `make view-check` | The abstract read back against the layout, every port of each corner's timing view against the flat block, and the self-test that plants a lowered requirement |
 | `make ir-maps` | The IR maps and worst spots from a sign-off run's drop analysis |
 | `make clock-report` | The clock tree by level: cells, wire, gate fan-out and insertion delay of a routed layout |
 | `make power-groups` | The virus power of a sign-off run split into clock network, register clock pins, data side, logic and repair buffers |
 | `make sdc-check` | The hand-off constraints timed against the project's own at SS and FF, and once with a widened budget that must fail |
 | `make mutant-proofs` | The proofs that the two surviving mutants change no output |
+| `make rtl-proofs` | The proof that the recent table's compacted write buffer keeps the next state of 1.2, and its planted bug that must fail |
+| `make path-classes` | Failing endpoints by class, the slack histogram, every port's slack at SS and FF and the plan's named paths, of the placed layout or the routed one (`CLASS_STAGE=6_final`) |
 
 ## Hand-off views
 
@@ -269,6 +359,7 @@ clock, power and test the copies.
 | `constraints/` | Constraints for the functional and the scan shift mode, and each speed grade's clock file |
 | `flow/` | Layout settings and hooks: floorplan, macros, pins, grid, scan, clock tree, repair |
 | `tools/` | Everything that names a particular tool, with their versions |
-| `scripts/`, `tests/` | The project's own checks, their bad inputs, the planted fault and the mutant proofs |
-| `signoff/` | Sign-off configuration, the locked limits and the bump map |
+| `scripts/`, `tests/` | The project's own checks, their bad inputs, the planted fault, the mutant proofs and the RTL proofs |
+| `signoff/` | Sign-off configuration of each grade, the locked limits of each grade and the bump map |
+| `design.json`, `design_1060.json` | The design files of the 1.2 GHz and the 1.06 GHz grade |
 | `runs/` | The run table and a record of each run that decided something |
