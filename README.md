@@ -25,8 +25,8 @@ Release 2.0 is signed off at both grades: `make signoff` from a clean
 checkout of commit 9bb8d22 gave SIGNOFF PASS on `glomma_cdp_1200` (833 ps)
 and on `glomma_cdp` (943 ps), every own check passed, and `signoff run
 --release` passed on both with nothing open (run 013). Nothing is pending.
-Later commits change only the documents, the run records, the pictures and
-runs/signoff.csv.
+Later commits change only the documents (the tools' README and log excerpts
+among them), the run records, the pictures and runs/signoff.csv.
 
 ## Release 2.0
 
