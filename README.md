@@ -55,9 +55,9 @@ SIGNOFF PASS with 28 (faults also had nothing to judge, since the planted
 --release` on the same build gave SIGNOFF PASS on both with nothing open (30
 and 29 checks passed, the record check included). `make views` and
 `make view-check`, with `make sdc-check`, passed on the same layout. CI
-(`make ci`) passed on a clean clone of commit 0c6045f, whose sources, flow
-and scripts are those of the landed tip, with an empty HOME in 1,274 s, run
-beside the release checks. The record is [Run 013](runs/013_release_2_0.rst).
+(`make ci`) passed with an empty HOME on a clean clone of commit 0c6045f in
+1,274 s, run beside the release checks, and on commit 32f0152, the records
+commit, in 981 s. The record is [Run 013](runs/013_release_2_0.rst).
 
 | Figure | 1.2 at 943 ps (run 011) | 2.0 at 833 ps (run 013) | 2.0 at 943 ps (run 013) |
 |---|---|---|---|
