@@ -84,6 +84,10 @@ scanner's first-stage registers (sign-off's slack report):
     Startpoint: fill_valid (input port clocked by clk)  Endpoint: u_fill_scan.f1_word_q[0][35]$_DFFE_PP_  0.0192 slack (MET)
     Startpoint: fill_valid (input port clocked by clk)  Endpoint: u_fill_scan.f1_word_q[0][0]$_DFFE_PP_   0.0196 slack (MET)
 
+At FF the worst setup path is ``tlb_req_ready`` to the TLB miss unit's
+request register (``u_tlb.u_miss.req_valid_q``), at +150.7 ps, as in 1.1,
+where it had +229.9 ps at 943 ps.
+
 Past the fill port, the next classes in the layout tool's timing of the same
 layout (``make path-classes CLASS_STAGE=6_final``) are the in-flight timer
 compare (+16.3 ps from ``limit_q``), the counters' carry (+19 ps), the score
