@@ -15,12 +15,13 @@ set top_pitch 6.25
 set vss_offset -1.5
 set pair_gap 3.125
 
-# Keep only bumps whose whole pad lies over the L
-proc inside_l {x y width height pad} {
+# Keep only bumps whose whole pad lies over the outline: the box, less the
+# L's notch
+proc inside_outline {x y width height pad} {
     if {$x < $pad || $y < $pad || $x > $width - $pad || $y > $height - $pad} {
         return 0
     }
-    if {$x > $width / 2.0 - $pad && $y > $height / 2.0 - $pad} {
+    if {$::env(OUTLINE_SHAPE) eq "L" && $x > $width / 2.0 - $pad && $y > $height / 2.0 - $pad} {
         return 0
     }
     return 1
@@ -45,13 +46,15 @@ proc on_strap {net layer x y} {
 # Feed each bump's net at every crossing of its own M8 and M9 straps under
 # the 16 um pad. One point a bump would leave the whole current to a single
 # via stack and overstate the drop next to it.
+# Columns and rows are taken while a bump's pad fits inside the outline.
 set pad 8.0
 set sources {VDD {} VSS {}}
-for {set i 0} {$i < int($width / $bump_pitch)} {incr i} {
-    for {set j 0} {$j < int($height / $bump_pitch)} {incr j} {
+set bumps {VDD 0 VSS 0}
+for {set i 0} {($i + 0.5) * $bump_pitch + $pad <= $width} {incr i} {
+    for {set j 0} {($j + 0.5) * $bump_pitch + $pad <= $height} {incr j} {
         set x [expr {($i + 0.5) * $bump_pitch}]
         set y [expr {($j + 0.5) * $bump_pitch}]
-        if {![inside_l $x $y $width $height $pad]} continue
+        if {![inside_outline $x $y $width $height $pad]} continue
         if {($i + $j) % 2 == 0} {
             set net VDD
             set first [expr {$vss_offset + $pair_gap}]
@@ -59,6 +62,7 @@ for {set i 0} {$i < int($width / $bump_pitch)} {incr i} {
             set net VSS
             set first $vss_offset
         }
+        dict incr bumps $net
         set offsets {}
         foreach step {-2 -1 0 1 2} {
             set offset [expr {$first + $step * $top_pitch}]
@@ -76,6 +80,16 @@ for {set i 0} {$i < int($width / $bump_pitch)} {incr i} {
         }
     }
 }
+
+# Stop unless the map holds the layout's count, half of each net
+set wanted $::env(BUMP_COUNT)
+set vdd_bumps [dict get $bumps VDD]
+set vss_bumps [dict get $bumps VSS]
+if {$vdd_bumps + $vss_bumps != $wanted || $vdd_bumps != $vss_bumps} {
+    error "pdn: $vdd_bumps VDD and $vss_bumps VSS bumps fit the $width x $height um outline,\
+        the layout's settings ask for $wanted, half of each net"
+}
+puts "pdn: $vdd_bumps VDD and $vss_bumps VSS bumps on the $bump_pitch um grid"
 
 # Write the bump map for sign-off's power sources
 set bump_file $::env(BUMP_MAP_FILE)

@@ -30,20 +30,21 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# Layout: one netlist, two outlines. LAYOUT names the settings of the
+# outline, pins, macros, bumps, grid hot spot and spare grid: main, the
+# L-shaped block, or rect, the derivative's rectangle.
+LAYOUT ?= main
+include $(PROJECT_ROOT)/flow/layout_$(LAYOUT).mk
+export LAYOUT_SETTINGS = $(PROJECT_ROOT)/flow/layout_$(LAYOUT).mk
+
 # Runs: results repeat exactly only at one thread count
 export NUM_CORES = 6
 export OR_SEED = 1
 
-# Floorplan: L-shaped outline, pins, scan flops. The outline is sized from
-# the routed cell area so that the routed layout lands at 53%. Its half,
-# 100.17 um, is a multiple of both the 0.27 um row and the 0.054 um site.
-export OUTLINE_WIDTH = 200.34
-export OUTLINE_HEIGHT = 200.34
+# Floorplan: outline, pins and macros come from the layout's own settings
+# (below), scan flops are swapped in after the floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
-export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/pins_south.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl

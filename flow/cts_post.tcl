@@ -22,7 +22,7 @@ proc under_root {net root} {
 }
 
 # Move a cell to the nearest place outside a set of boxes (in um), but
-# not into the notch
+# not into the L's notch
 proc move_out {inst boxes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -40,7 +40,7 @@ proc move_out {inst boxes} {
         foreach candidate [list [list [expr {$left - $step}] $y] [list [expr {$right + $step}] $y] \
             [list $x [expr {$bottom - $step}]] [list $x [expr {$top + $step}]]] {
             lassign $candidate cx cy
-            if {$cx > $half_width && $cy > $half_height} continue
+            if {$::env(OUTLINE_SHAPE) eq "L" && $cx > $half_width && $cy > $half_height} continue
             set inside 0
             foreach other $boxes {
                 lassign $other l b r t
@@ -60,19 +60,24 @@ proc move_out {inst boxes} {
     return 1
 }
 
-# Move the tree's buffers out of the notch's inner corner, where the
-# tracker loop draws the most current. A placement blockage during the
-# tree step would also have evicted the loop's own logic when the tree was
+# Move the tree's buffers out of the layout's hot spot (HOT_SPOT, in its
+# settings), where the tracker loop draws the most current: the L's inner
+# corner or the rectangle's north edge, east half. The hot spot is a point
+# of the die's edge; the boxes start at the core's edge in front of it, and
+# reach HOT_SPOT_REACH into the core. A placement blockage during the tree
+# step would also have evicted the loop's own logic when the tree was
 # legalized, and the evicted cells crowded the router's tracks beside the
 # corner.
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {double([[$block getCoreArea] xMin] - [[$block getDieArea] xMin]) / $dbu}]
-set corner_x [expr {double([[$block getDieArea] xMax]) / $dbu / 2.0 - $margin}]
-set corner_y [expr {double([[$block getDieArea] yMax]) / $dbu / 2.0 - $margin}]
-set reach 12.0
+set corner_x [expr {[lindex $::env(HOT_SPOT) 0] - $margin}]
+set corner_y [expr {[lindex $::env(HOT_SPOT) 1] - $margin}]
+set reach $::env(HOT_SPOT_REACH)
 set corner_boxes [list \
-    [list [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] $corner_y] \
-    [list [expr {$corner_x - $reach}] $corner_y $corner_x [expr {$corner_y + $reach}]]]
+    [list [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] $corner_y]]
+if {$::env(OUTLINE_SHAPE) eq "L"} {
+    lappend corner_boxes [list [expr {$corner_x - $reach}] $corner_y $corner_x [expr {$corner_y + $reach}]]
+}
 set moved 0
 if {![info exists ::env(INNER_CORNER_MEASURES)] || $::env(INNER_CORNER_MEASURES)} {
     foreach inst [$block getInsts] {
@@ -80,7 +85,7 @@ if {![info exists ::env(INNER_CORNER_MEASURES)] || $::env(INNER_CORNER_MEASURES)
         incr moved [move_out $inst $corner_boxes]
     }
 }
-puts [format "cts_post: %d tree buffers moved %.0f um clear of the inner corner at %.2f %.2f" \
+puts [format "cts_post: %d tree buffers moved %.0f um clear of the hot spot at %.2f %.2f" \
     $moved $reach $corner_x $corner_y]
 
 # Ungated clock buffer of the root's tree that drives registers, nearest to

@@ -1,11 +1,12 @@
-# L-shaped outline
+# Outline
 
-# The outline is a bounding box W x H with its north-east quadrant cut out
-# for the L2's miss-handling block. The flow settings fix W and H so that the
-# routed layout lands at the target utilization. They are multiples of the
-# row height, and their halves too, so that the notch lies on the row and
-# site grid. The bumps keep their local places in every copy, so W and H
-# need not be multiples of the bump pitch.
+# The layout's settings name the shape (OUTLINE_SHAPE) and fix W and H so
+# that the routed layout lands at the target utilization. L: a bounding box
+# W x H with its north-east quadrant cut out for the L2's miss-handling
+# block; W and H are multiples of the row height, and their halves too, so
+# that the notch lies on the row and site grid. rect: the box W x H, its
+# corners on the row and site grid. The bumps keep their local places in
+# every copy, so W and H need not be multiples of the bump pitch.
 set bump_pitch 50.0
 set target_utilization 0.53
 set growth 1.10
@@ -35,12 +36,19 @@ foreach inst [$block getInsts] {
     }
 }
 set needed [expr {($cell_area * $growth + $macro_area) / $target_utilization}]
-puts [format "floorplan: scan cells %.1f um2, macros %.1f um2, L-shaped core needed %.1f um2" \
-    $cell_area $macro_area $needed]
+set shape $::env(OUTLINE_SHAPE)
+if {$shape ni {L rect}} {
+    error "floorplan: outline shape '$shape' is neither L nor rect"
+}
+puts [format "floorplan: scan cells %.1f um2, macros %.1f um2, %s core needed %.1f um2" \
+    $cell_area $macro_area $shape $needed]
 
 # Take the fixed outline, or size a first trial on the bump grid
 proc l_core_area {width height margin} {
     set full [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+    if {$::env(OUTLINE_SHAPE) eq "rect"} {
+        return $full
+    }
     return [expr {$full - $width * $height / 4.0}]
 }
 if {[info exists ::env(OUTLINE_WIDTH)] && [info exists ::env(OUTLINE_HEIGHT)]} {
@@ -60,17 +68,22 @@ if {[info exists ::env(OUTLINE_WIDTH)] && [info exists ::env(OUTLINE_HEIGHT)]} {
     lassign $best miss width height
 }
 set core [l_core_area $width $height $core_margin]
-puts [format "floorplan: bounding box %.2f x %.2f um, L-shaped core %.1f um2, planned utilization %.1f%%" \
-    $width $height $core [expr {100.0 * ($cell_area * $growth + $macro_area) / $core}]]
+puts [format "floorplan: bounding box %.2f x %.2f um, %s core %.1f um2, planned utilization %.1f%%" \
+    $width $height $shape $core [expr {100.0 * ($cell_area * $growth + $macro_area) / $core}]]
 
 # Hand the polygons to the floorplan step
 set half_width [expr {$width / 2.0}]
 set half_height [expr {$height / 2.0}]
 set m $core_margin
-set ::env(DIE_AREA) [list 0 0 $width 0 $width $half_height $half_width $half_height \
-    $half_width $height 0 $height]
-set ::env(CORE_AREA) [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$half_height - $m}] \
-    [expr {$half_width - $m}] [expr {$half_height - $m}] [expr {$half_width - $m}] [expr {$height - $m}] \
-    $m [expr {$height - $m}]]
+if {$shape eq "rect"} {
+    set ::env(DIE_AREA) [list 0 0 $width $height]
+    set ::env(CORE_AREA) [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
+} else {
+    set ::env(DIE_AREA) [list 0 0 $width 0 $width $half_height $half_width $half_height \
+        $half_width $height 0 $height]
+    set ::env(CORE_AREA) [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$half_height - $m}] \
+        [expr {$half_width - $m}] [expr {$half_height - $m}] [expr {$half_width - $m}] [expr {$height - $m}] \
+        $m [expr {$height - $m}]]
+}
 puts "floorplan: die $::env(DIE_AREA)"
 puts "floorplan: core $::env(CORE_AREA)"

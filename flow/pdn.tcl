@@ -46,11 +46,14 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pit
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch \
     -offset $top_x_offset
 
-# Add M7 straps at the notch's inner corner, where the tracker loop and its
-# clock buffers draw the most current next to a notch without bumps. They
-# fill the gaps of the regular pitch over 30 um either side of the corner.
-set corner_span 30.0
-set corner_m7_first [expr {ceil(($half_width - $corner_span - $core_x - 1.0) / 10.8) * 10.8 + 1.0 + 5.4}]
+# Add M7 straps at the layout's hot spot (HOT_SPOT, in its settings), where
+# the tracker loop and its clock buffers draw the most current: the L's
+# inner corner, next to a notch without bumps, or the rectangle's north
+# edge, east half. They fill the gaps of the regular pitch over
+# HOT_SPOT_SPAN either side of the hot spot's x.
+set hot_x [lindex $::env(HOT_SPOT) 0]
+set corner_span $::env(HOT_SPOT_SPAN)
+set corner_m7_first [expr {ceil(($hot_x - $corner_span - $core_x - 1.0) / 10.8) * 10.8 + 1.0 + 5.4}]
 if {![info exists ::env(INNER_CORNER_MEASURES)] || $::env(INNER_CORNER_MEASURES)} {
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
         -offset $corner_m7_first -number_of_straps [expr {int(2 * $corner_span / 10.8)}]
@@ -80,9 +83,13 @@ proc add_m5_straps {from to pitch offset core_x} {
     return $count
 }
 set core_right [expr {$width - $core_x}]
-set core_notch [expr {$half_width - $core_x}]
+if {$::env(OUTLINE_SHAPE) eq "L"} {
+    set north_end [list -1 [expr {$half_width - $core_x}] $core_right]
+} else {
+    set north_end [list -1 $core_right $width]
+}
 set spans [dict create \
-    north [list [list -1 -1 $core_x] [list -1 $core_notch $core_right]] \
+    north [list [list -1 -1 $core_x] $north_end] \
     south [list [list -1 -1 $core_x] [list -1 $core_right $width]]]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -9,60 +9,8 @@ set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 
 source [file join [file dirname [info script]] pin_procs.tcl]
 
-# Find the stretches of the south edge that no macro on that edge covers.
-# A pin under a macro must run its wire sideways below it, and in the row
-# between the macro and the edge such wires overflowed the global router's
-# tracks at the macro's corner.
+# Pins keep this clear of a macro on the south edge, in um
 set clearance 3.0
-proc free_stretches {from to clearance} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-    set covered {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {double([$box yMin]) / $dbu > $core_y + 1.0} continue
-        lappend covered [list [expr {double([$box xMin]) / $dbu - $clearance}] \
-            [expr {double([$box xMax]) / $dbu + $clearance}]]
-    }
-    set stretches [list [list $from $to]]
-    foreach span [lsort -real -index 0 $covered] {
-        lassign $span left right
-        set kept {}
-        foreach stretch $stretches {
-            lassign $stretch start end
-            if {$right <= $start || $left >= $end} {
-                lappend kept $stretch
-                continue
-            }
-            if {$left > $start} { lappend kept [list $start $left] }
-            if {$right < $end} { lappend kept [list $right $end] }
-        }
-        set stretches $kept
-    }
-    return $stretches
-}
-
-# Spread a group in bus order over several stretches, each taking a share
-# of the pins in proportion to its length
-proc spread_pins_over {names layer stretches} {
-    set total 0.0
-    foreach stretch $stretches {
-        set total [expr {$total + [lindex $stretch 1] - [lindex $stretch 0]}]
-    }
-    set first 0
-    set taken 0.0
-    foreach stretch $stretches {
-        lassign $stretch start end
-        set taken [expr {$taken + $end - $start}]
-        set last [expr {int(round([llength $names] * $taken / $total))}]
-        if {$last > $first} {
-            spread_pins [lrange $names $first [expr {$last - 1}]] $layer south 0.0 $start $end
-        }
-        set first $last
-    }
-}
 
 # Place the TLB request and response west of the TLB ways, then the test
 # pins. The channel between the ways holds the way compare, the router's

@@ -29,21 +29,22 @@ dict for {kind name} $kinds {
 }
 set cluster_height [[dict get $masters tie] getHeight]
 
-# Grid
-set pitch 40.0
-set origin {10.0 10.0}
+# Grid, from the layout's settings: chosen after its macros are placed
+set pitch $::env(SPARE_PITCH)
+set origin $::env(SPARE_ORIGIN)
 set search [expr {$pitch / 4.0}]
 
-# Keep-outs in um: the notch's inner corner, the TLB channel between the
-# two way macros, and the gap between the candidate queue and the TLB
+# Keep-outs in um: the layout's hot spot, the TLB channel between the two
+# way macros, and the boxes that the layout's settings name (SPARE_KEEPOUTS:
+# a name and a box each, such as the L's gap between the candidate queue
+# and the TLB)
 set die [$block getDieArea]
 set margin [expr {([[$block getCoreArea] xMin] - [$die xMin]) / $dbu}]
-set corner_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set corner_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set corner_clear 15.0
-set keepouts [list [list "inner corner" \
-    [expr {$corner_x - $corner_clear}] [expr {$corner_y - $corner_clear}] \
-    [expr {$corner_x + $corner_clear}] [expr {$corner_y + $corner_clear}]]]
+lassign $::env(HOT_SPOT) hot_x hot_y
+set corner_clear $::env(SPARE_HOT_SPOT_CLEAR)
+set keepouts [list [list "hot spot" \
+    [expr {$hot_x - $corner_clear}] [expr {$hot_y - $corner_clear}] \
+    [expr {$hot_x + $corner_clear}] [expr {$hot_y + $corner_clear}]]]
 
 # Macro halos at the 2 um that the rows are cut to. The flow drops the
 # halo settings after the floorplan stage.
@@ -65,7 +66,9 @@ if {[llength $ways] != 2} {
 }
 lassign [lsort -real -index 0 $ways] west east
 lappend keepouts [list "TLB channel" [lindex $west 1] 0.0 [lindex $east 0] [lindex $west 2]]
-lappend keepouts [list "queue gap" 37.0 0.0 52.0 30.0]
+foreach {name left bottom right top} $::env(SPARE_KEEPOUTS) {
+    lappend keepouts [list [string map {_ " "} $name] $left $bottom $right $top]
+}
 
 # Why a point or a cluster box is barred, or an empty string
 proc barred {bars x0 y0 x1 y1} {
@@ -77,8 +80,13 @@ proc barred {bars x0 y0 x1 y1} {
     }
     return ""
 }
-set bars [concat [list [list notch [expr {$corner_x - $margin}] [expr {$corner_y - $margin}] \
-    [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]] $macro_boxes $keepouts]
+set bars [concat $macro_boxes $keepouts]
+if {$::env(OUTLINE_SHAPE) eq "L"} {
+    set corner_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+    set corner_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+    set bars [concat [list [list notch [expr {$corner_x - $margin}] [expr {$corner_y - $margin}] \
+        [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]] $bars]
+}
 
 # Row stretches by their lower edge
 set site_width 0
@@ -132,9 +140,9 @@ for {set grid_y [lindex $origin 1]} {$grid_y < $die_y} {set grid_y [expr {$grid_
         lappend clusters [list $grid_x $grid_y {*}[lrange $best 1 end]]
     }
 }
-set minimum 12
+set minimum $::env(SPARE_COUNT)
 if {[llength $clusters] < $minimum} {
-    error "spares: [llength $clusters] clusters placed, fewer than $minimum"
+    error "spares: [llength $clusters] clusters placed, fewer than the layout's $minimum"
 }
 
 # Create each cluster with its inputs on its own tie cell
