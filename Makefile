@@ -4,7 +4,6 @@ include tools/tools.mk
 
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
-VARIANT ?= main
 NETLIST ?= $(BUILD)/synth/glomma_cdp.v
 RTL := rtl/cdp_pkg.sv $(filter-out rtl/cdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_KINDS := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
@@ -15,6 +14,33 @@ CONFIG_1200 := signoff/glomma_cdp_1200.toml
 CONFIG_1060 := signoff/glomma_cdp.toml
 DESIGN_1200 := design.json
 DESIGN_1060 := design_1060.json
+
+# Levels. One netlist has two layouts: main, the L-shaped block signed off
+# at both grades (glomma_cdp_1200 and glomma_cdp), and rect, the
+# derivative with the rectangular outline (glomma_cdp_rect) at 833 ps.
+# LEVEL selects the layout, its results, its sign-off configuration and
+# folder, the grades of its power check and the name of its views for
+# every target below.
+LEVEL ?= glomma_cdp_1200
+LEVELS := glomma_cdp_1200 glomma_cdp glomma_cdp_rect
+CONFIG_glomma_cdp_1200 := $(CONFIG_1200)
+CONFIG_glomma_cdp := $(CONFIG_1060)
+CONFIG_glomma_cdp_rect := signoff/glomma_cdp_rect.toml
+LAYOUT_glomma_cdp_1200 := main
+LAYOUT_glomma_cdp := main
+LAYOUT_glomma_cdp_rect := rect
+GRADES_main := 1200 1060
+GRADES_rect := 1200
+VIEW_NAME_main := glomma_cdp
+VIEW_NAME_rect := glomma_cdp_rect
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+CONFIG := $(CONFIG_$(LEVEL))
+LAYOUT := $(LAYOUT_$(LEVEL))
+VARIANT ?= $(LAYOUT)
+VIEW_NAME := $(VIEW_NAME_$(LAYOUT))
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(LEVEL)
 
 # Speed grades. The layout is hardened at the 1,200 MHz grade and signed
 # off at both. Each grade's core clock period stands in one place, its
@@ -36,8 +62,10 @@ constraints: $(foreach grade,$(GRADES),$(BUILD)/constraints/$(grade)/func.sdc $(
 # Layout flow
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/glomma_cdp/$(VARIANT)
+FLOW_RESULTS_main := $(FLOW_WORK)/results/asap7/glomma_cdp/main
+FLOW_RESULTS_rect := $(FLOW_WORK)/results/asap7/glomma_cdp/rect
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
-FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk LAYOUT=$(LAYOUT) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NETLIST=$(NETLIST) KIT_DIR=$(BUILD)/kit \
 	FUNC_SDC=$(SDC) OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -123,23 +151,23 @@ path-classes: $(SDC)
 pictures:
 	mkdir -p $(BUILD)/pictures
 	for stage in 3_place 6_final; do \
-		DEF=$(FLOW_RESULTS)/$$stage.def PICTURE=$(BUILD)/pictures/glomma_cdp_$$stage.png \
+		DEF=$(FLOW_RESULTS)/$$stage.def PICTURE=$(BUILD)/pictures/$(VIEW_NAME)_$$stage.png \
 		QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_overview.py || exit 1; \
 	done
 
 # IR drop maps of the virus case, from a sign-off run's voltage files: at
 # the virus power against its 2.4% limit, and at 1.25 times it against the
 # requirement's 3%. Static drop scales with the current.
-IR_DIR ?= $(BUILD)/signoff/glomma_cdp_1200/ir
-IR_CONFIG ?= signoff/glomma_cdp_1200.toml
+IR_DIR ?= $(SIGNOFF_DIR)/ir
+IR_CONFIG ?= $(CONFIG)
 $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv &:
 	signoff run $(IR_CONFIG) --only power,ir -j 8 --out $(dir $(IR_DIR))
 ir-maps: $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
 	mkdir -p $(BUILD)/pictures
 	for net in VDD VSS; do \
-		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/glomma_cdp_ir_$$net.png 1.0 2.4 \
+		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/$(VIEW_NAME)_ir_$$net.png 1.0 2.4 \
 			|| exit 1; \
-		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/glomma_cdp_ir_$${net}_125.png \
+		tclsh scripts/ir_map.tcl $(IR_DIR)/$$net.voltage.csv $(BUILD)/pictures/$(VIEW_NAME)_ir_$${net}_125.png \
 			1.25 3.0 || exit 1; \
 	done
 	python3 scripts/ir_spots.py $(IR_DIR)
@@ -147,63 +175,68 @@ ir-maps: $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
 # Hand-off views of the routed block, made from the flow's results after
 # make final. The parasitics are extracted from the DEF by OpenROAD, as
 # sign-off extracts them, and every corner's timing view is written from
-# them in a session of its own.
-VIEWS ?= $(BUILD)/views
+# them in a session of its own. Each layout's views have a folder and a
+# file prefix of their own: build/views/glomma_cdp_* for the L and
+# build/views_rect/glomma_cdp_rect_* for the rectangle. Both hold the cell
+# glomma_cdp.
+VIEWS_main := $(BUILD)/views
+VIEWS_rect := $(BUILD)/views_rect
+VIEWS ?= $(VIEWS_$(LAYOUT))
 VIEW_SDC_DIR ?= $(SDC_DIR)
 VIEW_CORNERS := slow typical fast
-VIEW_FILES := $(VIEWS)/glomma_cdp.gds $(VIEWS)/glomma_cdp.lef $(VIEWS)/glomma_cdp.v \
-	$(VIEWS)/glomma_cdp_physical.v $(VIEWS)/glomma_cdp.spef \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/glomma_cdp_$(corner).lib) \
-	$(VIEWS)/glomma_cdp_func.sdc $(VIEWS)/glomma_cdp_shift.sdc $(VIEWS)/glomma_cdp_bumps.toml
+VIEW := $(VIEWS)/$(VIEW_NAME)
+VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v $(VIEW).spef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) \
+	$(VIEW)_func.sdc $(VIEW)_shift.sdc $(VIEW)_bumps.toml
 views: $(VIEW_FILES) ir-maps
-	cp $(BUILD)/pictures/glomma_cdp_ir_*.png $(VIEWS)/
+	cp $(BUILD)/pictures/$(VIEW_NAME)_ir_*.png $(VIEWS)/
 
-$(VIEWS)/glomma_cdp_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/glomma_cdp.spef $(VIEW_SDC_DIR)/func.sdc \
-		flow/block_views.tcl $(KIT_LIBS)
+$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib): $(VIEW)_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEW).spef \
+		$(VIEW_SDC_DIR)/func.sdc flow/block_views.tcl $(KIT_LIBS)
 	mkdir -p $(VIEWS)/logs
-	CORNER=$* DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEWS)/glomma_cdp.spef \
+	CORNER=$* DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEW).spef VIEW_NAME=$(VIEW_NAME) \
 		SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit VIEWS=$(VIEWS) \
-		$(call layout_script,flow/block_views.tcl) > $(VIEWS)/logs/glomma_cdp_$*.log 2>&1 \
-		|| (tail -20 $(VIEWS)/logs/glomma_cdp_$*.log; exit 1)
-	grep -E "^(worst slack|block_views:)" $(VIEWS)/logs/glomma_cdp_$*.log
+		$(call layout_script,flow/block_views.tcl) > $(VIEWS)/logs/$(VIEW_NAME)_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS)/logs/$(VIEW_NAME)_$*.log; exit 1)
+	grep -E "^(worst slack|block_views:)" $(VIEWS)/logs/$(VIEW_NAME)_$*.log
 
-$(VIEWS)/glomma_cdp.lef $(VIEWS)/glomma_cdp.v $(VIEWS)/glomma_cdp_physical.v &: \
-		$(FLOW_RESULTS)/6_final.odb flow/physical_views.tcl
+$(VIEW).lef $(VIEW).v $(VIEW)_physical.v &: $(FLOW_RESULTS)/6_final.odb flow/physical_views.tcl
 	mkdir -p $(VIEWS)/logs
-	DB=$(FLOW_RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	DB=$(FLOW_RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_NAME=$(VIEW_NAME) \
 		$(call layout_script,flow/physical_views.tcl) > $(VIEWS)/logs/physical_views.log 2>&1 \
 		|| (tail -20 $(VIEWS)/logs/physical_views.log; exit 1)
 	grep "^physical_views:" $(VIEWS)/logs/physical_views.log
 
-$(VIEWS)/glomma_cdp.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEW).gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/glomma_cdp.spef: $(FLOW_RESULTS)/6_final.def flow/extract_views.tcl
+$(VIEW).spef: $(FLOW_RESULTS)/6_final.def flow/extract_views.tcl
 	mkdir -p $(VIEWS)/logs
 	DEF=$< SPEF=$@ openroad -exit -no_init flow/extract_views.tcl > $(VIEWS)/logs/extract_views.log 2>&1 \
 		|| (tail -20 $(VIEWS)/logs/extract_views.log; exit 1)
 	grep "^extract_views:" $(VIEWS)/logs/extract_views.log
-$(VIEWS)/glomma_cdp_bumps.toml: $(FLOW_RESULTS)/bumps.toml
+$(VIEW)_bumps.toml: $(FLOW_RESULTS)/bumps.toml
 	mkdir -p $(VIEWS)
 	cp $< $@
 # Constraints that stand alone: each port budget counts from a named
 # register near the mean clock arrival, measured at SS on the routed block
-$(VIEWS)/glomma_cdp_%.sdc: $(VIEW_SDC_DIR)/%.sdc $(FLOW_RESULTS)/6_final.def $(VIEWS)/glomma_cdp.spef \
+$(VIEW)_func.sdc $(VIEW)_shift.sdc: $(VIEW)_%.sdc: $(VIEW_SDC_DIR)/%.sdc $(FLOW_RESULTS)/6_final.def $(VIEW).spef \
 		scripts/standalone_sdc.tcl scripts/clock_reference.tcl $(KIT_LIBS)
 	mkdir -p $(VIEWS)/logs
-	MODE=$* SDC=$< DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit \
-		VIEWS=$(VIEWS) openroad -exit -no_init scripts/standalone_sdc.tcl \
+	MODE=$* SDC=$< DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEW).spef KIT_DIR=$(BUILD)/kit \
+		VIEWS=$(VIEWS) VIEW_NAME=$(VIEW_NAME) openroad -exit -no_init scripts/standalone_sdc.tcl \
 		> $(VIEWS)/logs/standalone_sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/standalone_sdc_$*.log; exit 1)
 	grep "^standalone_sdc:" $(VIEWS)/logs/standalone_sdc_$*.log
 
 # The written constraints timed against the project's own at SS and FF,
 # and once with a widened budget that must fail
-sdc-check: $(VIEWS)/glomma_cdp_func.sdc $(VIEWS)/glomma_cdp_shift.sdc
+sdc-check: $(VIEW)_func.sdc $(VIEW)_shift.sdc
 	status=0; \
-	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
-		SDC_DIR=$(VIEW_SDC_DIR) SDC_WORK=$(VIEWS)/checks/sdc tclsh scripts/sdc_compare.tcl || status=1; \
-	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEWS)/glomma_cdp.spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
-		SDC_DIR=$(VIEW_SDC_DIR) scripts/sdc_selftest.sh || status=1; \
+	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEW).spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
+		VIEW_NAME=$(VIEW_NAME) SDC_DIR=$(VIEW_SDC_DIR) SDC_WORK=$(VIEWS)/checks/sdc \
+		tclsh scripts/sdc_compare.tcl || status=1; \
+	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEW).spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
+		VIEW_NAME=$(VIEW_NAME) SDC_DIR=$(VIEW_SDC_DIR) scripts/sdc_selftest.sh || status=1; \
 	exit $$status
 
 # The abstract read back against the routed layout, the timing views
@@ -211,75 +244,96 @@ sdc-check: $(VIEWS)/glomma_cdp_func.sdc $(VIEWS)/glomma_cdp_shift.sdc
 # against the project's own
 view-check: views
 	status=0; \
-	DB=$(FLOW_RESULTS)/6_final.odb LEF=$(VIEWS)/glomma_cdp.lef \
+	DB=$(FLOW_RESULTS)/6_final.odb LEF=$(VIEW).lef VIEW_NAME=$(VIEW_NAME) \
 		$(call layout_script,scripts/view_abstract_check.tcl) > $(VIEWS)/logs/view_abstract_check.log 2>&1 \
 		|| status=1; \
 	grep "^view_abstract_check:" $(VIEWS)/logs/view_abstract_check.log || status=1; \
-	VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEWS)/checks/views SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit \
-		tclsh scripts/view_timing_check.tcl || status=1; \
-	VIEW_DIR=$(VIEWS) SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit scripts/view_selftest.sh || status=1; \
+	VIEW_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) VIEW_WORK=$(VIEWS)/checks/views SDC=$(VIEW_SDC_DIR)/func.sdc \
+		KIT_DIR=$(BUILD)/kit tclsh scripts/view_timing_check.tcl || status=1; \
+	VIEW_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) VIEW_DB=$(FLOW_RESULTS)/6_final.odb SDC=$(VIEW_SDC_DIR)/func.sdc \
+		KIT_DIR=$(BUILD)/kit scripts/view_selftest.sh || status=1; \
 	$(MAKE) sdc-check || status=1; \
 	exit $$status
 
 early: placed-def
-	signoff run $(CONFIG_1200) --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff_early
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff_early/$(LEVEL)
 
 # Legal macros and connected supplies in the placed database
 place-checks:
 	DB=$(FLOW_RESULTS)/3_place.odb KIT_DIR=$(BUILD)/kit $(call layout_script,flow/place_checks.tcl)
 
-# Floorplan and scan targets of a placed or routed layout
+# Floorplan and scan targets of a placed or routed layout, against the
+# layout's own settings
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 check-floorplan:
-	DEF=$(FLOORPLAN_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) LAYOUT_SETTINGS=flow/layout_$(LAYOUT).mk openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Clock tree structure and insertion delay of a routed layout
+# Clock tree structure and insertion delay of a routed layout, with the
+# level's own parasitics from its sign-off run
 CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
-CLOCK_SPEF ?= $(BUILD)/signoff/glomma_cdp_1200/parasitics/SS.spef
+CLOCK_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 CLOCK_CORNER ?= slow
 clock-report:
 	DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) CORNER=$(CLOCK_CORNER) KIT_DIR=$(BUILD)/kit \
 		openroad -threads 4 -exit -no_init scripts/clock_tree_report.tcl
 
 # Power of the virus workload by group, from a sign-off run's inputs
-SIGNOFF_DIR ?= $(BUILD)/signoff/glomma_cdp_1200
 power-groups:
 	SIGNOFF_DIR=$(SIGNOFF_DIR) openroad -threads 4 -exit -no_init scripts/power_groups.tcl
 
-# The project's own checks on the routed layout, for what sign-off does not
-# measure. Each one runs, and the target fails if any of them failed. The
-# virus power runs at each grade's clock, from its design file.
+# The project's own checks on the level's routed layout, for what sign-off
+# does not measure. Each one runs, and the target fails if any of them
+# failed. The virus power runs at the clock of each grade that the layout
+# serves, from its design file.
+CHECKS_DIR := $(BUILD)/checks/$(LAYOUT)
 own-checks: constraints
 	status=0; \
-	scripts/four_state.sh || status=1; \
-	scripts/scan_shift.sh || status=1; \
+	CHECKS=$(CHECKS_DIR) scripts/four_state.sh || status=1; \
+	CHECKS=$(CHECKS_DIR) SCAN_DB=$(FLOW_RESULTS)/6_final.odb scripts/scan_shift.sh || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
 	DEF=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
 	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(SDC) \
 		openroad -exit -no_init scripts/clock_skew.tcl || status=1; \
-	$(foreach grade,$(GRADES),CHECKS=$(BUILD)/checks/$(grade) DESIGN_JSON=$(DESIGN_$(grade)) \
-		SDC=$(BUILD)/constraints/$(grade)/func.sdc scripts/virus_power.sh || status=1;) \
+	$(foreach grade,$(GRADES_$(LAYOUT)),CHECKS=$(CHECKS_DIR)/$(grade) DESIGN_JSON=$(DESIGN_$(grade)) \
+		POWER_RESULTS=$(FLOW_RESULTS) SDC=$(BUILD)/constraints/$(grade)/func.sdc scripts/virus_power.sh \
+		|| status=1;) \
 	exit $$status
 
 
-# Whole sign-off from a clean build, at both grades side by side, then the
-# project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv,
-# each grade under its own configuration's name.
+# Whole sign-off from a clean build: one synthesis, both layouts to GDS
+# side by side, the L at both grades side by side, then the rectangle
+# while the L's own checks run, then the rectangle's own checks. Three
+# whole sign-offs at once would take more cores than the machine has.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, each level under its own
+# configuration's name.
 SIGNOFF_JOBS ?= 5
-signoff: final constraints
+SIGNOFF_JOBS_RECT ?= 10
+signoff: constraints
+	$(MAKE) synth
+	status=0; \
+	$(MAKE) final LEVEL=glomma_cdp_1200 > $(BUILD)/final_main.log 2>&1 & main=$$!; \
+	$(MAKE) final LEVEL=glomma_cdp_rect > $(BUILD)/final_rect.log 2>&1 & rect=$$!; \
+	wait $$main || { tail -20 $(BUILD)/final_main.log; status=1; }; \
+	wait $$rect || { tail -20 $(BUILD)/final_rect.log; status=1; }; \
+	exit $$status
 	status=0; \
 	signoff run $(CONFIG_1200) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_1200.log 2>&1 & fast=$$!; \
 	signoff run $(CONFIG_1060) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_1060.log 2>&1 & slow=$$!; \
 	wait $$fast || status=1; \
 	wait $$slow || status=1; \
 	cat $(BUILD)/signoff_1200.log $(BUILD)/signoff_1060.log; \
-	$(MAKE) own-checks || status=1; \
+	signoff run $(CONFIG_glomma_cdp_rect) -j $(SIGNOFF_JOBS_RECT) $(SIGNOFF_ARGS) \
+		> $(BUILD)/signoff_rect.log 2>&1 & rect=$$!; \
+	$(MAKE) own-checks LEVEL=glomma_cdp_1200 > $(BUILD)/own_checks_main.log 2>&1 || status=1; \
+	wait $$rect || status=1; \
+	cat $(BUILD)/signoff_rect.log $(BUILD)/own_checks_main.log; \
+	$(MAKE) own-checks LEVEL=glomma_cdp_rect || status=1; \
 	exit $$status
 
 # Landing checks: the function checks at both grades side by side, the
-# flow through placement, the placed netlist's equivalence with the RTL,
-# sign-off's early check and the floorplan targets, then the testbench on
-# more seeds
+# flow through placement for both layouts, the placed netlist's
+# equivalence with the RTL, sign-off's early check and the floorplan
+# targets of both layouts, then the testbench on more seeds
 ci: constraints
 	mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -292,11 +346,21 @@ ci: constraints
 	cat $(BUILD)/signoff/ci_function_1200.log $(BUILD)/signoff/ci_function_1060.log; \
 	exit $$status
 	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) place-checks
+	status=0; \
+	$(MAKE) place LEVEL=glomma_cdp_1200 > $(BUILD)/place_main.log 2>&1 & main=$$!; \
+	$(MAKE) place LEVEL=glomma_cdp_rect > $(BUILD)/place_rect.log 2>&1 & rect=$$!; \
+	wait $$main || status=1; \
+	wait $$rect || status=1; \
+	tail -5 $(BUILD)/place_main.log $(BUILD)/place_rect.log; \
+	exit $$status
+	$(MAKE) place-checks LEVEL=glomma_cdp_1200
+	$(MAKE) place-checks LEVEL=glomma_cdp_rect
 	$(MAKE) equivalence
-	signoff run $(CONFIG_1200) --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
-	$(MAKE) check-floorplan
+	signoff run $(CONFIG_1200) --early $(FLOW_RESULTS_main)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
+	signoff run $(CONFIG_glomma_cdp_rect) --early $(FLOW_RESULTS_rect)/3_place.def -j 8 \
+		--out $(BUILD)/signoff/ci_early_rect
+	$(MAKE) check-floorplan LEVEL=glomma_cdp_1200
+	$(MAKE) check-floorplan LEVEL=glomma_cdp_rect
 	$(MAKE) seeds
 
 # Proofs that the two surviving mutants change no output

@@ -34,7 +34,7 @@ export SPARE_HOT_SPOT_CLEAR = 15.0
 
 # Spare cells: a grid, keep-outs beyond the macros' halos and the TLB
 # channel (name, then the box in um), and the count below which the flow stops
-export SPARE_ORIGIN = 10.0 10.0
-export SPARE_PITCH = 40.0
+export SPARE_ORIGIN = 12.0 12.0
+export SPARE_PITCH = 35.0
 export SPARE_KEEPOUTS =
 export SPARE_COUNT = 17

@@ -19,12 +19,17 @@ proc finish {} {
 
 # Check the inputs
 set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
+set layout_file [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/layout_main.mk"}]
 if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
     fail "no readable DEF (set DEF to a placed or routed DEF)"
     finish
 }
 if {![file readable $config]} {
     fail "no flow settings at $config"
+    finish
+}
+if {![file readable $layout_file]} {
+    fail "no layout settings at $layout_file"
     finish
 }
 set def_file $::env(DEF)
@@ -41,26 +46,41 @@ foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-note "read $def_file"
+note "read DEF $def_file"
 
-# Read the flow settings
+# Read the flow settings, then the layout's
 set settings {}
-set stream [open $config]
-foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file [list $config $layout_file] {
+    set stream [open $file]
+    set text [string map [list \\\n " "] [read $stream]]
+    close $stream
+    foreach line [split $text \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
 }
-close $stream
 proc setting {name} {
     if {![dict exists $::settings $name]} {
-        fail "$name is not set in $::config"
+        fail "$name is not set in $::config or $::layout_file"
         return ""
     }
     return [dict get $::settings $name]
 }
+set shape [setting OUTLINE_SHAPE]
+set width [setting OUTLINE_WIDTH]
+set height [setting OUTLINE_HEIGHT]
+note "layout settings $layout_file ($shape outline, $width x $height um)"
+if {$shape ni {L rect}} {
+    fail "OUTLINE_SHAPE is '$shape', neither L nor rect"
+    finish
+}
+if {![string is double -strict $width] || ![string is double -strict $height]} {
+    fail "OUTLINE_WIDTH and OUTLINE_HEIGHT are '$width' and '$height', not sizes in um"
+    finish
+}
 
-# Find the L-shaped die from the DEF's outline
+# Find the die from the DEF's outline
 set stream [open $def_file]
 set head [read $stream 200000]
 close $stream
@@ -79,29 +99,89 @@ set die_x0 [tcl::mathfunc::min {*}$xs]
 set die_y0 [tcl::mathfunc::min {*}$ys]
 set die_x1 [tcl::mathfunc::max {*}$xs]
 set die_y1 [tcl::mathfunc::max {*}$ys]
-set mid_x [expr {($die_x0 + $die_x1) / 2}]
-set mid_y [expr {($die_y0 + $die_y1) / 2}]
-set expected [lsort [list "$die_x0 $die_y0" "$die_x1 $die_y0" "$die_x1 $mid_y" "$mid_x $mid_y" "$mid_x $die_y1" "$die_x0 $die_y1"]]
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
 set found {}
 foreach {x y} $points {
     lappend found "$x $y"
 }
-if {[llength $points] != 12 || [lsort $found] ne $expected} {
-    fail "outline is not a box with its north-east quadrant cut out: $outline"
-    finish
-}
-note [format "outline %.2f x %.2f um, notch from (%.2f, %.2f)" [expr {($die_x1 - $die_x0) / $dbu}] \
-    [expr {($die_y1 - $die_y0) / $dbu}] [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]]
 
-# Derive the L-shaped core from the rows' box and the die's margin
+# Check the L: a box with its north-east quadrant cut out
+if {$shape eq "L"} {
+    set mid_x [expr {($die_x0 + $die_x1) / 2}]
+    set mid_y [expr {($die_y0 + $die_y1) / 2}]
+    set expected [lsort [list "$die_x0 $die_y0" "$die_x1 $die_y0" "$die_x1 $mid_y" "$mid_x $mid_y" "$mid_x $die_y1" "$die_x0 $die_y1"]]
+    if {[llength $points] != 12 || [lsort $found] ne $expected} {
+        fail "outline is not a box with its north-east quadrant cut out: $outline"
+        finish
+    }
+    note [format "outline %.2f x %.2f um, notch from (%.2f, %.2f)" [expr {$die_width / $dbu}] \
+        [expr {$die_height / $dbu}] [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]]
+}
+
+# Check the rectangle: two corners, or four in order around it
+if {$shape eq "rect"} {
+    set point_count [llength $found]
+    set corners [lsort [list "$die_x0 $die_y0" "$die_x1 $die_y0" "$die_x1 $die_y1" "$die_x0 $die_y1"]]
+    set plain [expr {$die_width > 0 && $die_height > 0 && ($point_count == 2 \
+        || ($point_count == 4 && [lsort $found] eq $corners))}]
+    if {$point_count == 4} {
+        for {set index 0} {$index < 4} {incr index} {
+            lassign [lindex $found $index] ax ay
+            lassign [lindex $found [expr {($index + 1) % 4}]] bx by
+            if {$ax != $bx && $ay != $by} {
+                set plain 0
+            }
+        }
+    }
+    if {!$plain} {
+        fail "outline is not a rectangle: $outline"
+        finish
+    }
+    set ratio [expr {double($die_width) / $die_height}]
+    note [format "outline %.2f x %.2f um, width over height %.3f, no notch" [expr {$die_width / $dbu}] \
+        [expr {$die_height / $dbu}] $ratio]
+    if {abs($ratio / 1.5 - 1.0) > 0.02} {
+        fail [format "width over height is %.3f, not 1.5 within 2%%" $ratio]
+    }
+
+    # Corners on the site grid across and the row grid up
+    set site_width [expr {round(0.054 * $dbu)}]
+    set row_height [expr {round(0.27 * $dbu)}]
+    foreach x [list $die_x0 $die_x1] {
+        if {$x % $site_width} {
+            fail [format "die edge at x %.3f um is off the 0.054 um site grid" [expr {$x / $dbu}]]
+        }
+    }
+    foreach y [list $die_y0 $die_y1] {
+        if {$y % $row_height} {
+            fail [format "die edge at y %.3f um is off the 0.27 um row grid" [expr {$y / $dbu}]]
+        }
+    }
+}
+
+# Check the die's size against the settings
+if {abs($die_width - $width * $dbu) > 1 || abs($die_height - $height * $dbu) > 1} {
+    fail [format "die is %.3f x %.3f um, the settings give %s x %s um" [expr {$die_width / $dbu}] \
+        [expr {$die_height / $dbu}] $width $height]
+}
+
+# Derive the core from the rows' box, for the L less the notch inside the die's margin
 set core [$block getCoreArea]
-set margin_x [expr {[$core xMin] - $die_x0}]
-set margin_y [expr {[$core yMin] - $die_y0}]
-set core_notch [list [expr {$mid_x - $margin_x}] [expr {$mid_y - $margin_y}] [$core xMax] [$core yMax]]
-set core_area [expr {(double([$core dx]) * [$core dy] - double([lindex $core_notch 2] - [lindex $core_notch 0]) \
-    * ([lindex $core_notch 3] - [lindex $core_notch 1])) / $dbu / $dbu}]
-set die_notch [list $mid_x $mid_y $die_x1 $die_y1]
-note [format "L-shaped core %.1f um2" $core_area]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set die_notch ""
+set core_notch ""
+if {$shape eq "L"} {
+    set margin_x [expr {[$core xMin] - $die_x0}]
+    set margin_y [expr {[$core yMin] - $die_y0}]
+    set core_notch [list [expr {$mid_x - $margin_x}] [expr {$mid_y - $margin_y}] [$core xMax] [$core yMax]]
+    set core_area [expr {(double([$core dx]) * [$core dy] - double([lindex $core_notch 2] - [lindex $core_notch 0]) \
+        * ([lindex $core_notch 3] - [lindex $core_notch 1])) / $dbu / $dbu}]
+    set die_notch [list $mid_x $mid_y $die_x1 $die_y1]
+    note [format "L-shaped core %.1f um2" $core_area]
+} else {
+    note [format "rectangular core %.1f um2" $core_area]
+}
 
 # Box helpers
 proc box_of {inst} {
@@ -169,7 +249,7 @@ set in_halo 0
 set in_notch 0
 foreach inst $cells {
     set box [box_of $inst]
-    if {[overlaps $box $die_notch]} {
+    if {$die_notch ne "" && [overlaps $box $die_notch]} {
         incr in_notch
         if {$in_notch <= 5} { fail "cell [$inst getName] lies in the notch" }
     }
@@ -182,12 +262,16 @@ foreach inst $cells {
     }
 }
 foreach macro $macros {
-    if {[overlaps [box_of $macro] $die_notch]} {
+    if {$die_notch ne "" && [overlaps [box_of $macro] $die_notch]} {
         incr in_notch
         fail "macro [$macro getName] lies in the notch"
     }
 }
-note "[llength $cells] cells and [llength $macros] macros: $in_halo in a 2 um halo, $in_notch in the notch"
+if {$shape eq "L"} {
+    note "[llength $cells] cells and [llength $macros] macros: $in_halo in a 2 um halo, $in_notch in the notch"
+} else {
+    note "[llength $cells] cells and [llength $macros] macros: $in_halo in a 2 um halo, no notch to check"
+}
 
 # Macro orientation
 # Fakeram pins sit on the left edge of the LEF view, so R0 puts them west and
@@ -215,7 +299,7 @@ foreach macro $macros {
     }
     # Measure free core in front of the pin edge, up to the core's edge or the next macro
     set reach [expr {$side eq "west" ? $x0 - [$core xMin] : [$core xMax] - $x1}]
-    if {$side eq "east" && $y1 > [lindex $core_notch 1]} {
+    if {$shape eq "L" && $side eq "east" && $y1 > [lindex $core_notch 1]} {
         set reach [expr {[lindex $core_notch 0] - $x1}]
     }
     foreach other $macros {
@@ -235,11 +319,15 @@ if {[llength $macros] != 9} {
 }
 
 # Pin sides
-set sides {
-    fill_* west
-    dmd_* notch_west
-    pf_* notch_south
-    tlb_* south axi_* south clk south ctrl_phase south rst_n south ctrl_rst_n south scan_* south
+set sides [setting PIN_SIDES]
+set known [expr {$shape eq "L" ? {west south north_east notch_west notch_south} : {west south north_east}}]
+if {[llength $sides] % 2} {
+    fail "PIN_SIDES does not pair every pattern with a side: $sides"
+}
+foreach {pattern side} $sides {
+    if {$side ni $known} {
+        fail "PIN_SIDES puts $pattern on $side, which the $shape outline does not have"
+    }
 }
 set tolerance [expr {round(0.5 * $dbu)}]
 set counts {}
@@ -269,11 +357,16 @@ foreach bterm [$block getBTerms] {
     switch $want {
         west { set ok [expr {$x0 - $die_x0 <= $tolerance}] }
         south { set ok [expr {$y0 - $die_y0 <= $tolerance}] }
+        north_east { set ok [expr {$die_y1 - $y1 <= $tolerance && $x0 - $die_x0 >= $die_width / 2.0}] }
         notch_west { set ok [expr {abs($x1 - $mid_x) <= $tolerance && $y0 >= $mid_y}] }
         notch_south { set ok [expr {abs($y1 - $mid_y) <= $tolerance && $x0 >= $mid_x}] }
+        default { set ok 0 }
     }
     if {!$ok} {
         fail [format "port %s at (%.2f, %.2f) is not on the %s edge" $name [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] $want]
+    }
+    if {$shape eq "rect" && $die_x1 - $x1 <= $tolerance} {
+        fail [format "port %s at (%.2f, %.2f) is on the east edge" $name [expr {$x0 / $dbu}] [expr {$y0 / $dbu}]]
     }
     dict incr counts $want
 }

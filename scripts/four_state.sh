@@ -43,6 +43,7 @@ run rtl "$work/rtl.f" four_state_tb 1 +period_ns=$period
 # The kit has cell models of RVT only, so the netlist's LVT and SLVT cells
 # are simulated as their RVT twins, which have the same function.
 if [ $# -eq 0 ] && [ -f "$netlist" ]; then
+    echo "four_state: read $netlist"
     sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v"
     { ls tb/macros/*.sv; echo tests/four_state_tb.sv; echo "$work/netlist.v"
       for model in "$cells"/*.v; do echo "-v $model"; done; } > "$work/netlist.f"

@@ -16,7 +16,7 @@ else
         echo "scan_shift: FAIL no placed database at $database"
         exit 1
     fi
-    echo "scan_shift: writing the netlist of $database"
+    echo "scan_shift: read $database, writing its netlist to $netlist"
     tools/write_netlist.sh "$database" "$netlist" > "$work/write_netlist.log" 2>&1 || {
         echo "scan_shift: FAIL could not write the netlist (log $work/write_netlist.log)"
         exit 1
@@ -25,6 +25,9 @@ fi
 if [ ! -s "$netlist" ]; then
     echo "scan_shift: FAIL no netlist at $netlist"
     exit 1
+fi
+if [ $# -gt 0 ]; then
+    echo "scan_shift: read $netlist"
 fi
 
 # Count the scan flops that the testbench expects on the chains, which

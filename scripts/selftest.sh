@@ -23,6 +23,9 @@ expect_failure() {
 
 expect_failure check_floorplan "lies in the notch" \
     env DEF=tests/cases/floorplan_bad.def openroad -exit -no_init scripts/check_floorplan.tcl
+expect_failure check_floorplan_rect "outline is not a rectangle" \
+    env DEF=tests/cases/floorplan_bad.def LAYOUT_SETTINGS=flow/layout_rect.mk \
+    openroad -exit -no_init scripts/check_floorplan.tcl
 expect_failure four_state "unknown control output" \
     scripts/four_state.sh tests/cases/four_state/cdp_reset_sync.sv
 expect_failure scan_shift "chains hold 31 flops" \

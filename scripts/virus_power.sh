@@ -22,6 +22,7 @@ fail() {
 for file in 6_final.v 6_final.odb 6_final.spef; do
     [ -f "$results/$file" ] || fail "no routed layout yet ($results/$file is missing)"
 done
+echo "virus_power: read $results/6_final.v, $results/6_final.odb and $results/6_final.spef"
 
 # List the runs as name and plusargs, the power run first
 python3 - "$design" "$config" > "$work/runs.txt" <<'EOF' || fail "could not read the runs from $design"
