@@ -236,7 +236,8 @@ sdc-check: $(VIEW)_func.sdc $(VIEW)_shift.sdc
 		VIEW_NAME=$(VIEW_NAME) SDC_DIR=$(VIEW_SDC_DIR) SDC_WORK=$(VIEWS)/checks/sdc \
 		tclsh scripts/sdc_compare.tcl || status=1; \
 	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEW).spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
-		VIEW_NAME=$(VIEW_NAME) SDC_DIR=$(VIEW_SDC_DIR) scripts/sdc_selftest.sh || status=1; \
+		VIEW_NAME=$(VIEW_NAME) SDC_DIR=$(VIEW_SDC_DIR) SELFTEST_WORK=$(VIEWS)/checks/sdc_bad \
+		scripts/sdc_selftest.sh || status=1; \
 	exit $$status
 
 # The abstract read back against the routed layout, the timing views
@@ -251,7 +252,7 @@ view-check: views
 	VIEW_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) VIEW_WORK=$(VIEWS)/checks/views SDC=$(VIEW_SDC_DIR)/func.sdc \
 		KIT_DIR=$(BUILD)/kit tclsh scripts/view_timing_check.tcl || status=1; \
 	VIEW_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) VIEW_DB=$(FLOW_RESULTS)/6_final.odb SDC=$(VIEW_SDC_DIR)/func.sdc \
-		KIT_DIR=$(BUILD)/kit scripts/view_selftest.sh || status=1; \
+		KIT_DIR=$(BUILD)/kit SELFTEST_WORK=$(VIEWS)/checks/views_bad scripts/view_selftest.sh || status=1; \
 	$(MAKE) sdc-check || status=1; \
 	exit $$status
 

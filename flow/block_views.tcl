@@ -17,6 +17,7 @@ foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
 }
 read_db $::env(DB)
 read_spef $::env(SPEF)
+puts "block_views: read $::env(DB) with $::env(SPEF)"
 
 # Read the constraints as after the tree. BLOCK_VIEW leaves out the input
 # drivers, which the model would otherwise count into every arc.
@@ -29,8 +30,13 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the view, named by corner so that a chip can load all three
+# Write the view, named by level and corner so that a chip can load all
+# three. The cell inside keeps the block's name.
+set view_name glomma_cdp
+if {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne ""} {
+    set view_name $::env(VIEW_NAME)
+}
 file mkdir $::env(VIEWS)
-set view $::env(VIEWS)/glomma_cdp_$corner.lib
-write_timing_model -library_name glomma_cdp_$corner $view
+set view $::env(VIEWS)/${view_name}_$corner.lib
+write_timing_model -library_name ${view_name}_$corner $view
 puts "block_views: $view"

@@ -1,10 +1,17 @@
 # Netlists and abstract of the routed block
 
 read_db $::env(DB)
+puts "physical_views: read $::env(DB)"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set views $::env(VIEWS)
 file mkdir $views
+
+# Name the files by the level; the cell keeps the block's name
+set view_name glomma_cdp
+if {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne ""} {
+    set view_name $::env(VIEW_NAME)
+}
 
 # Collect the physical cells: fill, decap and taps
 set physical_masters {}
@@ -17,12 +24,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # Write the netlist with every cell and its supplies, then the logic alone
-write_verilog -include_pwr_gnd $views/glomma_cdp_physical.v
-write_verilog -remove_cells $physical_masters $views/glomma_cdp.v
-puts "physical_views: netlists written, [llength $physical_masters] physical cell kinds left out of glomma_cdp.v"
+write_verilog -include_pwr_gnd $views/${view_name}_physical.v
+write_verilog -remove_cells $physical_masters $views/$view_name.v
+puts "physical_views: netlists written, [llength $physical_masters] physical cell kinds left out of $view_name.v"
 
 # Write the abstract's pins
-set lef_file $views/glomma_cdp.lef
+set lef_file $views/$view_name.lef
 write_abstract_lef -bloat_occupied_layers $lef_file.pins
 
 # Find the highest layer that carries a pin, M9 for the supply
@@ -35,8 +42,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Trace the outline, the L, in database units, and find its sense
+# Trace the outline, an L or a rectangle, in database units and find its
+# sense. A die read as a rectangle repeats its first point at the end,
+# which would make an edge of no length.
 set outline [[$block getDieAreaPolygon] getPoints]
+if {[llength $outline] > 1 && [lindex $outline 0] eq [lindex $outline end]} {
+    set outline [lrange $outline 0 end-1]
+}
 set corners [llength $outline]
 set twice_area 0
 for {set i 0} {$i < $corners} {incr i} {
@@ -59,10 +71,11 @@ proc edge_frame {outline index clockwise} {
 }
 
 # Find the pins that stand back from the outline by up to 1 um, as those
-# on the notch edges do. The chip reaches each through a gap in the
+# on the L's notch edges do. The chip reaches each through a gap in the
 # obstructions on its layer, as wide as the pin plus its distance from the
 # outline on either side, because the layout keeps that distance clear of
-# other metal.
+# other metal. Pins flush with an edge, as on every edge of the rectangle,
+# need no gap.
 set reach $dbu
 set gaps {}
 foreach bterm [$block getBTerms] {
@@ -89,7 +102,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Trace the outline in microns, cut in where a layer has gaps
+# Trace the outline in microns, cut in where a layer has gaps. A plain
+# rectangle is written as one.
 proc outline_with_gaps {outline clockwise gaps dbu} {
     set points {}
     for {set i 0} {$i < [llength $outline]} {incr i} {
@@ -107,23 +121,29 @@ proc outline_with_gaps {outline clockwise gaps dbu} {
             }
         }
     }
-    set lines {}
-    for {set i 0} {$i < [llength $points]} {incr i 8} {
-        lappend lines [lmap coordinate [lrange $points $i [expr {$i + 7}]] {format %g [expr {double($coordinate) / $dbu}]}]
+    set microns [lmap coordinate $points {format %g [expr {double($coordinate) / $dbu}]}]
+    if {[llength $points] == 8} {
+        set xs [lsort -real [lmap {x y} $microns {set x}]]
+        set ys [lsort -real [lmap {x y} $microns {set y}]]
+        return "RECT [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]"
     }
-    return [join $lines "\n        "]
+    set lines {}
+    for {set i 0} {$i < [llength $microns]} {incr i 8} {
+        lappend lines [lrange $microns $i [expr {$i + 7}]]
+    }
+    return "POLYGON [join $lines "\n        "]"
 }
 
-# Replace the bounding-box obstructions by the L. The OVERLAP layer gives a
-# chip's placer the outline. Every routing layer up to the supply pins is
-# blocked over the L alone, so that the notch stays free for the neighbour.
-# The bump layer above M9 stays open for the chip's bumps.
-set obstructions "  OBS\n    LAYER OVERLAP ;\n      POLYGON [outline_with_gaps $outline $clockwise {} $dbu] ;\n"
+# Replace the bounding-box obstructions by the outline. The OVERLAP layer
+# gives a chip's placer the outline. Every routing layer up to the supply
+# pins is blocked over the outline alone, so that the L's notch stays free
+# for the neighbour. The bump layer above M9 stays open for the chip's bumps.
+set obstructions "  OBS\n    LAYER OVERLAP ;\n      [outline_with_gaps $outline $clockwise {} $dbu] ;\n"
 foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
     set name [$layer getName]
     set layer_gaps [expr {[dict exists $gaps $name] ? [dict get $gaps $name] : {}}]
-    append obstructions "    LAYER $name ;\n      POLYGON [outline_with_gaps $outline $clockwise $layer_gaps $dbu] ;\n"
+    append obstructions "    LAYER $name ;\n      [outline_with_gaps $outline $clockwise $layer_gaps $dbu] ;\n"
     if {[llength $layer_gaps]} {
         puts "physical_views: $name left open between [llength $layer_gaps] pins and the outline"
     }
@@ -132,11 +152,11 @@ append obstructions "  END\n"
 set in [open $lef_file.pins]
 set text [read $in]
 close $in
-if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
+if {![regsub {\n  OBS\n(?:.*?\n)?  END\n} $text "\n$obstructions" text]} {
     error "physical_views: no obstructions found in the abstract"
 }
 set out [open $lef_file w]
 puts -nonewline $out $text
 close $out
 file delete $lef_file.pins
-puts "physical_views: $lef_file, layers up to level $top_level blocked over the L"
+puts "physical_views: $lef_file, layers up to level $top_level blocked over the outline of $corners corners"

@@ -14,10 +14,11 @@ proc setting {name default} {
     return $default
 }
 
-set def_file [setting DEF build/flow/results/asap7/glomma_cdp/main/6_final.def]
-set spef_file [setting SPEF build/views/glomma_cdp.spef]
-set kit_dir [setting KIT_DIR build/kit]
+set view_name [setting VIEW_NAME glomma_cdp]
 set views [setting VIEW_DIR build/views]
+set def_file [setting DEF build/flow/results/asap7/glomma_cdp/main/6_final.def]
+set spef_file [setting SPEF $views/$view_name.spef]
+set kit_dir [setting KIT_DIR build/kit]
 set work [setting SDC_WORK build/checks/sdc]
 set own_dir [setting SDC_DIR constraints]
 set modes [setting MODES {func shift}]
@@ -28,30 +29,32 @@ set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
 if {![info exists ::env(SDC_ROLE)]} {
     set files [list $def_file $spef_file {*}[lmap kind $macro_kinds { string cat $kit_dir/$kind.lib }]]
     foreach mode $modes {
-        lappend files $own_dir/$mode.sdc $views/glomma_cdp_$mode.sdc
+        lappend files $own_dir/$mode.sdc $views/${view_name}_$mode.sdc
     }
     foreach file $files {
         if {![file readable $file]} {
             fail "no readable $file (make views)"
         }
     }
+    puts "sdc_compare: $def_file with $spef_file, constraints ${view_name}_*.sdc in $views"
 
     # Check that each written file stands alone
     foreach mode $modes {
-        set input [open $views/glomma_cdp_$mode.sdc]
+        set view_sdc $views/${view_name}_$mode.sdc
+        set input [open $view_sdc]
         set text [read $input]
         close $input
         if {![regexp {^# \S[^\n]*\n# Written by scripts/standalone_sdc\.tcl } $text]} {
-            fail "$views/glomma_cdp_$mode.sdc does not begin with a title and the script that wrote it"
+            fail "$view_sdc does not begin with a title and the script that wrote it"
         }
         foreach line [split $text \n] {
             if {[regexp {^\s*#} $line]} continue
             if {[regexp {^\s*(source|proc)\s|at_mean_arrival|mean_clock_arrival|\{\*\}} $line]} {
-                fail "$views/glomma_cdp_$mode.sdc still sources or calls a procedure: $line"
+                fail "$view_sdc still sources or calls a procedure: $line"
             }
         }
         if {![regexp -- {-reference_pin} $text]} {
-            fail "$views/glomma_cdp_$mode.sdc names no reference pin"
+            fail "$view_sdc names no reference pin"
         }
     }
 
@@ -60,7 +63,7 @@ if {![info exists ::env(SDC_ROLE)]} {
     foreach corner $corners {
         foreach mode $modes {
             foreach role {own view} {
-                set sdc [expr {$role eq "own" ? "$own_dir/$mode.sdc" : "$views/glomma_cdp_$mode.sdc"}]
+                set sdc [expr {$role eq "own" ? "$own_dir/$mode.sdc" : "$views/${view_name}_$mode.sdc"}]
                 set log $work/${mode}_${corner}_$role.log
                 lappend sessions [list $corner $mode $role \
                     "env SDC_ROLE=$role CORNER=$corner MODE=$mode SDC=$sdc openroad -exit -no_init [info script] > $log 2>&1"]

@@ -13,11 +13,12 @@ proc setting {name default} {
 }
 
 set mode [setting MODE func]
+set view_name [setting VIEW_NAME glomma_cdp]
+set views [setting VIEWS build/views]
 set sdc_file [setting SDC constraints/$mode.sdc]
 set def_file [setting DEF build/flow/results/asap7/glomma_cdp/main/6_final.def]
-set spef_file [setting SPEF build/views/glomma_cdp.spef]
+set spef_file [setting SPEF $views/$view_name.spef]
 set kit_dir [setting KIT_DIR build/kit]
-set views [setting VIEWS build/views]
 set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
 foreach file [concat [list $sdc_file $def_file $spef_file] [lmap kind $macro_kinds { string cat $kit_dir/$kind.lib }]] {
     if {![file readable $file]} {
@@ -47,6 +48,7 @@ foreach kind $macro_kinds {
 }
 read_def $def_file
 read_spef $spef_file
+puts "standalone_sdc: read $def_file with $spef_file"
 puts "standalone_sdc: $mode from $sdc_file on $def_file at SS"
 
 # Split the constraints into the text to keep and the port budget clocks
@@ -135,7 +137,7 @@ foreach line $output_lines {
 }
 
 file mkdir $views
-set view_file $views/glomma_cdp_$mode.sdc
+set view_file $views/${view_name}_$mode.sdc
 set output [open $view_file w]
 puts $output [join $output_lines \n]
 close $output

@@ -4,19 +4,29 @@ proc fail {message} {
     puts "view_abstract_check: FAIL $message"
     exit 1
 }
-foreach name {DB LEF} {
-    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-        fail "no readable $name (set DB to the routed database and LEF to the abstract)"
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set db_file [setting DB build/flow/results/asap7/glomma_cdp/main/6_final.odb]
+set lef_file [setting LEF [setting VIEW_DIR build/views]/[setting VIEW_NAME glomma_cdp].lef]
+foreach file [list $db_file $lef_file] {
+    if {![file readable $file]} {
+        fail "no readable $file (set DB to the routed database and LEF to the abstract)"
     }
 }
 
 # Read the routed layout, then the abstract as a cell beside it
-read_db $::env(DB)
+read_db $db_file
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set libs_before [llength [[ord::get_db] getLibs]]
-read_lef -library $::env(LEF)
-puts "view_abstract_check: read $::env(DB) and $::env(LEF)"
+read_lef -library $lef_file
+puts "view_abstract_check: read $db_file and $lef_file"
 set master ""
 foreach lib [lrange [[ord::get_db] getLibs] $libs_before end] {
     set master [$lib findMaster glomma_cdp]
@@ -32,8 +42,12 @@ if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
     fail "abstract is [$master getWidth] x [$master getHeight], die is [$die dx] x [$die dy] (database units)"
 }
 
-# Trace the outline, the L, in database units
+# Trace the outline, an L or a rectangle, in database units. A die read as
+# a rectangle repeats its first point at the end.
 set outline [[$block getDieAreaPolygon] getPoints]
+if {[llength $outline] > 1 && [lindex $outline 0] eq [lindex $outline end]} {
+    set outline [lrange $outline 0 end-1]
+}
 
 # Cut boxes and outline on a grid of all their edges, and return the grid
 # cells that a box covers outside the outline and those that no box covers
@@ -159,7 +173,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Check that every routing layer up to the top pin layer is blocked over
-# the L and nowhere else. An opening may only lie within 1 um of the
+# the outline and nowhere else. An opening may only lie within 1 um of the
 # outline, where the chip reaches a pin that stands back from it, and may
 # hold metal of that pin's net alone. The kit's technology has no OVERLAP
 # layer, so the outline's own polygon is dropped when read.
@@ -182,7 +196,7 @@ foreach layer [$tech getLayers] {
     }
     lassign [compare_with_outline $outline [dict get $obstructions $name]] outside open
     if {[llength $outside]} {
-        fail "obstruction on $name outside the L at [lrange [lindex $outside 0] 0 1] (database units)"
+        fail "obstruction on $name outside the outline at [lrange [lindex $outside 0] 0 1] (database units)"
     }
     set shapes [expr {[dict exists $metal $name] ? [dict get $metal $name] : {}}]
     foreach cell $open {
@@ -220,13 +234,13 @@ foreach layer [$tech getLayers] {
 if {[$tech findLayer OVERLAP] ne "NULL" && [dict exists $obstructions OVERLAP]} {
     lassign [compare_with_outline $outline [dict get $obstructions OVERLAP]] outside open
     if {[llength $outside] || [llength $open]} {
-        fail "the OVERLAP outline differs from the L"
+        fail "the OVERLAP outline differs from the die's"
     }
-    puts "view_abstract_check: OVERLAP outline matches the L"
+    puts "view_abstract_check: OVERLAP outline matches the die's"
 } else {
     puts "view_abstract_check: note: the technology has no OVERLAP layer, outline taken from the obstructions"
 }
-puts "view_abstract_check: obstructions on $blocked layers cover the L and leave the notch free, $openings openings beside pins"
+puts "view_abstract_check: obstructions on $blocked layers cover the outline of [llength $outline] corners and nothing beyond it, $openings openings beside pins"
 
 # Gather the pin shapes of the layout and of the abstract
 set layout_pins {}

@@ -2,11 +2,13 @@
 # Bad inputs for the view checks
 set -u
 cd "$(dirname "$0")/.."
+view_name=${VIEW_NAME:-glomma_cdp}
 views=${VIEW_DIR:-build/views}
 database=${VIEW_DB:-build/flow/results/asap7/glomma_cdp/main/6_final.odb}
-work=build/checks/views_bad
+work=${SELFTEST_WORK:-build/checks/views_bad}
 failures=0
 mkdir -p "$work"
+echo "view_selftest: views $view_name in $views, database $database"
 
 # Run a check on a bad input and expect it to fail with a given message
 expect_failure() {
@@ -26,8 +28,8 @@ expect_failure() {
 }
 
 # Move the clock pin of the abstract into the block
-if ! sed -f tests/cases/view_abstract_moved.sed "$views/glomma_cdp.lef" > "$work/moved.lef"; then
-    echo "view_selftest: FAIL no abstract at $views/glomma_cdp.lef (make views)"
+if ! sed -f tests/cases/view_abstract_moved.sed "$views/$view_name.lef" > "$work/moved.lef"; then
+    echo "view_selftest: FAIL no abstract at $views/$view_name.lef (make views)"
     exit 1
 fi
 expect_failure view_abstract_check "pin clk is INPUT" \
@@ -35,8 +37,8 @@ expect_failure view_abstract_check "pin clk is INPUT" \
 
 # Lower the setup constraint of one fill input by four times the
 # tolerance there, and delay one output, in a copy of the slow view
-bad=$work/shifted/glomma_cdp_slow.lib
-if ! tclsh tests/cases/view_liberty_shift.tcl "$views/glomma_cdp_slow.lib" "$bad.setup" fill_valid setup -20 ||
+bad=$work/shifted/${view_name}_slow.lib
+if ! tclsh tests/cases/view_liberty_shift.tcl "$views/${view_name}_slow.lib" "$bad.setup" fill_valid setup -20 ||
     ! tclsh tests/cases/view_liberty_shift.tcl "$bad.setup" "$bad" pf_valid delay 60; then
     echo "view_selftest: FAIL could not write the shifted view"
     exit 1
@@ -44,8 +46,8 @@ fi
 
 # Expect the check to fail on both ports
 echo "view_selftest: view_timing_check"
-output=$(env VIEW_DIR="$work/shifted" VIEW_WORK="$work/timing" NETLIST="$views/glomma_cdp.v" \
-    SPEF="$views/glomma_cdp.spef" CORNERS=slow tclsh scripts/view_timing_check.tcl 2>&1)
+output=$(env VIEW_NAME="$view_name" VIEW_DIR="$work/shifted" VIEW_WORK="$work/timing" NETLIST="$views/$view_name.v" \
+    SPEF="$views/$view_name.spef" CORNERS=slow tclsh scripts/view_timing_check.tcl 2>&1)
 code=$?
 missed=""
 for message in "fill_valid setup .* MISS" "pf_valid output_early .* MISS" "FAIL 2 figures ask less"; do

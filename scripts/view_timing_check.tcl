@@ -27,10 +27,11 @@ proc setting {name default} {
     return $default
 }
 
+set view_name [setting VIEW_NAME glomma_cdp]
 set views [setting VIEW_DIR build/views]
 set work [setting VIEW_WORK build/checks/views]
-set netlist [setting NETLIST $views/glomma_cdp.v]
-set spef [setting SPEF $views/glomma_cdp.spef]
+set netlist [setting NETLIST $views/$view_name.v]
+set spef [setting SPEF $views/$view_name.spef]
 set sdc [setting SDC build/constraints/1200/func.sdc]
 set kit_dir [setting KIT_DIR build/kit]
 set corners [setting CORNERS {slow typical fast}]
@@ -66,10 +67,11 @@ if {![info exists ::env(VIEW_ROLE)]} {
     }
     file mkdir $work
     foreach corner $corners {
-        if {![file readable $views/glomma_cdp_$corner.lib]} {
-            fail "no view of the $corner corner at $views/glomma_cdp_$corner.lib"
+        if {![file readable $views/${view_name}_$corner.lib]} {
+            fail "no view of the $corner corner at $views/${view_name}_$corner.lib"
         }
     }
+    puts "view_timing_check: views ${view_name}_*.lib from $views, parasitics $spef"
     set ports [lsearch -all -inline -not -index 1 [block_ports $netlist] clk]
     if {![llength $ports]} {
         fail "no ports in $netlist"
@@ -317,7 +319,7 @@ puts $out [join $declarations \n]
 puts $out "  glomma_cdp u_block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
 puts $out "endmodule"
 close $out
-read_liberty $views/glomma_cdp_$corner.lib
+read_liberty $views/${view_name}_$corner.lib
 read_verilog $wrapper
 link_design glomma_cdp_wrapper
 
