@@ -15,8 +15,9 @@
 #   ports.csv    worst setup slack at SS and hold slack at FF of each port
 #   worst.csv    the 50 worst setup endpoints at SS
 #   hold_worst.csv the 50 worst hold endpoints at FF
-#   named.txt    the paths that the release plan names: tlb_req_ready,
-#                pf_ready and CTRL.ENABLE to the scanner
+#   named.txt    the paths that the release plans name: fill_valid to
+#                the scanner's first stage, tlb_req_ready, pf_ready and
+#                CTRL.ENABLE to the scanner
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT)
@@ -205,7 +206,7 @@ close $file
 # The named paths
 set named $out/named.txt
 close [open $named w]
-foreach port {tlb_req_ready pf_ready} {
+foreach port {fill_valid tlb_req_ready pf_ready} {
     foreach {delay corner what} {max slow "setup at SS" min fast "hold at FF"} {
         set file [open $named a]
         puts $file "== $port, $what"
