@@ -107,7 +107,7 @@ die_box = die.bbox()
 notch = pya.Region(die_box) - pya.Region(die)
 if notch.is_empty():
     legend_corner = pya.Point(die_box.right + 4 * scale, die_box.top)
-    legend_width = 110 * scale
+    legend_width = 125 * scale
 else:
     legend_corner = pya.Point(max(notch.each(), key=lambda polygon: polygon.area()).bbox().left, die_box.top)
     legend_width = 0
