@@ -16,8 +16,11 @@ minor), and the designed change and its layout script were reviewed again
 by a reviewer who had no part in them (rows F1 to F8). The plan of release
 2.0, the 1.2 GHz grade as a new layout from RTL with the 1.2 function folded
 into it, was reviewed once by a reviewer who had no part in it (rows G1 to
-G3 serious, g1 and g2 minor). Rows E1 to F8 name the make targets of
-commit 5eed4d1, which rebuilds release 1.2.
+G3 serious, g1 and g2 minor). The plan of release 2.1, the same netlist
+laid out in a rectangle beside the released L, was reviewed once by a
+reviewer who had no part in it, with two layouts in one build and the
+rebuild of the L in mind (rows H1 to H4 serious, h1 to h3 minor). Rows E1
+to F8 name the make targets of commit 5eed4d1, which rebuilds release 1.2.
 
 Tests are named by their testbench run (``+test=NAME``). The four-state reset
 check and the utilization script are the project's scripts, and the other
@@ -542,3 +545,79 @@ checks are sign-off's.
        each grade is recorded under its own configuration's name.
      - Runs/signoff.csv rows ``glomma_cdp_1200`` and ``glomma_cdp`` of run
        013.
+   * - H1
+     - The bump step counts rows as int(139 / 50) = 2 on a 208 x 139 um
+       rectangle, so the row at y = 125 is never tried, and the L's notch
+       test drops two more: the map has 6 bumps and no error. The planned
+       hot spot under the north edge's east half would lie 92 to 98 um from
+       the nearest bump. The L's corner straps and clock-buffer spreading
+       follow its inner corner, which the rectangle does not have.
+     - Serious
+     - Rows and columns are taken while a bump's pad fits inside the
+       outline, the notch test applies to the L alone, and the bump step
+       stops unless the map holds the layout's BUMP_COUNT (12, six of each
+       net). The hot spot (HOT_SPOT) for extra straps and buffer spreading
+       comes from the layout's settings. The L's map and grid stay as
+       released.
+     - The rectangle's bump map (12 bumps, 4 columns and 3 rows) and IR maps
+       (run 014); the bump step stopping on the L's 200 um height given as
+       the rectangle's count of 16; the L's routed DEF equal to run 013's.
+   * - H2
+     - ``make own-checks``, ``make clock-report``, the IR maps, the views and
+       the early check default to the L: the rectangle's checks would read
+       the L's results, its clock report would take the L's parasitics, and
+       both layouts would write the same picture names.
+     - Serious
+     - One variable, LEVEL, sets the layout, results, sign-off configuration
+       and folder, the grades of the power check and the views' folder and
+       name for every target. Each check prints the database or report that
+       it read.
+     - The release's own checks on both layouts, each naming its input,
+       quoted in run 014.
+   * - H3
+     - The floorplan check stops on any outline but the L's twelve
+       coordinates and puts ``dmd_*`` and ``pf_*`` on the notch walls, so
+       CI fails on the first landing that places the rectangle.
+     - Serious
+     - The outline shape and size, the core and the pin sides come from the
+       layout's settings (``north_east`` for ``dmd_*`` and ``pf_*``, no
+       east pins for the rectangle).
+     - The floorplan check on both layouts in CI; the L's DEF checked as the
+       rectangle fails (``scripts/selftest.sh``, case
+       ``check_floorplan_rect``).
+   * - H4
+     - The spare step's 40 um grid from (10, 10) with the L's keep-outs
+       leaves 16 cluster points in the rectangle, above the minimum of 12,
+       so the flow would pass with clusters missing.
+     - Serious
+     - Each layout's grid origin and pitch and its keep-outs are in its
+       settings, and the step stops below SPARE_COUNT, 17 for both. The
+       rectangle's grid (35 um from (12, 12), with a keep-out between the
+       candidate queue and the TLB as in the L) was chosen after its macros
+       were placed.
+     - The spare report of each layout (17 clusters, run 014); the first
+       trial of the rectangle stopped with 16; the L's DEF unchanged.
+   * - h1
+     - The worst ``fill_valid`` endpoints of run 013 are words 0 and 1,
+       beside the candidate queue, and the rectangle's west edge holds
+       4.6 fill pins to the um in place of 3.1.
+     - Minor
+     - That region is reported first in the rectangle's placement.
+     - Run 014: ``fill_valid`` had +81.9 ps at SS after placement (L
+       +59.4 ps), and words 0 and 1 stay the worst endpoints of the routed
+       rectangle.
+   * - h2
+     - A third whole sign-off at five jobs puts 15 jobs on the machine's
+       15 cores, and a time-out fails a check.
+     - Minor
+     - ``make signoff`` runs the rectangle's sign-off after the L's two.
+     - Run 014's ``make signoff``.
+   * - h3
+     - Views named ``glomma_cdp_rect_*`` in ``build/views`` match the rules
+       for ``glomma_cdp_%.lib`` and ``glomma_cdp_%.sdc``, which would read
+       them as a corner ``rect_slow`` and a mode ``rect_func``.
+     - Minor
+     - The rectangle's views go to ``build/views_rect``, under rules of
+       their own.
+     - ``make views``, ``make view-check`` and ``make sdc-check`` with
+       ``LEVEL=glomma_cdp_rect`` (run 014).

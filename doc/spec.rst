@@ -944,6 +944,130 @@ Release 1.2 made the stop in metal on the 1.1 spare cells, and commit
 5eed4d1 rebuilds that layout. From release 2.0 the stop is in the RTL, and
 all 17 spare clusters hold their nine kinds again (see Spare cells).
 
+Rectangular outline
+===================
+
+A second processor places the block beside each of its L2s in a
+rectangular slot, with its L2 miss-handling block north of the slot over
+the slot's east half. For it the same netlist, synthesized at 833 ps, is
+laid out a second time in a rectangle (layout ``rect``, level
+``glomma_cdp_rect``), at the 1.2 GHz grade only. Function, registers,
+ports, port budgets in picoseconds, clocks, modes and targets are those of
+the L. Each layout's settings (``flow/layout_main.mk`` and
+``flow/layout_rect.mk``) give its outline, pins, macros, bump count, hot
+spot and spare grid, and every step that both layouts use reads them, so
+the L rebuilds as released.
+
+The data flows from the west edge to the north edge's east half and down to
+the south, which gives this floorplan:
+
+.. code-block:: text
+
+                                              dmd_*  pf_*  on this edge
+     y = H   +------+--------------------------+-------------------------+
+             |      | score  rpt1  rpt0  slot  | tracker loop    filters |
+             | fill |    filter logic          | request queue           |
+             | band |      score table         |    tracker              |
+   fill_* on |      |                          |          counters       |
+   this edge |      | queue |  TLB low  |   |  TLB high |  BIST, control  |
+     y = 0   +------+-------+-----------+---+-----------+-----------------+
+            x = 0                         W/2                             W
+                    south edge: scan_*, tlb_*, clk, ctrl_phase, resets, axi_*
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 12 24
+
+   * - Instance
+     - Place (lower left, um)
+     - Orient.
+     - Pin edge faces
+   * - u_slot_filter/u_rpt0, u_rpt1, u_score
+     - North edge at x = 82.64, 60.28 and 37.92, 14 um apart
+     - MY
+     - East, slot filter logic
+   * - u_cand_queue/u_bank0, u_bank1
+     - (22.11, 1.10) and (22.11, 28.70), 20 um west of the TLB
+     - R0
+     - West, the scanner's band
+   * - u_tlb/u_ways_low, u_ways_high
+     - (58.84, 1.10) and (116.08, 1.10), a 24 um channel at x = W/2
+     - MY, R0
+     - The way compare in the channel
+   * - u_tracker/u_issue_filter/u_bank0, u_bank1
+     - North edge at x = 175.23 and 198.16
+     - R0
+     - West, the tracker
+
+After placement at 833 ps with scan, clock gates, OCV and uncertainty in, no
+endpoint failed and the worst had +34.6 ps (the L: +18.5 ps on the same
+netlist). ``fill_valid`` had +81.9 ps at SS against the L's +59.4 ps,
+``pf_ready`` +95.6 ps against +54.1 ps and ``tlb_req_ready`` +90.1 ps against
++84.7 ps, so the plan's floorplan stood. The TLB channel, capped at 55%
+as in the L, stays the global router's tightest area (99% of its tracks).
+
+The outline is 208.17 x 139.32 um (771 and 516 rows of 0.27 um, both
+multiples of the 0.054 um site), width over height 1.494. It is sized so
+that the L's 14,981.8 um2 of routed cells, taps and macros fill 53% of the
+core inside the 1.08 um margin: the core is 206.01 x 137.16 um, 28,256 um2,
+and the die 29,002 um2 against the ceiling of 29,150 um2.
+
+Pins stand on M4 along the west edge and on M5 along the north and south
+edges, each group in bus order, and no signal pin is on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 26 14
+
+   * - Edge
+     - Ports
+     - Stretch (um)
+     - Pins
+   * - West
+     - ``fill_*``
+     - y = 5.0 to 134.3
+     - 597
+   * - North, east half
+     - ``dmd_*``
+     - x = 108.1 to 138.1
+     - 35
+   * - North, east half
+     - ``pf_*``
+     - x = 142.1 to 172.1
+     - 36
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - x = 5.0 to 19.1
+     - 33
+   * - South
+     - ``tlb_req_*``, ``tlb_resp_*``
+     - x = 41.8 to 55.8
+     - 105
+   * - South
+     - ``clk`` at 104.08, then ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``
+     - x = 104.1 to 108.1
+     - 4
+   * - South
+     - ``axi_*``
+     - x = 169.1 to 203.2
+     - 106
+
+The bumps follow the L's rule on the rectangle: 4 columns and 3 rows of the
+50 um grid fit, 12 bumps, six of each net. The hot spot is the tracker loop
+under the north edge's east half, at (140, 139.32) um between the demand and
+the request pins, so the extra M7 straps stand 30 um either side of
+x = 140 um and the tree's buffers are kept 12 um clear of it. The spare
+grid is 35 um from (12, 12) um, with the hot spot, the TLB channel and the
+gap between the candidate queue and the TLB kept free as in the L, which
+gives 17 clusters.
+
+Sign-off's slack check read the scan inputs' hold paths of the routed
+rectangle 7 ps below the figure that the repair after global routing aimed
+at. The rectangle's flow therefore extracts the routed wires as sign-off
+does and repairs hold once more on them, to 9 ps, before the router wires
+the new buffers.
+
+
 Sizes and margins
 =================
 

@@ -37,11 +37,15 @@ expect_failure clock_skew "no clock tree yet" \
 expect_failure virus_power "no routed layout yet" \
     env POWER_RESULTS=tests/cases scripts/virus_power.sh
 
-# These two need the layout built by make: the placed database and the final one
+# These need the layout built by make: the synthesized netlist, the placed database and the final one
 expect_failure virus_power "above the virus run" \
     env DESIGN_JSON=tests/cases/virus_power_runs.json scripts/virus_power.sh
 expect_failure equivalence "equivalence: FAIL" \
     make equivalence EQUIV_EDIT=tests/cases/equivalence_inverter.sed
+
+# Give the rectangle an outline that holds 8 bumps in place of its 12
+expect_failure bumps "the layout's settings ask for 12" \
+    make floorplan LEVEL=glomma_cdp_rect VARIANT=selftest_bumps OUTLINE_HEIGHT=99.9
 
 # Plant a macro off the die and an open supply pin in a copy of the placed database
 placed=build/flow/results/asap7/glomma_cdp/main/3_place.odb
