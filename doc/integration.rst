@@ -6,8 +6,10 @@ glomma_cdp is hardened once and placed 48 times, one copy beside each L2 of
 the processor. All copies are the same layout, with the same bumps, pins and
 timing. The layout serves two speed grades, with the core clock at 1.2 GHz
 (833 ps) or at 1.06 GHz (943 ps). Both grades take the same place in the
-chip: outline, pins, bumps and port budgets are the same. These notes give what you need to place, connect, clock, power,
-program and test the copies. The ports and registers are specified in the
+chip: outline, pins, bumps and port budgets are the same. A second
+processor with rectangular slots takes a derivative of the same block laid
+out in a rectangle (see The rectangular derivative). These notes give what
+you need to place, connect, clock, power, program and test the copies. The ports and registers are specified in the
 interface specification, and the block's design in the specification.
 
 
@@ -470,12 +472,187 @@ The hold figures are large because the block's tree delays its registers'
 clock by about 150 ps after the pin at FF, and the inputs run to
 their registers through hold buffers.
 
+The rectangular derivative
+==========================
+
+For a processor that places the block in a rectangular slot, the same block
+is laid out a second time in a rectangle (release 2.1, level
+``glomma_cdp_rect``). Its function, registers, ports, port budgets in
+picoseconds, clocks and modes are those of release 2.0, from the same
+synthesized netlist, and it is signed off at the 1.2 GHz grade (833 ps).
+Only the layout differs: outline, pin places, bumps, cells, tree and
+wires.
+
+The die is a rectangle of 208.17 x 139.32 um (29,002 um2), with the core
+1.08 um inside it. Put the L2's miss-handling block north of the slot, over
+its east half, facing the demand and prefetch pins. Place every copy in R0,
+for the same reason as the L: the bumps must land on the package's grid.
+The block uses M1 to M7 for signals and M8 and M9 for its power, and
+nothing of the chip may be placed or routed over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 28 28 8
+
+   * - Edge
+     - Layer
+     - Position (um)
+     - Ports
+     - Pins
+   * - West, x = 0
+     - M4
+     - y = 5.0 to 134.3
+     - ``fill_*``
+     - 597
+   * - North, y = 139.32
+     - M5
+     - x = 108.1 to 138.1
+     - ``dmd_*``
+     - 35
+   * - North, y = 139.32
+     - M5
+     - x = 142.1 to 172.1
+     - ``pf_*``
+     - 36
+   * - South, y = 0
+     - M5
+     - x = 5.0 to 19.1
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+   * - South, y = 0
+     - M5
+     - x = 41.8 to 55.8
+     - ``tlb_req_*``, ``tlb_resp_*``
+     - 105
+   * - South, y = 0
+     - M5
+     - x = 104.1 to 108.1
+     - ``clk`` at 104.08, then ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``
+     - 4
+   * - South, y = 0
+     - M5
+     - x = 169.1 to 203.2
+     - ``axi_*``
+     - 106
+
+The east edge has no signal pins. Every pin stands flush with its edge and
+reaches 0.5 um into the die, in bus order as on the L.
+
+The bump map follows the L's rule on the rectangle: a bump at each local
+point (25 + 50i, 25 + 50j) um for i = 0 to 3 and j = 0 to 2, VDD when i + j
+is even, 12 bumps, six of each net, anchored at the south-west corner with
+the same rule for the chip's grid as the L.
+
+The port budgets of the L hold unchanged. The port windows below are read
+from the rectangle's timing views at its ``clk`` pin (``make view-check
+LEVEL=glomma_cdp_rect``), as for the L in Release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Setup at SS (ps, worst)
+     - Hold at FF (ps, worst)
+     - Clock to output at SS (ps, latest)
+     - Clock to output at FF (ps, earliest)
+   * - ``fill_*``
+     - 122.9
+     - 104.6
+     -
+     -
+   * - ``dmd_*``
+     - 100.1
+     - 103.5
+     -
+     -
+   * - ``pf_ready``
+     - 175.6
+     - 93.8
+     -
+     -
+   * - ``pf_valid``, ``pf_line``
+     -
+     -
+     - 534.7
+     - 187.6
+   * - ``tlb_*`` inputs
+     - 15.4
+     - 100.4
+     -
+     -
+   * - ``tlb_*`` outputs
+     -
+     -
+     - 450.1
+     - 185.0
+   * - ``axi_*`` inputs, against ``clk``
+     - 114.4
+     - 107.8
+     -
+     -
+   * - ``axi_*`` outputs, against ``clk``
+     -
+     -
+     - 445.1
+     - 186.4
+   * - ``ctrl_phase``
+     - -34.6
+     - 101.0
+     -
+     -
+   * - ``scan_in``
+     - -28.4
+     - 109.0
+     -
+     -
+   * - ``scan_out``
+     -
+     -
+     - 443.5
+     - 187.2
+
+The rectangle's tree reaches its sinks after these insertion delays from
+the ``clk`` pin (``make clock-report LEVEL=glomma_cdp_rect``, with the
+rectangle's own extracted parasitics, without derates). Balance the chip's
+tree to the mean at the registers, as for the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Mean at the registers (ps)
+   * - Slow (SS)
+     - 195.4
+     - 249.4
+     - 233.1
+   * - Fast (FF)
+     - 125.6
+     - 163.3
+     - 148.2
+
+Both layouts carry the module and cell name ``glomma_cdp``, so a chip's
+libraries can hold only one of them under that name. The views tell them
+apart by file and library name and by size: the rectangle's views are
+``build/views_rect/glomma_cdp_rect.*`` and ``glomma_cdp_rect_*``, with
+Liberty libraries named ``glomma_cdp_rect_slow``, ``_typical`` and
+``_fast``, and its LEF abstract gives ``SIZE 208.17 BY 139.32`` where the
+L's gives ``SIZE 200.34 BY 200.34``. A chip that needs both layouts must
+rename one of them in its own copies.
+
+
 Hand-off views
 ==============
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views/``, and ``make view-check`` checks the abstract and the timing
-views against the layout. Neither is committed.
+views against the layout. Neither is committed. With
+``LEVEL=glomma_cdp_rect`` the same targets write and check the rectangle's
+views in ``build/views_rect/``, each file named ``glomma_cdp_rect`` in place
+of ``glomma_cdp`` below.
 
 .. list-table::
    :header-rows: 1

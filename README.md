@@ -313,16 +313,24 @@ its ASAP7 platform in `$FLOW_HOME`, Verilator, and the `signoff` command,
 which is the project's sign-off. Make `build/` a link to a scratch folder if
 you want the results outside the checkout.
 
+The make variable `LEVEL` selects what a target works on:
+`glomma_cdp_1200` (the default) and `glomma_cdp` are the L at 833 ps and
+943 ps, and `glomma_cdp_rect` is the rectangle. It sets the layout and its
+results, the sign-off configuration and folder, the own checks' inputs and
+the views' folder and names, so `make final own-checks LEVEL=glomma_cdp_rect`
+builds and checks the rectangle.
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks at the 1,200 MHz grade side by side with the lock, design and bench checks at the 1,060 MHz grade, the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan check and the testbench on four more seeds |
+| `make ci` | The test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks at the 1,200 MHz grade side by side with the lock, design and bench checks at the 1,060 MHz grade, both layouts through placement side by side, the placement checks of both, equivalence of the L's placed netlist with the RTL, sign-off's early check and the floorplan check on both placed layouts, and the testbench on four more seeds |
 | `make constraints` | Each grade's functional constraints, its clock file (`constraints/clock_1200.sdc`, `constraints/clock_1060.sdc`) joined with `constraints/func.sdc`, in `build/constraints/GRADE/` |
 | `make synth` | Synthesis of the RTL at the layout's grade (`GRADE=1200`, 833 ps) |
-| `make place`, `make cts`, `make route`, `make final` | The layout flow up to each stage; each stage saves its database |
-| `make signoff` | Builds the layout to GDS and runs the whole sign-off at both grades side by side (`signoff/glomma_cdp_1200.toml`, `signoff/glomma_cdp.toml`), then the project's own checks |
+| `make place`, `make cts`, `make route`, `make final` | The layout flow of the level's layout up to each stage; each stage saves its database |
+| `make signoff` | One synthesis, both layouts to GDS side by side, the whole sign-off of the L at both grades side by side (`signoff/glomma_cdp_1200.toml`, `signoff/glomma_cdp.toml`), then the rectangle's (`signoff/glomma_cdp_rect.toml`) while the L's own checks run, then the rectangle's own checks |
+| `make own-checks` | The project's own checks of the level's routed layout: four-state reset, scan shift, floorplan and utilization, SLVT share, skew over all sinks and the virus power at each grade the layout serves, each naming the file it read |
 | `make seeds` | The testbench on seeds 2 to 5 from a random start |
-| `make pictures` | The layout drawn by unit |
-| `make views` | The hand-off views from the routed layout, in `build/views/` (see below) |
+| `make pictures` | The level's layout drawn by unit |
+| `make views` | The hand-off views of the level's routed layout, in `build/views/` for the L and `build/views_rect/` for the rectangle (see below) |
 | `make view-check` | The abstract read back against the layout, every port of each corner's timing view against the flat block, and the self-test that plants a lowered requirement |
 | `make ir-maps` | The IR maps and worst spots from a sign-off run's drop analysis |
 | `make clock-report` | The clock tree by level: cells, wire, gate fan-out and insertion delay of a routed layout |
