@@ -43,4 +43,4 @@ equivalence: $(KIT_LIBS)
 		sed "s|LIBRARIES|$$libraries|" tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml; code=$$?; \
 		if [ $$code -ne 0 ]; then echo "equivalence: FAIL, exit $$code, see $(EQUIV_DIR)/report.json"; exit 1; fi
-	@echo "equivalence: PASS, $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),placed netlist) equal to the RTL"
+	@echo "equivalence: PASS, $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),the netlist of $(EQUIV_DB)) equal to the RTL"
