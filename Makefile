@@ -71,7 +71,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk LAY
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: all kit constraints synth seeds floorplan place cts route final placed-def placed-timing path-classes pictures \
-	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks clock-report \
+	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks final-equivalence \
+	clock-report \
 	power-groups mutant-proofs rtl-proofs ci clean
 
 include tools/equivalence.mk
@@ -298,7 +299,12 @@ own-checks: constraints
 	$(foreach grade,$(GRADES_$(LAYOUT)),CHECKS=$(CHECKS_DIR)/$(grade) DESIGN_JSON=$(DESIGN_$(grade)) \
 		POWER_RESULTS=$(FLOW_RESULTS) SDC=$(BUILD)/constraints/$(grade)/func.sdc scripts/virus_power.sh \
 		|| status=1;) \
+	$(MAKE) final-equivalence || status=1; \
 	exit $$status
+
+# The routed netlist of the level's layout proved equal to the RTL
+final-equivalence:
+	$(MAKE) equivalence EQUIV_DB=$(FLOW_RESULTS)/6_final.odb EQUIV_NAME=equivalence_$(LAYOUT)_final
 
 
 # Whole sign-off from a clean build: one synthesis, both layouts to GDS
