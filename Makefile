@@ -149,7 +149,7 @@ path-classes: $(SDC)
 	grep "^path_classes:" $(CLASS_OUT)/path_classes.log
 
 # Layout pictures of the placed and the final block, cells coloured by unit
-pictures:
+pictures: placed-def
 	mkdir -p $(BUILD)/pictures
 	for stage in 3_place 6_final; do \
 		DEF=$(FLOW_RESULTS)/$$stage.def PICTURE=$(BUILD)/pictures/$(VIEW_NAME)_$$stage.png \
