@@ -560,8 +560,9 @@ checks are sign-off's.
        comes from the layout's settings. The L's map and grid stay as
        released.
      - The rectangle's bump map (12 bumps, 4 columns and 3 rows) and IR maps
-       (run 014); the bump step stopping on the L's 200 um height given as
-       the rectangle's count of 16; the L's routed DEF equal to run 013's.
+       (run 014); the rectangle floorplanned 99.9 um high, which holds 8
+       bumps, stops the bump step (``scripts/selftest.sh``, case
+       ``bumps``); the L's routed DEF equal to run 013's.
    * - H2
      - ``make own-checks``, ``make clock-report``, the IR maps, the views and
        the early check default to the L: the rectangle's checks would read
@@ -604,8 +605,8 @@ checks are sign-off's.
      - Minor
      - That region is reported first in the rectangle's placement.
      - Run 014: ``fill_valid`` had +81.9 ps at SS after placement (L
-       +59.4 ps), and words 0 and 1 stay the worst endpoints of the routed
-       rectangle.
+       +59.4 ps), and words 0 to 2 beside the candidate queue are the worst
+       endpoints of the routed rectangle (+15.3 ps at sign-off).
    * - h2
      - A third whole sign-off at five jobs puts 15 jobs on the machine's
        15 cores, and a time-out fails a check.
