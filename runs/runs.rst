@@ -5,8 +5,8 @@ Each run that decided something has a record of its own in this folder.
 Setup and hold slacks are sign-off's where sign-off timed the layout (SS for
 setup, FF for hold), and the flow's own after routing otherwise. Overflow is
 the global router's after its repairs. DRC is the router's violation count.
-Area is standard cells, taps and macros. Utilization is over the L-shaped core
-of the routed layout.
+Area is standard cells, taps and macros. Utilization is over the core of the
+routed layout: the L-shaped core, or the rectangle's core from run 014 on.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +153,13 @@ of the routed layout.
      - 0
      - 14,981.8
      - 51.2%
+   * - 014
+     - release-2.1
+     - the rectangle to GDS, whole sign-off of three levels, own checks on both layouts and the release bars
+     - +15.3 (rectangle), +16.3 (L)
+     - 0
+     - +13.2 (rectangle), +9.8 (L)
+     - 0 (rectangle), 1 (L)
+     - 0
+     - 14,983.1 (rectangle)
+     - 53.0% (rectangle)

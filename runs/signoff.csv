@@ -31,3 +31,19 @@ glomma_cdp_1200,setup_slack_ns,0.016312
 glomma_cdp_1200,synth_cells,48557
 glomma_cdp_1200,timed_endpoints,54400
 glomma_cdp_1200,wire_length_um,434351
+glomma_cdp_rect,bench_fill_to_request_cycles,9
+glomma_cdp_rect,bench_fills_per_kcycle,1000
+glomma_cdp_rect,bench_prefetches_per_kcycle,1000
+glomma_cdp_rect,cell_area_um2,9211.29
+glomma_cdp_rect,core_area_um2,28256.3
+glomma_cdp_rect,die_area_um2,29002.2
+glomma_cdp_rect,excepted_endpoints,4
+glomma_cdp_rect,exceptions,4
+glomma_cdp_rect,hold_slack_ns,0.013158
+glomma_cdp_rect,max_delays_ns,0.833
+glomma_cdp_rect,period_ns,0.833
+glomma_cdp_rect,power_mw,29.8936
+glomma_cdp_rect,setup_slack_ns,0.015253
+glomma_cdp_rect,synth_cells,48557
+glomma_cdp_rect,timed_endpoints,54400
+glomma_cdp_rect,wire_length_um,414718

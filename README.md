@@ -7,26 +7,165 @@ which word slots of which load signatures lead to timely prefetches,
 translates the chosen pointers through its own TLB and sends prefetch
 requests for their lines back to the L2, down to a recursion depth of four.
 The block is hardened once in ASAP7 as the flat partition `glomma_cdp` and
-placed 48 times. One layout serves two speed grades: it is hardened at the
-1.2 GHz grade's core clock (833 ps) and signed off at 833 ps and at the
-1.06 GHz grade's 943 ps.
+placed 48 times. The L-shaped layout serves two speed grades: it is hardened
+at the 1.2 GHz grade's core clock (833 ps) and signed off at 833 ps and at
+the 1.06 GHz grade's 943 ps. A derivative lays the same netlist out in a
+rectangle for a second processor, at 833 ps.
 
-![Routed glomma_cdp 2.0 by unit: the L outline, the nine SRAM macros and the cells coloured by unit](doc/layout.png)
+| L-shaped layout (2.0) | Rectangle (2.1) |
+|---|---|
+| ![Routed glomma_cdp 2.0 by unit: the L outline, the nine SRAM macros and the cells coloured by unit](doc/layout.png) | ![Routed glomma_cdp_rect by unit: the rectangular outline, the nine SRAM macros and the cells coloured by unit](doc/layout_rect.png) |
 
-The picture is the routed layout of release 2.0 (run 013), drawn by
-`make pictures` with each cell coloured by the unit it serves. The IR maps of
-the virus case at 833 ps are [doc/ir_vdd.png](doc/ir_vdd.png) and
-[doc/ir_vss.png](doc/ir_vss.png) at the virus power, and
-[doc/ir_vdd_125.png](doc/ir_vdd_125.png) and
-[doc/ir_vss_125.png](doc/ir_vss_125.png) at 1.25 times it, each with its limit
-as a black line on the scale.
+The pictures are the routed layouts of release 2.0 (run 013) and of the
+rectangle (run 014), drawn by `make pictures` with each cell coloured by the
+unit it serves. The IR maps of the virus case at 833 ps are
+[doc/ir_vdd.png](doc/ir_vdd.png) and [doc/ir_vss.png](doc/ir_vss.png) for the
+L and [doc/ir_rect_vdd.png](doc/ir_rect_vdd.png) and
+[doc/ir_rect_vss.png](doc/ir_rect_vss.png) for the rectangle at the virus
+power, and the same names ending in `_125` at 1.25 times it, each with its
+limit as a black line on the scale.
 
-Release 2.0 is signed off at both grades: `make signoff` from a clean
-checkout of commit 9bb8d22 gave SIGNOFF PASS on `glomma_cdp_1200` (833 ps)
-and on `glomma_cdp` (943 ps), every own check passed, and `signoff run
---release` passed on both with nothing open (run 013). Nothing is pending.
-Later commits change only the documents (the tools' README and log excerpts
-among them), the run records, the pictures and runs/signoff.csv.
+Release 2.1 adds the rectangle and keeps the L as released. `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 181cd5c rebuilt both
+layouts from one synthesis, the L's routed DEF byte for byte equal to
+release 2.0's, and gave SIGNOFF PASS on `glomma_cdp_1200` (833 ps),
+`glomma_cdp` (943 ps) and `glomma_cdp_rect` (the rectangle, 833 ps), and
+every own check passed on both layouts (run 014). `signoff run --release`
+then passed on `glomma_cdp_1200` with nothing open; the release runs of
+`glomma_cdp` and `glomma_cdp_rect` were stopped unfinished when the machine
+that ran them was shut down, with their build, and are repeated on a
+clean rebuild (run 015, running). Until then those two release runs are open.
+Later commits change only the documents, the run records, the pictures,
+the make file's picture step (which now writes the placed DEF first) and
+runs/signoff.csv.
+
+## Release 2.1
+
+Release 2.1 is the derivative for a processor that places the block beside
+each L2 in a rectangular slot, with its L2 miss-handling block north of the
+slot over the slot's east half. It is the same block: the RTL, testbench,
+model, constraints and synthesized netlist of release 2.0, one synthesis at
+833 ps feeding both layouts. Only the layout is new: a rectangle of
+208.17 x 139.32 um, level `glomma_cdp_rect`, signed off at the 1.2 GHz
+grade with `signoff/glomma_cdp_rect.toml` (its locked limits, its own bump
+map and the common file, `design.json`, layout variant `rect`). The L stays
+as released: its routed DEF rebuilds byte for byte equal to run 013's, and
+it is signed off again at both grades in the same run.
+
+Run 014 is that clean `make signoff SIGNOFF_ARGS=--record` of commit
+181cd5c: one synthesis at 833 ps, both layouts to GDS side by side, the L's
+two sign-offs side by side, then the rectangle's, and the own checks of
+both layouts, each naming the file it read (10,429 s). `glomma_cdp_1200`
+gave SIGNOFF PASS with 29 checks passed, `glomma_cdp` and `glomma_cdp_rect`
+with 28 each (frozen, antenna, rebuilt, levels and record had nothing to
+judge, and faults is judged once, in the 1.2 GHz configuration of the L).
+`signoff run --release` on the same build gave SIGNOFF PASS on
+`glomma_cdp_1200` with nothing open (30 checks passed, the record check
+included); the release runs of the other two were stopped unfinished when
+the machine was shut down, and are repeated in run 015. The hand-off views of both layouts were written and passed `make view-check` and
+`make sdc-check`, and CI (`make ci`) passed with an empty HOME on a clean
+clone of commit 6f0fffa in 1,673 s. The record is
+[Run 014](runs/014_release_2_1.rst).
+
+| Figure | L, `glomma_cdp_1200` (run 013) | Rectangle, `glomma_cdp_rect` (run 014) |
+|---|---|---|
+| Outline | 200.34 x 200.34 um box, north-east quarter cut out | 208.17 x 139.32 um, width 1.494 times height |
+| Die area and core area | 30,102.1 um2 (box 40,136.1 um2), core 29,241.3 um2 | 29,002.2 um2, core 28,256.3 um2 |
+| Utilization of the core, routed (own check) | 51.2% | 53.0% |
+| Wire length, vias | 434,351 um, 637,064 | 414,718 um, 626,260 |
+| Setup slack at SS, worst path | +16.3 ps, `fill_valid` to `u_fill_scan.f1_word_q[1][11]` | +15.3 ps, `fill_valid` to `u_fill_scan.f1_word_q[0][49]` |
+| Hold slack at FF, func and shift, worst path | +9.8 ps, `u_tracker.u_inflight.timer_q[29][0]` to `timer_q[12][8]/SI` | +13.2 ps, `u_slot_filter.u_score_table.mask_q[19][7]` to `mask_q[243][1]/SI` |
+| Sign-off power at the virus workload, TT | 30.03 mW | 29.89 mW |
+| Standard-cell power (less the macros' 13.81 mW) | 16.21 mW (at most 17.13 mW) | 16.08 mW |
+| Energy per cycle, standard cells | 13.51 pJ | 13.40 pJ |
+| Leakage at TT | 0.134 mW | 0.111 mW |
+| Clock power | 5.34 mW | 5.41 mW |
+| SLVT share of the cells (own check) | 10.0% | 5.9% |
+| Skew over registers (sign-off) and over all sinks (own check), SS | 31.8 ps, 49.2 ps | 31.7 ps, 63.2 ps |
+| Insertion delay at the registers, SS, min, mean and max | 221.5, 238.0, 255.7 ps | 216.3, 233.1, 249.4 ps |
+| IR drop at the virus power, VDD and VSS (limit 2.4%) | 0.59%, 0.78% | 0.70%, 0.92% |
+| IR drop at 1.25 times the virus power (limit 3%) | 0.73%, 0.98% | 0.88%, 1.15% |
+| Virus run, standard cells at TT (own check) | 16.07 mW, highest of 12 runs | 15.96 mW, highest of 12 runs |
+| Placed cells | 55,990 | 56,087 |
+| Spare cells | 170 in 17 clusters | 170 in 17 clusters |
+| Global-route overflow | 1 track on one M5 edge over its adjusted capacity | none |
+| Router violations, DRC | 0, 0 | 0, 0 |
+
+The rectangle against its targets (the specification's limits for
+`glomma_cdp_rect`, the same as the 1.2 GHz grade's but for the outline):
+
+| Target | Specification | Rectangle (run 014) |
+|---|---|---|
+| Setup at SS, 833 ps, 5% OCV, 30 ps uncertainty | at least +10 ps | +15.3 ps |
+| Hold at FF, 8 ps uncertainty, func and shift | at least +5 ps | +13.2 ps |
+| Standard-cell power at the virus workload | at most 17.13 mW | 16.08 mW, leakage 0.111 mW with 5.9% SLVT |
+| Skew over all sinks at SS (own check) | at most 80 ps | 63.2 ps, insertion 216.3 to 249.4 ps at the registers |
+| SLVT share (own check) | at most 32% | 5.9% |
+| Static IR drop at the virus power | at most 2.4% per rail | 0.70% VDD, 0.92% VSS (0.88% and 1.15% at 1.25 times) |
+| Signal layers | M1 to M7 | no signal wire above M7 (floorplan check) |
+| Die area | at most 29,150 um2 | 29,002.2 um2 |
+| Utilization of the core, routed | 48 to 58% | 53.0% |
+| Spare cells | 17 clusters | 170 cells in 17 clusters |
+| Scan | 16 chains balanced to one flop | 12,794 flops in 16 chains of 799 and 800, all shifted (own check) |
+| Equivalence | the final netlist equal to the RTL | sign-off's equiv and rtl checks, and the routed netlist proved by the equivalence checker (`make final-equivalence`) |
+| Testbench on the final netlist | every run passes | gatesim 24 of 24 |
+
+### Floorplan
+
+The plan's first floorplan closed, and each macro's place rests on the
+paths at placement and the congestion map. The scanner's first stage fills
+a band along the west edge, where the 597 fill pins stand 0.217 um apart.
+The candidate queue's two macros sit south-west between that band and the
+TLB, pins west toward it. The TLB's two ways stand on the south edge either
+side of the middle, pin edges facing a 24 um channel for the way compare,
+with the TLB's pins just west of them. That channel, capped at 55% cell
+density as in the L, is the global router's tightest area at 99% of its
+tracks. The recent-prefetch and score tables stand along the north edge
+west of the demand pins, pins east toward the slot filter's logic, and the
+issue filter's two macros under the north edge's east end, pins west toward
+the tracker, which placement gathers under the request and demand pins.
+Control, BIST and the counters take the south-east, in front of the AXI pins.
+`scripts/check_floorplan.tcl` checks the outline, the pin edges and every
+pin edge's 10 um of free core against the layout's own settings.
+
+After placement, with ideal clocks, no endpoint failed in either layout,
+and the rectangle's paths are the shorter: its worst endpoint had +34.6 ps
+against the L's +18.5 ps, 77 endpoints lay below +60 ps against 680, and the
+named paths all gained (`make path-classes`).
+
+| Path, setup at SS after placement | L | Rectangle |
+|---|---|---|
+| `fill_valid` to the scanner's first stage | +59.4 ps | +81.9 ps |
+| `tlb_req_ready` | +84.7 ps | +90.1 ps |
+| `pf_ready`, now on the north edge | +54.1 ps | +95.6 ps |
+| CTRL.ENABLE to the scanner | +172.9 ps | +234.5 ps |
+
+On the routed rectangle the worst setup paths are again `fill_valid` to
+words 0 to 2 of the scanner's first stage, beside the candidate queue
+(+15.3 ps at sign-off, +16.3 ps on the L), because the enable reaches some
+600 registers along the west band and shares each register's input with the
+hold buffers of its `fill_data` bit. One change was needed for hold. The
+first routed rectangle read +4.3 ps at FF on `scan_in[6]` to the TLB's
+first chain register, 7 ps below the figure that the repair after global
+routing had aimed at, so the rectangle's flow now extracts its routed wires
+as sign-off does and repairs hold once more on them to 9 ps
+(`flow/route_hold.tcl`, 325 buffers, rerouted clean). Hold then read
++13.2 ps. The record is [Run 014](runs/014_release_2_1.rst).
+
+### Older releases
+
+Release 2.0's layout and figures come from commit 9bb8d22 (run 013), and its
+records from commit 4190a04; the L of release 2.1 rebuilds it byte for byte.
+Release 1.2's layout and figures come from commit efb5cfe (run 011), and its
+records from commit 5eed4d1, release 1.1's from commit 73d040c (run 010,
+records at 09870be) and release 1.0's from commit 5da3a8c (run 008, records
+at fb13afb). `git checkout 9bb8d22 && make signoff` rebuilds 2.0, `git checkout 5eed4d1 && make signoff` rebuilds 1.2 (the 1.1
+layout and its metal-only change), and the same at 73d040c or 5da3a8c
+rebuilds 1.1 or 1.0. At an older commit every layout and check rebuilds as
+recorded except sign-off's lock check, which compares the project with the
+bench, model and limits locked for the current release, which that commit
+does not carry. That one check fails there, and the release's own run
+record stands.
 
 ## Release 2.0
 
@@ -104,19 +243,6 @@ added 585 (49,961 for the folded 1.2 RTL), the registered failure 4, and the
 write buffer's rework took 1,408 away. The placed layout has 55,990 cells
 against 55,648, after scan, tree, repair and the 170 spares. The record of
 the attempts is [Run 012](runs/012_speed_grade_paths.rst).
-
-### Older releases
-
-Release 1.2's layout and figures come from commit efb5cfe (run 011), and its
-records from commit 5eed4d1, release 1.1's from commit 73d040c (run 010,
-records at 09870be) and release 1.0's from commit 5da3a8c (run 008, records
-at fb13afb). `git checkout 5eed4d1 && make signoff` rebuilds 1.2 (the 1.1
-layout and its metal-only change), and the same at 73d040c or 5da3a8c
-rebuilds 1.1 or 1.0. At an older commit every layout and check rebuilds as
-recorded except sign-off's lock check, which compares the project with the
-bench, model and limits locked for the current release, which that commit
-does not carry. That one check fails there, and the release's own run
-record stands.
 
 ## Release 1.2
 
@@ -239,8 +365,10 @@ overflow 0, and the outline, the pin places and the utilization band of 1.0.
 
 ## Targets and results
 
-All figures are from run 013 on the 2.0 layout, at the 1.2 GHz grade unless
-the row names the 1.06 GHz grade.
+All figures are from run 013 on the L-shaped layout of 2.0, which run 014
+rebuilt byte for byte, at the 1.2 GHz grade unless the row names the
+1.06 GHz grade. The rectangle's figures against its targets are in Release
+2.1.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -277,11 +405,14 @@ flow through placement, the equivalence proof of the placed netlist,
 sign-off's early check, the floorplan check and the testbench on four more
 seeds on every landing.
 
-Generated files are committed with their generators: `doc/layout.png` by
-`flow/layout_overview.py` (`make pictures`) from run 013's DEF, the IR maps by
-`make views` (its `ir-maps` step) from run 013's drop analysis at 833 ps,
-`runs/signoff.csv` by `make signoff SIGNOFF_ARGS=--record`, and the run 012
-tables by `scripts/path_classes.tcl` (`make path-classes`). The 1.2 close-up
+Generated files are committed with their generators: `doc/layout.png` and
+`doc/layout_rect.png` by `flow/layout_overview.py` (`make pictures`) from
+run 013's and run 014's DEF, the IR maps by `make ir-maps` from run 013's and
+run 014's drop analysis at 833 ps, `runs/signoff.csv` by
+`make signoff SIGNOFF_ARGS=--record`, the run 012 and run 014 tables by
+`scripts/path_classes.tcl` (`make path-classes`), and
+`signoff/glomma_cdp.bumps.toml` and `signoff/glomma_cdp_rect.bumps.toml` by
+the flow's bump step (`flow/bumps.tcl`), copied from each layout's results. The 1.2 close-up
 `doc/eco_change.png` was drawn at commit 5eed4d1 by that commit's
 `flow/eco_picture.py`.
 
@@ -289,10 +420,15 @@ tables by `scripts/path_classes.tcl` (`make path-classes`). The 1.2 close-up
 
 Release 2.0 closed two weaknesses of 1.2: the stop after a failed test needs
 no timing exception, and hold at FF has +9.8 ps in place of +3.4 ps.
+Release 2.1 adds the rectangle, whose own weaknesses are the first four rows.
 The weaknesses that remain, none of them a sign-off failure, are these.
 
 | Weakness | Effect | What would close it |
 |---|---|---|
+| Both layouts carry the module and cell name `glomma_cdp`. | A chip's libraries can hold only one of them under that name; the views tell them apart by file name, Liberty library name (`glomma_cdp_rect_slow`) and LEF size. | Rename one layout in the chip's copies, if a chip ever needs both. |
+| The rectangle's hot spot measures (extra M7 straps, tree buffers kept clear) follow the plan's loop under the north edge's east half, but the measured worst drops lie at a leaf buffer of the tree beside the candidate queue (0.92% on VSS) and at the top of the TLB channel (0.70% on VDD); the loop holds the second VDD spot (0.69%). | None against the 2.4% limit, and the L's worst spots lie at the same queue. | Straps beside the candidate queue, if a later change raises the drop there. |
+| The rectangle's skew over all sinks is 63.2 ps at SS (the L's 49.2 ps), because the earliest macro clock pin is reached some 20 ps before the earliest register (195.4 ps against 216.3 ps at SS in the clock report), where the L's macros come no earlier than its registers. | Within the 80 ps limit; skew over the registers is 31.7 ps at sign-off. | A twin buffer one level lower for that macro, whose clock the tree step feeds from above the nearest leaf. |
+| Only the rectangle repairs hold on its routed wires, because its scan inputs lost 7 ps between global and detailed routing; the L keeps its released flow. | The rectangle has 325 more hold buffers, and the two flows differ by that step. | The same step in the L's flow at its next new layout. |
 | The registered test failure equals the OR of the result in every cycle in which the scanner can take a fill, because the result never changes while RUNNING is 1. Two assertions beside the gate check both facts in every testbench run; neither is a formal proof. | A future RTL change that lets the result change while RUNNING is high would take or drop one fill, and only a run that reaches that case would show it. | A property proof of the two assertions. |
 | The layout tool's model writer adds delay where two inputs of one cell switch together (an AO32 with two inputs on one net, for one), which OpenSTA does not, so the 2.0 views ask up to 18.7 ps more hold (at SS) than flat timing, on 57 to 61 figures per corner, nearly all of the `fill_*` inputs. The 1.1 model asked up to 10.9 ps more than flat timing on 61 fill inputs, where the 1.2 model equals flat timing; that difference follows the layout, and its mechanism in the writer was not found. | The views are pessimistic there, in the safe direction: a chip that times the fill port on the views alone sees a few ps less margin than it has. The view check (every port, every corner) passes. | Flat timing of the fill port at the chip. |
 | The seed runs (`make seeds`) start each memory row of the simulator at its own value, so they never showed the 1.1 assertion's failure at time 0. That failure and its cure were shown in Verilator's random start by hand (run 011). | The seed runs show that the block and testbench pass from random starts, not that the reset-done flag is needed. | A seed run in the sign-off simulator's own random start. |
@@ -343,14 +479,17 @@ builds and checks the rectangle.
 ## Hand-off views
 
 `make views` builds every view of the layout from `make final`; none is
-committed. The [Integration notes](doc/integration.rst) say how to place,
+committed. `make views LEVEL=glomma_cdp_rect` writes the rectangle's views to
+`build/views_rect/`, each named `glomma_cdp_rect` where the L's file below is
+named `glomma_cdp`, with Liberty libraries named `glomma_cdp_rect_slow` and so
+on. Both hold the cell `glomma_cdp`. The [Integration notes](doc/integration.rst) say how to place,
 clock, power and test the copies.
 
 | View | File in `build/views/` |
 |---|---|
 | GDS, merged with the kit's cells and macros | `glomma_cdp.gds` |
 | Routed netlist, without and with physical cells | `glomma_cdp.v`, `glomma_cdp_physical.v` |
-| LEF abstract with the L-shaped outline | `glomma_cdp.lef` |
+| LEF abstract with the layout's outline | `glomma_cdp.lef` |
 | Liberty at SS, TT and FF, functional mode | `glomma_cdp_slow.lib`, `glomma_cdp_typical.lib`, `glomma_cdp_fast.lib` |
 | SPEF | `glomma_cdp.spef` |
 | SDC by mode, standalone (written by `scripts/standalone_sdc.tcl`) | `glomma_cdp_func.sdc`, `glomma_cdp_shift.sdc` |
@@ -365,9 +504,9 @@ clock, power and test the copies.
 | `tb/`, `model/` | The self-checking testbench, the macro models and the reference model |
 | `doc/` | Specification, interface, design review and integration notes |
 | `constraints/` | Constraints for the functional and the scan shift mode, and each speed grade's clock file |
-| `flow/` | Layout settings and hooks: floorplan, macros, pins, grid, scan, clock tree, repair |
+| `flow/` | Layout settings and hooks: each layout's own settings (`layout_main.mk`, `layout_rect.mk`), floorplan, macros, pins, grid, scan, clock tree, repair |
 | `tools/` | Everything that names a particular tool, with their versions |
 | `scripts/`, `tests/` | The project's own checks, their bad inputs, the planted fault, the mutant proofs and the RTL proofs |
-| `signoff/` | Sign-off configuration of each grade, the locked limits of each grade and the bump map |
+| `signoff/` | Sign-off configuration of each level, the locked limits of each level and each layout's bump map |
 | `design.json`, `design_1060.json` | The design files of the 1.2 GHz and the 1.06 GHz grade |
 | `runs/` | The run table and a record of each run that decided something |
