@@ -574,7 +574,7 @@ checks are sign-off's.
        name for every target. Each check prints the database or report that
        it read.
      - The release's own checks on both layouts, each naming its input,
-       quoted in run 014.
+       quoted in runs 014 and 015.
    * - H3
      - The floorplan check stops on any outline but the L's twelve
        coordinates and puts ``dmd_*`` and ``pf_*`` on the notch walls, so
@@ -612,7 +612,7 @@ checks are sign-off's.
        15 cores, and a time-out fails a check.
      - Minor
      - ``make signoff`` runs the rectangle's sign-off after the L's two.
-     - Run 014's ``make signoff``.
+     - The ``make signoff`` of runs 014 and 015.
    * - h3
      - Views named ``glomma_cdp_rect_*`` in ``build/views`` match the rules
        for ``glomma_cdp_%.lib`` and ``glomma_cdp_%.sdc``, which would read
@@ -621,4 +621,4 @@ checks are sign-off's.
      - The rectangle's views go to ``build/views_rect``, under rules of
        their own.
      - ``make views``, ``make view-check`` and ``make sdc-check`` with
-       ``LEVEL=glomma_cdp_rect`` (run 014).
+       ``LEVEL=glomma_cdp_rect`` (runs 014 and 015).

@@ -284,6 +284,8 @@ Views
 layouts on the development build, whose routed DEFs equal the clean build's
 byte for byte. The L's IR maps came from run 013's drop analysis and the
 rectangle's from its development sign-off, whose DEF equals run 014's.
+Run 015 wrote and checked the views of both layouts again on its clean
+build, with the same results.
 
 ::
 

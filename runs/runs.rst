@@ -155,7 +155,17 @@ routed layout: the L-shaped core, or the rectangle's core from run 014 on.
      - 51.2%
    * - 014
      - release-2.1
-     - the rectangle to GDS, whole sign-off of three levels, own checks on both layouts and the release bars
+     - the rectangle to GDS, whole sign-off of three levels, own checks on both layouts, the release bars of the 1.2 GHz grade
+     - +15.3 (rectangle), +16.3 (L)
+     - 0
+     - +13.2 (rectangle), +9.8 (L)
+     - 0 (rectangle), 1 (L)
+     - 0
+     - 14,983.1 (rectangle)
+     - 53.0% (rectangle)
+   * - 015
+     - release-2.1
+     - clean rebuild of both layouts, the release bars on all three levels, own checks and views on both layouts
      - +15.3 (rectangle), +16.3 (L)
      - 0
      - +13.2 (rectangle), +9.8 (L)

@@ -30,14 +30,12 @@ SIGNOFF_ARGS=--record` from a clean checkout of commit 181cd5c rebuilt both
 layouts from one synthesis, the L's routed DEF byte for byte equal to
 release 2.0's, and gave SIGNOFF PASS on `glomma_cdp_1200` (833 ps),
 `glomma_cdp` (943 ps) and `glomma_cdp_rect` (the rectangle, 833 ps), and
-every own check passed on both layouts (run 014). `signoff run --release`
-then passed on `glomma_cdp_1200` with nothing open; the release runs of
-`glomma_cdp` and `glomma_cdp_rect` were stopped unfinished when the machine
-that ran them was shut down, with their build, and are repeated on a
-clean rebuild (run 015, running). Until then those two release runs are open.
-Later commits change only the documents, the run records, the pictures,
-the make file's picture step (which now writes the placed DEF first) and
-runs/signoff.csv.
+every own check passed on both layouts (run 014). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 1763571, the same
+design, then gave SIGNOFF PASS on all three with the release bars and
+nothing open, every figure equal to run 014's, and every own check, the
+views and their checks passed again on both layouts (run 015). Nothing is
+pending. Later commits change only the documents and the run records.
 
 ## Release 2.1
 
@@ -62,10 +60,18 @@ judge, and faults is judged once, in the 1.2 GHz configuration of the L).
 `signoff run --release` on the same build gave SIGNOFF PASS on
 `glomma_cdp_1200` with nothing open (30 checks passed, the record check
 included); the release runs of the other two were stopped unfinished when
-the machine was shut down, and are repeated in run 015. The hand-off views of both layouts were written and passed `make view-check` and
-`make sdc-check`, and CI (`make ci`) passed with an empty HOME on a clean
-clone of commit 6f0fffa in 1,673 s. The record is
-[Run 014](runs/014_release_2_1.rst).
+the machine was shut down with the build. Run 015 rebuilt everything from a
+clean checkout of commit 1763571 (the same design; only documents, records,
+pictures and the picture step differ) with `make signoff
+SIGNOFF_ARGS=--release` in 9,624 s: SIGNOFF PASS on all three with nothing
+open (30, 29 and 29 checks passed), each record check finding every figure
+equal to run 014's rows, and every own check passed on both layouts. The
+layout pictures and IR maps drawn from that build equal the committed ones
+byte for byte. The hand-off views of both layouts were written from that
+build and passed `make view-check` and `make sdc-check`, and CI (`make ci`)
+passed with an empty HOME on a clean clone of commit 1763571 in 1,538 s.
+The records are [Run 014](runs/014_release_2_1.rst) and
+[Run 015](runs/015_release_2_1_bars.rst).
 
 | Figure | L, `glomma_cdp_1200` (run 013) | Rectangle, `glomma_cdp_rect` (run 014) |
 |---|---|---|
@@ -366,7 +372,7 @@ overflow 0, and the outline, the pin places and the utilization band of 1.0.
 ## Targets and results
 
 All figures are from run 013 on the L-shaped layout of 2.0, which run 014
-rebuilt byte for byte, at the 1.2 GHz grade unless the row names the
+rebuilt byte for byte and run 015 judged again, at the 1.2 GHz grade unless the row names the
 1.06 GHz grade. The rectangle's figures against its targets are in Release
 2.1.
 
@@ -408,7 +414,8 @@ seeds on every landing.
 Generated files are committed with their generators: `doc/layout.png` and
 `doc/layout_rect.png` by `flow/layout_overview.py` (`make pictures`) from
 run 013's and run 014's DEF, the IR maps by `make ir-maps` from run 013's and
-run 014's drop analysis at 833 ps, `runs/signoff.csv` by
+run 014's drop analysis at 833 ps (run 015's clean build drew all of these
+again byte for byte), `runs/signoff.csv` by
 `make signoff SIGNOFF_ARGS=--record`, the run 012 and run 014 tables by
 `scripts/path_classes.tcl` (`make path-classes`), and
 `signoff/glomma_cdp.bumps.toml` and `signoff/glomma_cdp_rect.bumps.toml` by
@@ -420,7 +427,7 @@ the flow's bump step (`flow/bumps.tcl`), copied from each layout's results. The 
 
 Release 2.0 closed two weaknesses of 1.2: the stop after a failed test needs
 no timing exception, and hold at FF has +9.8 ps in place of +3.4 ps.
-Release 2.1 adds the rectangle, whose own weaknesses are the first four rows.
+Release 2.1 adds the rectangle, whose own weaknesses are the first five rows.
 The weaknesses that remain, none of them a sign-off failure, are these.
 
 | Weakness | Effect | What would close it |
@@ -428,6 +435,7 @@ The weaknesses that remain, none of them a sign-off failure, are these.
 | Both layouts carry the module and cell name `glomma_cdp`. | A chip's libraries can hold only one of them under that name; the views tell them apart by file name, Liberty library name (`glomma_cdp_rect_slow`) and LEF size. | Rename one layout in the chip's copies, if a chip ever needs both. |
 | The rectangle's hot spot measures (extra M7 straps, tree buffers kept clear) follow the plan's loop under the north edge's east half, but the measured worst drops lie at a leaf buffer of the tree beside the candidate queue (0.92% on VSS) and at the top of the TLB channel (0.70% on VDD); the loop holds the second VDD spot (0.69%). | None against the 2.4% limit, and the L's worst spots lie at the same queue. | Straps beside the candidate queue, if a later change raises the drop there. |
 | The rectangle's skew over all sinks is 63.2 ps at SS (the L's 49.2 ps), because the earliest macro clock pin is reached some 20 ps before the earliest register (195.4 ps against 216.3 ps at SS in the clock report), where the L's macros come no earlier than its registers. | Within the 80 ps limit; skew over the registers is 31.7 ps at sign-off. | A twin buffer one level lower for that macro, whose clock the tree step feeds from above the nearest leaf. |
+| The rectangle's five worst setup paths all run from `fill_valid` to the scanner's first stage (+15.3 ps at SS), through the hold buffers of each register's `fill_data` bit, which the flow put after the first stage's AO32 data mux, so that they delay the enable too (four buffers, 141 ps at SS, on the worst path). | The port's setup margin is 5.3 ps above the +10 ps target; a later change that lengthens the enable's tree or the hold need at FF takes it first. | Hold buffers on the `fill_data` side of the mux alone, by an ECO that moves them ahead of its data input. |
 | Only the rectangle repairs hold on its routed wires, because its scan inputs lost 7 ps between global and detailed routing; the L keeps its released flow. | The rectangle has 325 more hold buffers, and the two flows differ by that step. | The same step in the L's flow at its next new layout. |
 | The registered test failure equals the OR of the result in every cycle in which the scanner can take a fill, because the result never changes while RUNNING is 1. Two assertions beside the gate check both facts in every testbench run; neither is a formal proof. | A future RTL change that lets the result change while RUNNING is high would take or drop one fill, and only a run that reaches that case would show it. | A property proof of the two assertions. |
 | The layout tool's model writer adds delay where two inputs of one cell switch together (an AO32 with two inputs on one net, for one), which OpenSTA does not, so the 2.0 views ask up to 18.7 ps more hold (at SS) than flat timing, on 57 to 61 figures per corner, nearly all of the `fill_*` inputs. The 1.1 model asked up to 10.9 ps more than flat timing on 61 fill inputs, where the 1.2 model equals flat timing; that difference follows the layout, and its mechanism in the writer was not found. | The views are pessimistic there, in the safe direction: a chip that times the fill port on the views alone sees a few ps less margin than it has. The view check (every port, every corner) passes. | Flat timing of the fill port at the chip. |
