@@ -279,9 +279,15 @@ clock-report:
 	DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) CORNER=$(CLOCK_CORNER) KIT_DIR=$(BUILD)/kit \
 		openroad -threads 4 -exit -no_init scripts/clock_tree_report.tcl
 
-# Power of the virus workload by group, from a sign-off run's inputs
+# Power of the virus workload by group, from a sign-off run's inputs, with
+# the macros' own power from the level's limits (the 833 ps figures for the
+# 1,200 MHz grade). The tables by unit, clock gate, register bank and fill
+# data bit go to POWER_DETAIL_DIR.
+LIMITS := $(patsubst %.toml,%.limits.toml,$(CONFIG))
+POWER_DETAIL_DIR ?= $(BUILD)/power_detail/$(LEVEL)
 power-groups:
-	SIGNOFF_DIR=$(SIGNOFF_DIR) openroad -threads 4 -exit -no_init scripts/power_groups.tcl
+	SIGNOFF_DIR=$(SIGNOFF_DIR) LIMITS=$(LIMITS) POWER_DETAIL_DIR=$(POWER_DETAIL_DIR) \
+		openroad -threads 4 -exit -no_init scripts/power_groups.tcl
 
 # The project's own checks on the level's routed layout, for what sign-off
 # does not measure. Each one runs, and the target fails if any of them

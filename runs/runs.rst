@@ -173,3 +173,13 @@ routed layout: the L-shaped core, or the rectangle's core from run 014 on.
      - 0
      - 14,983.1 (rectangle)
      - 53.0% (rectangle)
+   * - 016
+     - power-at-1200
+     - measurement of run 015's build: power by group, unit, clock gate and register bank, per-run power, hold buffers
+     - +15.3 (rectangle), +16.3 (L)
+     - 0
+     - +13.2 (rectangle), +9.8 (L)
+     - 0 (rectangle), 1 (L)
+     - 0
+     - 14,983.1 (rectangle)
+     - 53.0% (rectangle)

@@ -303,6 +303,28 @@ foreach entry $macro_pins {
     lappend macro_arrivals [get_property [lindex $entry 0] arrival_max_rise]
 }
 puts "clock_tree: $corner insertion delay at [llength $arrivals] register clock pins (ps) [spread $arrivals]"
+
+# Split the registers' insertion delay by their gate, and name the latest
+set gated_arrivals {}
+set ungated_arrivals {}
+set latest {}
+foreach entry $register_pins {
+    set pin [lindex $entry 0]
+    set arrival [get_property $pin arrival_max_rise]
+    set gate [dict get $net_gate [get_full_name [get_nets -of_objects $pin]]]
+    if {$gate eq ""} {
+        lappend ungated_arrivals $arrival
+    } else {
+        lappend gated_arrivals $arrival
+    }
+    lappend latest [list $arrival [get_full_name $pin] $gate]
+}
+puts "clock_tree: $corner insertion delay at [llength $gated_arrivals] gated registers (ps) [spread $gated_arrivals]"
+puts "clock_tree: $corner insertion delay at [llength $ungated_arrivals] ungated registers (ps) [spread $ungated_arrivals]"
+foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 9] {
+    lassign $entry arrival pin gate
+    puts [format "clock_tree: late register %s at %.1f ps, gate %s" $pin $arrival [expr {$gate eq "" ? "none" : $gate}]]
+}
 puts "clock_tree: $corner insertion delay at [llength $macro_arrivals] macro clock pins (ps) [spread $macro_arrivals]"
 
 # Show the delay of each level as the mean arrival at its cells' inputs
@@ -326,5 +348,28 @@ foreach level [lsort -integer [dict keys $levels]] {
 }
 foreach level [lsort -integer [dict keys $sink_arrivals]] {
     puts "clock_tree: $corner registers behind level $level nets, arrival (ps) [spread [dict get $sink_arrivals $level]]"
+}
+
+# List the trunk's cells, level by level, down to TRUNK_LEVELS
+set trunk_levels [expr {[info exists ::env(TRUNK_LEVELS)] ? $::env(TRUNK_LEVELS) : 0}]
+foreach level [lsort -integer [dict keys $levels]] {
+    if {$level > $trunk_levels} break
+    foreach cell [dict get $levels $level] {
+        lassign $cell inst master pin
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        set driven [get_nets -quiet -of_objects $output]
+        set loads 0
+        set length 0.0
+        if {$driven ne ""} {
+            set loads [llength [get_pins -of_objects $driven -filter "direction == input"]]
+            set wire [[sta::sta_to_db_net $driven] getWire]
+            if {$wire ne "NULL"} {
+                set length [expr {double([routed_length $decoder $wire]) / $microns}]
+            }
+        }
+        puts [format "clock_tree: trunk level %d %s %s in %.1f ps out %.1f ps, %d loads, %.1f um" $level \
+            [get_full_name $inst] $master [get_property $pin arrival_max_rise] \
+            [get_property $output arrival_max_rise] $loads $length]
+    }
 }
 puts "clock_tree: PASS"

@@ -171,7 +171,7 @@ if {[file readable $run/power/clocks.log]} {
 set scene [sta::cmd_scene]
 set groups {
     clock_network register_clock_pins register_data_side combinational_logic
-    hold_buffers repair_buffers macros physical_cells
+    hold_buffers repair_buffers spares macros physical_cells
 }
 foreach group $groups {
     set power($group) {0.0 0.0 0.0}
@@ -188,6 +188,8 @@ foreach inst [sta::network_leaf_instances] {
     if {[dict exists $clock_cells $name]} {
         set group clock_network
         dict set clock_power $name [list $internal $switching $leakage]
+    } elseif {[string match spare_* $bare]} {
+        set group spares
     } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $master]} {
         set group register_data_side
         dict set registers $name [list $inst $internal]
@@ -205,6 +207,7 @@ foreach inst [sta::network_leaf_instances] {
     } else {
         set group combinational_logic
     }
+    dict set cell_power $name [list $group [expr {$internal + $switching + $leakage}] $leakage]
     lassign $power($group) sum_internal sum_switching sum_leakage
     set power($group) [list [expr {$sum_internal + $internal}] [expr {$sum_switching + $switching}] \
         [expr {$sum_leakage + $leakage}]]
@@ -258,6 +261,7 @@ dict for {name entry} $registers {
         if {$port in {D SI SE}} {
             lappend rest $pin [lindex [get_property $pin activity] 1]
         } elseif {$port in {Q QN}} {
+            dict set q_density $name [lindex [get_property $pin activity] 0]
             lappend rest $pin [expr {$port eq "QN" ? 1.0 : 0.0}]
         }
     }
@@ -273,6 +277,7 @@ set changed 0
 dict for {name entry} $registers {
     lassign $entry inst internal
     set at_rest [lindex [sta::instance_power $inst $scene] 0]
+    dict set clock_only_of $name $at_rest
     if {$at_rest != $internal} {
         incr changed
     }
@@ -325,3 +330,6 @@ if {$clock_error > $tolerance_pct} {
         $signed(clock_power_mw) $clock_error]
 }
 puts [format "power_groups: PASS total within %.0f%% of the signed-off power" $tolerance_pct]
+
+# Split further by unit, clock gate, register bank and fill data bit
+source [file join [file dirname [info script]] power_detail.tcl]
