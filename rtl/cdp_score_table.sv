@@ -176,17 +176,39 @@ module cdp_score_table
     end
   end
 
-  // Stale rows read as zero until their next credit
+  // Stale rows read as zero until their next credit. Thirty-two rows share
+  // one load enable, so that synthesis gates the clock of each group on it;
+  // the rows of a group that neither the sweep nor a write names load their
+  // own value.
   logic [ROWS-1:0] stale_q;
+  logic [ROWS-1:0] stale_next;
+  logic [ROWS/32-1:0] stale_load;
+  logic stale_clear;
+
+  assign stale_clear = !rst_n || flush;
+
+  always_comb begin
+    for (int g = 0; g < ROWS / 32; g++) begin
+      stale_load[g] = stale_clear || (sweep_read && (sweep_row_q[7:5] == 3'(g)))
+          || (rmw_write_q && (rmw_sig_q[7:5] == 3'(g)));
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      if (stale_clear) begin
+        stale_next[r] = 1'b0;
+      end else if (sweep_read && (sweep_row_q == 8'(r))) begin
+        stale_next[r] = 1'b1;
+      end else if (rmw_write_q && (rmw_sig_q == 8'(r))) begin
+        stale_next[r] = 1'b0;
+      end else begin
+        stale_next[r] = stale_q[r];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (!rst_n || flush) begin
-        stale_q[r] <= 1'b0;
-      end else if (sweep_read && (sweep_row_q == 8'(r))) begin
-        stale_q[r] <= 1'b1;
-      end else if (rmw_write_q && (rmw_sig_q == 8'(r))) begin
-        stale_q[r] <= 1'b0;
+    for (int g = 0; g < ROWS / 32; g++) begin
+      if (stale_load[g]) begin
+        stale_q[32*g +: 32] <= stale_next[32*g +: 32];
       end
     end
   end

@@ -401,14 +401,30 @@ module cdp_tlb
     .bist_fail(bist_fail[1])
   );
 
-  // valid bits, cleared at once by a TLB flush
+  // valid bits, cleared at once by a TLB flush. Eight sets share one load
+  // enable, so that synthesis gates the clock of each group of 64 bits on
+  // it; the bits of a group that a refill does not set load their own value.
+  logic valid_clear;
+  logic [SETS/8-1:0] valid_load;
+  logic [WAYS-1:0] victim_bit;
+
+  assign valid_clear = !rst_n || flush || flush_cmd;
+  assign victim_bit = WAYS'(1) << victim_way;
+
+  always_comb begin
+    for (int g = 0; g < SETS / 8; g++) begin
+      valid_load[g] = valid_clear || (refill_commit && (refill_set[5:3] == 3'(g)));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || flush_cmd) begin
-      for (int s = 0; s < SETS; s++) begin
-        way_valid_q[s] <= '0;
+    for (int g = 0; g < SETS / 8; g++) begin
+      if (valid_load[g]) begin
+        for (int i = 0; i < 8; i++) begin
+          way_valid_q[8*g+i] <= valid_clear ? '0
+              : way_valid_q[8*g+i] | ((refill_set[2:0] == 3'(i)) ? victim_bit : '0);
+        end
       end
-    end else if (refill_commit) begin
-      way_valid_q[refill_set][victim_way] <= 1'b1;
     end
   end
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# RTL proofs of the timing fixes
+# RTL proofs of the timing and clock power fixes
 
 # Run from the project's root with a work folder. Each proof must pass on
 # the RTL and fail on a planted bug.
@@ -22,20 +22,54 @@ expect() {
   fi
 }
 
+# Plant a bug with sed and expect the proof to fail
+plant() {
+  name=$1
+  original=$2
+  edit=$3
+  shift 3
+  sed "$edit" "$original" > "$work/$name.sv"
+  if cmp -s "$original" "$work/$name.sv"; then
+    echo "FAIL $name: the planted bug matched nothing"
+    failures=$((failures + 1))
+  else
+    table="$work/$name.sv"
+    expect 1 "$name" "$@"
+  fi
+  table=""
+}
+
 # Prove the compacted write buffer
 table=""
 expect 0 recent_table "$here/recent_table.sh"
 
-# Plant an entry that ages by two and see the proof fail
-sed "s/aged\[i\].age = buffer_q\[i\].age + 3'd1;/aged[i].age = buffer_q[i].age + 3'd2;/" \
-  rtl/cdp_recent_table.sv > "$work/recent_table_bad.sv"
-if cmp -s rtl/cdp_recent_table.sv "$work/recent_table_bad.sv"; then
-  echo "FAIL recent_table_bad: the planted bug matched nothing"
-  failures=$((failures + 1))
-else
-  table="$work/recent_table_bad.sv"
-  expect 1 recent_table_bad "$here/recent_table.sh"
-fi
+# Age an entry by two
+plant recent_table_bad rtl/cdp_recent_table.sv \
+  "s/aged\[i\].age = buffer_q\[i\].age + 3'd1;/aged[i].age = buffer_q[i].age + 3'd2;/" \
+  "$here/recent_table.sh"
+
+# Prove the TLB's valid bits in groups of eight sets
+expect 0 tlb "$here/load_groups.sh" tlb
+
+# Load a refill into the group of the wrong sets
+plant tlb_bad rtl/cdp_tlb.sv \
+  "s/refill_set\[5:3\] == 3'(g)/refill_set[4:2] == 3'(g)/" \
+  "$here/load_groups.sh" tlb
+
+# Set way 7 valid in every set of a refilled group. Sign-off's mutant 6 of
+# release 2.2 makes this change and the testbench does not see it.
+plant tlb_way7 rtl/cdp_tlb.sv \
+  "s/((refill_set\[2:0\] == 3'(i)) ? victim_bit : '0)/(((refill_set[2:0] == 3'(i)) ? victim_bit : '0) | 8'h80)/" \
+  "$here/load_groups.sh" tlb
+
+# Prove the score table's stale rows in groups of 32
+expect 0 score_table "$here/load_groups.sh" score_table
+
+# Load a swept row into the wrong group. The sweep and a write never share a
+# cycle, so swapping their order in stale_next would still be equal.
+plant score_table_bad rtl/cdp_score_table.sv \
+  "s/sweep_row_q\[7:5\] == 3'(g)/sweep_row_q[6:4] == 3'(g)/" \
+  "$here/load_groups.sh" score_table
 
 if [ $failures -ne 0 ]; then
   echo "rtl_proofs: FAIL, $failures unexpected"
