@@ -84,5 +84,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Hold repair on the routed wires of both layouts, in ps. Sign-off read the
+# input ports' hold paths up to 7 ps below the repair after global routing,
+# and on the L the fill data inputs came to +1.9 ps at FF without it.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_hold.tcl
+export ROUTED_HOLD_MARGIN = 9
+
 # Final report: drop analysis over the whole grid
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl

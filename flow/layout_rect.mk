@@ -38,8 +38,3 @@ export SPARE_ORIGIN = 12.0 12.0
 export SPARE_PITCH = 35.0
 export SPARE_KEEPOUTS = queue_gap 40.8 0.0 56.8 30.0
 export SPARE_COUNT = 17
-
-# Hold repair on the routed wires, in ps: sign-off read the scan inputs'
-# hold paths 7 ps below the repair after global routing
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_hold.tcl
-export ROUTED_HOLD_MARGIN = 9
