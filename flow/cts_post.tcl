@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Bypass the trunk's pre-drivers where the layout's settings ask for it
+if {[info exists ::env(TRUNK_BYPASS_LEVELS)] && $::env(TRUNK_BYPASS_LEVELS) > 0} {
+    source [file join [file dirname [info script]] cts_trunk.tcl]
+}
+
 # Whether a net hangs on the root net through buffers alone, so that no
 # clock gate lies between them
 proc under_root {net root} {

@@ -39,3 +39,11 @@ export SPARE_ORIGIN = 10.0 10.0
 export SPARE_PITCH = 40.0
 export SPARE_KEEPOUTS = queue_gap 37.0 0.0 52.0 30.0
 export SPARE_COUNT = 17
+
+# Clock tree: bypass the single-load pre-drivers that the tree builder puts
+# between the root net and the trunk drivers, within this many cells of the
+# clk port and this many um of their load. On the 2.2 netlist they came
+# ahead of almost every branch and set the mean insertion delay at SS
+# 16 ps later than 2.1's.
+export TRUNK_BYPASS_LEVELS = 3
+export TRUNK_BYPASS_REACH = 10
