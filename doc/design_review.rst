@@ -19,8 +19,11 @@ into it, was reviewed once by a reviewer who had no part in it (rows G1 to
 G3 serious, g1 and g2 minor). The plan of release 2.1, the same netlist
 laid out in a rectangle beside the released L, was reviewed once by a
 reviewer who had no part in it, with two layouts in one build and the
-rebuild of the L in mind (rows H1 to H4 serious, h1 to h3 minor). Rows E1
-to F8 name the make targets of commit 5eed4d1, which rebuilds release 1.2.
+rebuild of the L in mind (rows H1 to H4 serious, h1 to h3 minor). The plan
+of release 2.2, power recovery at the 1,200 MHz grade on both layouts with
+the block unchanged to its users, was reviewed once by a reviewer who had
+no part in it (rows P1 to P3 serious, p1 to p3 minor). Rows E1 to F8 name
+the make targets of commit 5eed4d1, which rebuilds release 1.2.
 
 Tests are named by their testbench run (``+test=NAME``). The four-state reset
 check and the utilization script are the project's scripts, and the other
@@ -622,3 +625,66 @@ checks are sign-off's.
        their own.
      - ``make views``, ``make view-check`` and ``make sdc-check`` with
        ``LEVEL=glomma_cdp_rect`` (runs 014 and 015).
+   * - P1
+     - A layout laid out again moves its mean insertion delay (225.6 ps in
+       1.1, 238.0 ps in 2.0, 233.1 ps on the rectangle at SS). The chip
+       balances its tree to that delay and the narrowest port hold path has
+       about 12 ps at FF, so a 2.2 layout that replaces its 2.1 twin as is
+       can break hold at the chip, and no check compares the delay with
+       2.1's.
+     - Serious
+     - Each layout's mean insertion delay at the registers at SS and FF is
+       measured by the clock report at every idea and held within 5 ps of
+       2.1's. A layout outside that is no drop-in: its integration notes
+       give the new delays and the release says that the chip's tree must
+       be balanced again.
+     - The clock report of both routed layouts in run 017 against 2.1's, in
+       the README's Release 2.2 table. The rectangle stays within 5 ps. The
+       L did not after three attempts (run 017's table of ideas), so its
+       integration notes give the new delays and the README asks for the
+       chip's tree to be balanced again.
+   * - P2
+     - When no fill is sent, the testbench drives random ``fill_data``,
+       ``fill_paddr``, ``fill_vpage`` and ``fill_sig`` in every cycle. Hold
+       buffers moved ahead of the scanner's AO32 mux would switch then, and
+       the virus run, which fills in every cycle, would not show it.
+     - Serious
+     - Every idea is judged by the standard-cell power of all 12 runs, and
+       the hold-buffer move only if no run rises.
+     - The per-run power of both layouts, 2.1 against 2.2, in runs 016 and
+       017. The hold-buffer move was not made, because the virus run fills
+       in every cycle and cannot gain from it (run 016).
+   * - P3
+     - The placed database has no clock tree and no hold buffers, so
+       gating, tree and hold ideas cannot be judged there, and
+       ``fill_valid`` reads +59.4 ps placed against +16.3 ps routed on the
+       L.
+     - Serious
+     - Gating, tree and hold ideas are judged no earlier than after the
+       clock-tree step with its hold repair, and each kept idea is
+       confirmed on the routed layout with its routed hold repair by
+       sign-off's power and slack before the next.
+     - Run 017's table of ideas, each with its stage, the power of all 12
+       runs, sign-off's slack and the insertion delay.
+   * - p1
+     - ``make power-groups`` passes no limits file, so an 833 ps breakdown
+       takes the 943 ps macro figures and fails its own 1% check.
+     - Minor
+     - The target passes the level's limits file.
+     - Run 016: the three levels' breakdowns each within 1% of sign-off's
+       power.
+   * - p2
+     - 15.57 mW at 833 ps and 13.76 mW at 943 ps differ by about 0.01 mW
+       in energy, because leakage does not scale with the clock.
+     - Minor
+     - The 833 ps row governs, and the 943 ps figure is reported against
+       1.2's.
+     - The README's Release 2.2 table.
+   * - p3
+     - A change to the scanner can stop sign-off's planted fault (the
+       stop-removed patch of the 1.2 GHz configuration) from applying, and
+       a faults check that cannot run fails.
+     - Minor
+     - The patch must still apply after any scanner change.
+     - The scanner was not changed in 2.2, and sign-off's faults check on
+       ``glomma_cdp_1200`` in run 017.

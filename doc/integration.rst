@@ -211,8 +211,9 @@ Clocks
 ``clk`` is the only clock pin. It enters on the south edge under the notch's
 inner corner, at x = 100.2 um. The block's tree reaches its registers and
 macros after the insertion delays below, from the pin, measured on the
-routed block with its extracted parasitics and without derates. The Liberty
-views hold the same delays in their arcs.
+routed block of release 2.2 with its extracted parasitics and without
+derates (run 017; release 2.1's are in Release 2.2). The Liberty views hold
+the same delays in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +224,13 @@ views hold the same delays in their arcs.
      - Latest sink (ps)
      - Mean at the registers (ps)
    * - Slow (SS)
-     - 207.0
-     - 256.2
-     - 238.0
+     - 227.6
+     - 269.2
+     - 248.0
    * - Fast (FF)
-     - 131.6
-     - 167.3
-     - 151.9
+     - 142.3
+     - 172.5
+     - 158.8
 
 Balance the chip's tree so that the clock reaches the ``clk`` pin of every
 copy at the same time as the sinks that talk to the copy's ports, less the
@@ -612,10 +613,11 @@ LEVEL=glomma_cdp_rect``), as for the L in Release 2.0.
      - 443.5
      - 187.2
 
-The rectangle's tree reaches its sinks after these insertion delays from
-the ``clk`` pin (``make clock-report LEVEL=glomma_cdp_rect``, with the
-rectangle's own extracted parasitics, without derates). Balance the chip's
-tree to the mean at the registers, as for the L.
+The rectangle's tree of release 2.1 reached its sinks after these insertion
+delays from the ``clk`` pin (``make clock-report LEVEL=glomma_cdp_rect``,
+with the rectangle's own extracted parasitics, without derates). Release
+2.2's are within 2.1 ps of them (Release 2.2). Balance the chip's tree to
+the mean at the registers, as for the L.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +645,202 @@ Liberty libraries named ``glomma_cdp_rect_slow``, ``_typical`` and
 L's gives ``SIZE 200.34 BY 200.34``. A chip that needs both layouts must
 rename one of them in its own copies.
 
+
+Release 2.2
+===========
+
+Release 2.2 lowers the standard-cell power of both layouts at the 1.2 GHz
+grade. Function, interface cycles, ports, port budgets, clocks, modes,
+outlines, pin places and order, and bump maps are those of release 2.1, so
+the copies are placed as before. The RTL loads the TLB's valid bits and the
+score table's stale flags in groups, so that synthesis gates their clocks,
+and both units are proved equal to 2.1's in next state and outputs. Both
+layouts are laid out again from one new synthesis, so every mask is new.
+The L's flow also repairs hold on its routed wires, as the rectangle's did,
+and bypasses three buffers at the top of its clock tree.
+
+The rectangle's insertion delay stays within 2 ps of 2.1's, so it replaces
+its 2.1 twin as is. The L's tree reaches its registers 10.0 ps later at SS
+and 6.9 ps later at FF than 2.1's, so the L is not a drop-in replacement.
+Balance the chip's tree again to the L's new mean insertion delay at each
+corner, and check hold at FF with the new fast view, because the narrowest
+port hold path has about 12 ps. The delays below are from ``make
+clock-report`` on the routed layouts of run 017, with their own extracted
+parasitics and without derates. The earliest and latest sinks include the
+macros' clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Layout and corner
+     - Earliest, 2.1 (ps)
+     - Latest, 2.1 (ps)
+     - Mean at the registers, 2.1 (ps)
+     - Earliest, 2.2 (ps)
+     - Latest, 2.2 (ps)
+     - Mean at the registers, 2.2 (ps)
+   * - L, SS
+     - 221.5
+     - 255.7
+     - 238.0
+     - 227.6
+     - 269.2
+     - 248.0
+   * - L, FF
+     - 137.6
+     - 167.0
+     - 151.9
+     - 142.3
+     - 172.5
+     - 158.8
+   * - Rectangle, SS
+     - 195.4
+     - 249.4
+     - 233.1
+     - 200.0
+     - 251.4
+     - 234.6
+   * - Rectangle, FF
+     - 125.6
+     - 163.3
+     - 148.2
+     - 136.1
+     - 164.7
+     - 150.3
+
+The port windows below are read from each layout's 2.2 timing views at its
+``clk`` pin (``make view-check``), as in the sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - L ports
+     - Setup at SS (ps, worst)
+     - Hold at FF (ps, worst)
+     - Clock to output at SS (ps, latest)
+     - Clock to output at FF (ps, earliest)
+   * - ``fill_*``
+     - 57.4
+     - 120.6
+     -
+     -
+   * - ``dmd_*``
+     - 79.0
+     - 113.7
+     -
+     -
+   * - ``pf_ready``
+     - 165.3
+     - 103.9
+     -
+     -
+   * - ``pf_valid``, ``pf_line``
+     -
+     -
+     - 496.4
+     - 202.7
+   * - ``tlb_*`` inputs
+     - -8.7
+     - 112.2
+     -
+     -
+   * - ``tlb_*`` outputs
+     -
+     -
+     - 485.7
+     - 192.0
+   * - ``axi_*`` inputs, against ``clk``
+     - 99.4
+     - 115.9
+     -
+     -
+   * - ``axi_*`` outputs, against ``clk``
+     -
+     -
+     - 460.6
+     - 188.0
+   * - ``ctrl_phase``
+     - -49.5
+     - 115.4
+     -
+     -
+   * - ``scan_in``
+     - -35.4
+     - 119.3
+     -
+     -
+   * - ``scan_out``
+     -
+     -
+     - 446.5
+     - 196.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Rectangle ports
+     - Setup at SS (ps, worst)
+     - Hold at FF (ps, worst)
+     - Clock to output at SS (ps, latest)
+     - Clock to output at FF (ps, earliest)
+   * - ``fill_*``
+     - 44.6
+     - 111.2
+     -
+     -
+   * - ``dmd_*``
+     - 77.1
+     - 105.1
+     -
+     -
+   * - ``pf_ready``
+     - 153.0
+     - 94.0
+     -
+     -
+   * - ``pf_valid``, ``pf_line``
+     -
+     -
+     - 506.5
+     - 187.6
+   * - ``tlb_*`` inputs
+     - 13.5
+     - 103.2
+     -
+     -
+   * - ``tlb_*`` outputs
+     -
+     -
+     - 426.0
+     - 190.6
+   * - ``axi_*`` inputs, against ``clk``
+     - 121.9
+     - 105.7
+     -
+     -
+   * - ``axi_*`` outputs, against ``clk``
+     -
+     -
+     - 433.3
+     - 185.6
+   * - ``ctrl_phase``
+     - -23.4
+     - 99.7
+     -
+     -
+   * - ``scan_in``
+     - -31.2
+     - 115.6
+     -
+     -
+   * - ``scan_out``
+     -
+     -
+     - 427.8
+     - 196.9
 
 Hand-off views
 ==============

@@ -818,7 +818,7 @@ are only 5% of the clock wire (1,490 of 29,150 um), so the rule costs little
 power.
 
 Synthesis gives every clock enable of 3 to 64 register bits one clock gate
-(624 gates for 11,285 bits, and the divider's gate). Before the tree is
+(630 gates for 11,627 bits in release 2.2, and the divider's gate). Before the tree is
 built, the gates are sized up from ICGx1 to ICGx4, which has the same 2.2 fF
 clock pin, so that a gate drives its registers with few buffers behind it. A
 gate costs about 1.7 uW at the virus workload, its 2.2 fF clock pin on the
@@ -827,6 +827,23 @@ still saves most of its clock-edge power (1.32 uW clocked against 0.31 uW
 gated, on average), so a gate pays from two registers on. Leaves drive up to 40 sinks, and the skew bound given to the tree
 builder is 40 ps, because the 5% derates alone spread a 230 ps tree by about
 23 ps.
+
+A bank whose bits each load under an enable of their own gets no gate from
+synthesis, because no three bits share an enable. From release 2.2 the
+TLB's valid bits load in groups of eight sets and the score table's stale
+flags in groups of 32 rows, each group under one enable, and the bits of a
+group that the cycle does not change load their own value. That puts 768
+flops behind 17 gates (630 gates in all), which were clocked in every
+cycle and changed in no cycle of the virus run. ``make rtl-proofs`` proves
+both units equal to release 2.1's.
+
+The tree builder may put a single-load buffer between the root net and a
+large trunk driver to keep the root net's load low. On the L's 2.2 netlist
+such buffers stood ahead of almost every branch and added 20 to 35 ps at SS
+to each. The step after the tree therefore bypasses a buffer within three
+cells of the ``clk`` port that drives one tree buffer within 10 um of it
+(``TRUNK_BYPASS_LEVELS`` and ``TRUNK_BYPASS_REACH`` in the L's settings).
+The rectangle's tree has no such buffer.
 
 The macros' clock pins hang on the register tree, not on a separate tree:
 each gets a buffer of its own, a twin of the nearest ungated leaf buffer,
@@ -1063,9 +1080,9 @@ gives 17 clusters.
 
 Sign-off's slack check read the scan inputs' hold paths of the routed
 rectangle 7 ps below the figure that the repair after global routing aimed
-at. The rectangle's flow therefore extracts the routed wires as sign-off
-does and repairs hold once more on them, to 9 ps, before the router wires
-the new buffers.
+at. The flow therefore extracts the routed wires as sign-off does and
+repairs hold once more on them, to 9 ps, before the router wires the new
+buffers. From release 2.2 the L's flow takes the same step.
 
 
 Sizes and margins

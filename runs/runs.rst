@@ -183,3 +183,13 @@ routed layout: the L-shaped core, or the rectangle's core from run 014 on.
      - 0
      - 14,983.1 (rectangle)
      - 53.0% (rectangle)
+   * - 017
+     - release-2.2
+     - grouped valid and stale loads, hold repair on routed wires and trunk bypass on the L; both layouts to GDS, the release bars on all three levels, own checks and views on both layouts
+     - +13.7 (L), +25.8 (rectangle)
+     - 0
+     - +12.9 (L), +13.3 (rectangle)
+     - 1 (L), 0 (rectangle)
+     - 0
+     - 14,985.3 (L), 14,917.8 (rectangle)
+     - 51.2% (L), 52.8% (rectangle)

@@ -12,30 +12,174 @@ at the 1.2 GHz grade's core clock (833 ps) and signed off at 833 ps and at
 the 1.06 GHz grade's 943 ps. A derivative lays the same netlist out in a
 rectangle for a second processor, at 833 ps.
 
-| L-shaped layout (2.0) | Rectangle (2.1) |
+| L-shaped layout (2.2) | Rectangle (2.2) |
 |---|---|
-| ![Routed glomma_cdp 2.0 by unit: the L outline, the nine SRAM macros and the cells coloured by unit](doc/layout.png) | ![Routed glomma_cdp_rect by unit: the rectangular outline, the nine SRAM macros and the cells coloured by unit](doc/layout_rect.png) |
+| ![Routed glomma_cdp 2.2 by unit: the L outline, the nine SRAM macros and the cells coloured by unit](doc/layout.png) | ![Routed glomma_cdp_rect 2.2 by unit: the rectangular outline, the nine SRAM macros and the cells coloured by unit](doc/layout_rect.png) |
 
-The pictures are the routed layouts of release 2.0 (run 013) and of the
-rectangle (run 014), drawn by `make pictures` with each cell coloured by the
-unit it serves. The IR maps of the virus case at 833 ps are
-[doc/ir_vdd.png](doc/ir_vdd.png) and [doc/ir_vss.png](doc/ir_vss.png) for the
-L and [doc/ir_rect_vdd.png](doc/ir_rect_vdd.png) and
+The pictures are the routed layouts of release 2.2 (run 017), drawn by
+`make pictures` with each cell coloured by the unit it serves. The IR maps
+of the virus case at 833 ps are [doc/ir_vdd.png](doc/ir_vdd.png) and
+[doc/ir_vss.png](doc/ir_vss.png) for the L and
+[doc/ir_rect_vdd.png](doc/ir_rect_vdd.png) and
 [doc/ir_rect_vss.png](doc/ir_rect_vss.png) for the rectangle at the virus
 power, and the same names ending in `_125` at 1.25 times it, each with its
 limit as a black line on the scale.
 
-Release 2.1 adds the rectangle and keeps the L as released. `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 181cd5c rebuilt both
-layouts from one synthesis, the L's routed DEF byte for byte equal to
-release 2.0's, and gave SIGNOFF PASS on `glomma_cdp_1200` (833 ps),
-`glomma_cdp` (943 ps) and `glomma_cdp_rect` (the rectangle, 833 ps), and
-every own check passed on both layouts (run 014). `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 1763571, the same
-design, then gave SIGNOFF PASS on all three with the release bars and
-nothing open, every figure equal to run 014's, and every own check, the
-views and their checks passed again on both layouts (run 015). Nothing is
-pending. Later commits change only the documents and the run records.
+Release 2.2 lowers the standard-cell power at the virus workload to
+15.23 mW on both layouts at 833 ps (2.1: 16.21 mW on the L and 16.08 mW on
+the rectangle), below 1.2's energy of 15.57 mW, with the block unchanged to
+its users. Every target of the release is met except the L's insertion delay, and
+all three levels are signed off with the release bars (run 017, commit
+46ada77). The L's mean insertion delay moved by 10.0 ps at SS
+and 6.9 ps at FF, so the L is not a drop-in replacement for its 2.1 twin
+and the chip's tree must be balanced again to it. The rectangle replaces
+its twin as is.
+
+## Release 2.2
+
+Release 2.2 recovers the energy that the 1,200 MHz grade had cost, on both
+layouts, with the block unchanged to its users: the same function, interface
+cycles, ports, port budgets, clocks, modes, outlines, pin places and bump
+maps as 2.1, and the locked testbench, model and limits. Run 016 measured
+release 2.1 first. 768 flops, the TLB's valid bits and the score table's
+stale flags, were clocked in every cycle and changed in none of the virus
+run's, because each bit loaded under its own enable and synthesis gates
+only enables shared by three bits or more. They drew 0.99 mW, more than the
+0.64 mW by which 2.1 exceeded 1.2's energy. The RTL now loads them in groups
+under one enable each, which gives them 17 clock gates, and `make
+rtl-proofs` proves both units equal to 2.1's. The L also repairs hold on its
+routed wires as the rectangle does, and the step after its clock tree
+bypasses three single-load buffers that the tree builder had put ahead of
+almost every branch. The ideas tried, each judged on routed layouts by the
+power of all 12 bench runs, slack and insertion delay, are in
+[Run 017](runs/017_release_2_2.rst), the measurement in
+[Run 016](runs/016_power_at_1200.rst).
+
+Run 017 built a clean checkout of commit 46ada77: one synthesis at 833 ps,
+both layouts to GDS, the own checks of both layouts (each naming the file it
+read) and `signoff run --release` on all three levels, which gave SIGNOFF
+PASS with nothing open on `glomma_cdp_1200` (30 checks passed),
+`glomma_cdp` (29) and `glomma_cdp_rect` (29), each record check comparing
+its 18 figures with the new rows of `runs/signoff.csv`. Sign-off refuses
+`--record` in a release run, so those rows were written just before by
+`signoff run --record --only` with the checks that carry recorded figures,
+on the same build; no whole `make signoff SIGNOFF_ARGS=--record` run was made
+(Known limits). `make views`, `make view-check` and `make sdc-check` passed
+on both layouts, and CI (`make ci`) passed with an empty HOME on a clean
+clone of commit 46ada77 in 1,366 s. The figures below are run 017's, and
+later commits change only the documents, the run records, the pictures and
+`runs/signoff.csv`.
+
+| Figure | L 2.1 | L 2.2 | Rectangle 2.1 | Rectangle 2.2 |
+|---|---|---|---|---|
+| Standard-cell power at the virus workload, 833 ps, TT (sign-off power less the macros' figure; target at most 15.57 mW) | 16.21 mW | **15.23 mW** | 16.08 mW | **15.23 mW** |
+| Energy per cycle, standard cells, 833 ps | 13.51 pJ | 12.68 pJ | 13.40 pJ | 12.68 pJ |
+| The same at 943 ps (1.2: 13.76 mW) | 14.34 mW | 13.46 mW | | |
+| Sign-off power at the virus workload | 30.03 mW | 29.04 mW | 29.89 mW | 29.04 mW |
+| Leakage at TT | 0.134 mW | 0.103 mW | 0.111 mW | 0.126 mW |
+| Clock power (sign-off: clock network and the register pins' wire share) | 5.34 mW | 5.05 mW | 5.41 mW | 5.00 mW |
+| Virus run, standard cells (own check), and its lead over the next run | 16.07 mW, 2.97 mW | 15.08 mW, 3.52 mW | 15.96 mW, 3.16 mW | 15.07 mW, 3.54 mW |
+| Mean insertion delay at the registers, SS and FF (2.1 within 5 ps) | 238.0, 151.9 ps | **248.0, 158.8 ps** | 233.1, 148.2 ps | 234.6, 150.3 ps |
+| Setup at SS, 833 ps (at least +10 ps) | +16.3 ps | +13.7 ps | +15.3 ps | +25.8 ps |
+| Hold at FF, func and shift (at least +5 ps) | +9.8 ps | +12.9 ps | +13.2 ps | +13.3 ps |
+| Setup at SS, 943 ps | +126.3 ps | +123.7 ps | | |
+| Skew over all sinks at SS (own check, at most 80 ps) | 49.2 ps | 53.3 ps | 63.2 ps | 64.9 ps |
+| SLVT share (own check, at most 32%) | 10.0% | 5.3% | 5.9% | 8.7% |
+| Static IR drop at the virus power, VDD and VSS (at most 2.4%) | 0.59%, 0.78% | 0.53%, 0.77% | 0.70%, 0.92% | 0.83%, 0.79% |
+| The same at 1.25 times the virus power (at most 3%) | 0.73%, 0.98% | 0.66%, 0.97% | 0.88%, 1.15% | 1.04%, 0.99% |
+| Utilization of the core, routed (48 to 58%) | 51.2% | 51.2% | 53.0% | 52.8% |
+| Clock gates, tree buffers, flops behind no gate | 613, 698, 1,894 | 630, 680, 1,120 | 613, 693, 1,894 | 630, 595, 1,120 |
+| Hold buffers | 2,843 | 2,525 | 2,985 | 2,543 |
+| Placed cells | 55,990 | 55,937 | 56,087 | 56,034 |
+| Wire length, clock wire | 434,351 um, 30,649 um | 430,665 um, 32,561 um | 414,718 um | 421,690 um, 27,230 um |
+| Global-route overflow, router violations | 1 track (M5), 0 | 1 track (M4), 0 | none, 0 | none, 0 |
+| Signal layers, spares, scan | M1 to M7, 17 clusters, 16 chains of 799 and 800 | the same | the same | the same |
+
+The power groups at the virus workload, 833 ps, from `make power-groups`
+(run 016 for 2.1, run 017 for 2.2):
+
+| Group (mW) | L 2.1 | L 2.2 | Rectangle 2.1 | Rectangle 2.2 |
+|---|---|---|---|---|
+| Clock network: tree buffers, gates and their wires | 4.31 | 4.10 | 4.38 | 4.05 |
+| Register clock pins | 6.05 | 5.59 | 6.05 | 5.59 |
+| Registers' data side | 1.57 | 1.55 | 1.54 | 1.53 |
+| Combinational logic | 2.55 | 2.44 | 2.43 | 2.50 |
+| Hold buffers | 0.42 | 0.32 | 0.41 | 0.31 |
+| Other repair buffers | 1.32 | 1.23 | 1.28 | 1.25 |
+| Standard cells, the macros' output nets left out | 16.21 | 15.23 | 16.08 | 15.23 |
+
+The register clock pins and the clock network, which the new gates relieve,
+give 0.67 mW of the L's 0.98 mW and 0.79 mW of the rectangle's 0.85 mW.
+The rest comes from fewer hold and repair buffers and, on the L, from
+smaller logic cells (5.3% SLVT against 10.0%).
+
+The standard-cell power of every bench run on the final netlist, at TT
+(own check; it leaves out the macros' output nets):
+
+| Run | L 2.1 | L 2.2 | L 2.1, 943 ps | L 2.2, 943 ps | Rectangle 2.1 | Rectangle 2.2 |
+|---|---|---|---|---|---|---|
+| `test=workload` (virus) | 16.070 | 15.080 | 14.200 | 13.340 | 15.960 | 15.070 |
+| `test=bist` | 13.100 | 11.561 | 11.590 | 10.228 | 12.798 | 11.534 |
+| `test=core_reset` | 12.050 | 10.790 | 10.670 | 9.540 | 11.870 | 10.750 |
+| `test=l2_drop` | 12.010 | 10.810 | 10.620 | 9.570 | 11.850 | 10.740 |
+| `test=ctrl_reset` | 11.590 | 10.350 | 10.250 | 9.160 | 11.390 | 10.310 |
+| `test=aligned` | 11.430 | 10.170 | 10.110 | 9.000 | 11.200 | 10.120 |
+| `test=ready_stress` | 11.310 | 9.960 | 10.010 | 8.810 | 11.110 | 9.920 |
+| `test=tlb` | 9.530 | 8.070 | 8.430 | 7.150 | 9.236 | 8.000 |
+| `test=axi_fabric` | 9.440 | 8.130 | 8.354 | 7.194 | 9.127 | 8.080 |
+| `test=latency` | 9.380 | 7.870 | 8.306 | 6.975 | 9.057 | 7.810 |
+| `test=learning` | 9.030 | 7.630 | 8.000 | 6.750 | 8.720 | 7.560 |
+| `test=pf_stall` | 8.615 | 7.190 | 7.627 | 6.370 | 8.282 | 7.120 |
+
+Every run draws less than in 2.1, by 0.86 to 1.54 mW, and the virus run
+stays the highest of the 12 on both layouts, with a larger lead.
+
+The L is not a drop-in replacement for its 2.1 twin. Its mean insertion
+delay at the registers moved from 238.0 to 248.0 ps at SS and from 151.9 to
+158.8 ps at FF, beyond the 5 ps that the chip's hold margin allows, so the
+chip's tree must be balanced again to the L's new delays (integration notes,
+Release 2.2). Three attempts on the tree, each after finding a cause in its
+trunk, did not bring it within 5 ps: without BUFx24 trunk drivers it read
+250.2 ps, with a skew bound of 50 ps 265.8 ps, and with the bypass of the
+trunk's pre-drivers 248.0 ps, which is kept. The rectangle stays within
+2.1 ps of 2.1 at both corners and replaces its twin as is.
+
+Worst paths: on the L, setup at SS runs from the in-flight table's timeout
+limit (`u_tracker.u_inflight.limit_q[1]`) to an entry's sent flag
+(`sent_q[24]`), +13.7 ps, and hold at FF is a scan shift path in the score
+table's credit queue (`queue_count_q[0][5]` to `queue_count_q[1][18]/SI`),
++12.9 ps. With the recovery, `fill_valid` is no longer the worst setup path
+on either layout. On the rectangle, setup at SS runs from the score table's
+`rmw_sig_q[3]` to the score macro's write data (+25.8 ps, an estimate, since
+the macro's views are typical only), and hold at FF is a scan shift path in
+the chase-mask bank (`mask_q[22][5]` to `mask_q[26][3]/SI`), +13.3 ps.
+
+Ideas dropped: moving the `fill_data` hold buffers ahead of the scanner's
+mux (the virus run fills in every cycle and cannot gain, and every other run
+would switch them in idle fill cycles), gating `u_fill_scan.f1_word_q` (its
+enable comes from the `fill_valid` port, too late for a gate), split gates
+for counters and timers (their extra gates cost about what they save), the
+in-flight flags (a deep enable path, and the target was met), sizing for
+power (the target was met without it), and the two tree attempts above.
+
+### Older releases
+
+Release 2.1's layouts and figures come from commit 181cd5c (run 014) and
+its records from commit 8b17818 (run 015, a clean rebuild of 1763571).
+Release 2.0's layout and figures come from commit 9bb8d22 (run 013), and its
+records from commit 4190a04; the L of release 2.1 rebuilds it byte for byte.
+Release 1.2's layout and figures come from commit efb5cfe (run 011), and its
+records from commit 5eed4d1, release 1.1's from commit 73d040c (run 010,
+records at 09870be) and release 1.0's from commit 5da3a8c (run 008, records
+at fb13afb). `git checkout 181cd5c && make signoff` rebuilds 2.1 (both
+layouts), `git checkout 9bb8d22 && make signoff` rebuilds 2.0,
+`git checkout 5eed4d1 && make signoff` rebuilds 1.2 (the 1.1 layout and
+its metal-only change), and the same at 73d040c or 5da3a8c rebuilds 1.1 or
+1.0. At an older commit every layout and check rebuilds as recorded except
+sign-off's lock check, which compares the project with the bench, model and
+limits locked for the current release, where they are unchanged since 1.2,
+and the record check, which compares with the current `runs/signoff.csv`.
+The release's own run record stands.
 
 ## Release 2.1
 
@@ -157,21 +301,6 @@ routing had aimed at, so the rectangle's flow now extracts its routed wires
 as sign-off does and repairs hold once more on them to 9 ps
 (`flow/route_hold.tcl`, 325 buffers, rerouted clean). Hold then read
 +13.2 ps. The record is [Run 014](runs/014_release_2_1.rst).
-
-### Older releases
-
-Release 2.0's layout and figures come from commit 9bb8d22 (run 013), and its
-records from commit 4190a04; the L of release 2.1 rebuilds it byte for byte.
-Release 1.2's layout and figures come from commit efb5cfe (run 011), and its
-records from commit 5eed4d1, release 1.1's from commit 73d040c (run 010,
-records at 09870be) and release 1.0's from commit 5da3a8c (run 008, records
-at fb13afb). `git checkout 9bb8d22 && make signoff` rebuilds 2.0, `git checkout 5eed4d1 && make signoff` rebuilds 1.2 (the 1.1
-layout and its metal-only change), and the same at 73d040c or 5da3a8c
-rebuilds 1.1 or 1.0. At an older commit every layout and check rebuilds as
-recorded except sign-off's lock check, which compares the project with the
-bench, model and limits locked for the current release, which that commit
-does not carry. That one check fails there, and the release's own run
-record stands.
 
 ## Release 2.0
 
@@ -371,36 +500,37 @@ overflow 0, and the outline, the pin places and the utilization band of 1.0.
 
 ## Targets and results
 
-All figures are from run 013 on the L-shaped layout of 2.0, which run 014
-rebuilt byte for byte and run 015 judged again, at the 1.2 GHz grade unless the row names the
-1.06 GHz grade. The rectangle's figures against its targets are in Release
-2.1.
+All figures are from run 017 on the L-shaped layout of release 2.2, at the
+1.2 GHz grade unless the row names the 1.06 GHz grade. The rectangle's
+figures against its targets are in Release 2.2 and Release 2.1.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 833 ps, and 943 ps for the 1.06 GHz grade | setup slack +16.3 ps at 833 ps (at least +10 ps), +126.3 ps at 943 ps |
-| Hold at FF, 8 ps uncertainty | at least +5 ps in both modes | +9.8 ps (func and shift) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 833 ps, and 943 ps for the 1.06 GHz grade | setup slack +13.7 ps at 833 ps (at least +10 ps), +123.7 ps at 943 ps |
+| Hold at FF, 8 ps uncertainty | at least +5 ps in both modes | +12.9 ps (func and shift) |
 | Control clock, divided and synchronous | 1,666 ps (1,886 ps) | timed with the core clock, included above |
-| Scan shift clock | 100 MHz | setup slack +7.58 ns (shift, SS) |
+| Scan shift clock | 100 MHz | setup slack +7.55 ns (shift, SS) |
 | Throughput, sustained workload | 1,000 fills and 1,000 prefetches per 1,000 cycles | 1,000 and 1,000 at both grades (workload run) |
 | Fill-to-request latency without contention | at most 11 cycles | 9 cycles (latency run) |
-| Cells | about 50,000, at most 100,000 | 48,557 synthesized, 55,990 placed with scan, tree, repair and spares |
+| Cells | about 50,000, at most 100,000 | 48,977 synthesized, 55,937 placed with scan, tree, repair and spares |
 | Macros | nine, 5,637.9 um2 | nine, 5,638.0 um2 |
 | Outline | 200.34 um L, at most 40,136.2 um2 | 40,136.1 um2, pins and bumps of 1.2 |
 | Utilization over the L-shaped core, routed | 53%, band 48 to 58% | 51.2% (own check) |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal wire above M7 |
-| SLVT share | at most 32% of cells | 10.0% (own check) |
-| Clock skew over all sinks with macros | at most 80 ps | 49.2 ps at SS, own check over all sinks without derates; 31.8 ps over registers (sign-off) |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 0.59% VDD, 0.78% VSS at 833 ps (0.73% and 0.98% at 1.25 times) |
-| Standard-cell power at the virus workload | at most 17.13 mW at 833 ps | 16.21 mW (sign-off power 30.03 mW less the macros' 13.81 mW), leakage 0.134 mW with 10.0% SLVT |
-| Virus power at least every other run | workload highest | 16.07 mW at 833 ps and 14.20 mW at 943 ps, each the highest of the 12 runs, standard cells (own check) |
+| SLVT share | at most 32% of cells | 5.3% (own check) |
+| Clock skew over all sinks with macros | at most 80 ps | 53.3 ps at SS, own check over all sinks without derates; 41.8 ps over registers (sign-off) |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 0.53% VDD, 0.77% VSS at 833 ps (0.66% and 0.97% at 1.25 times) |
+| Standard-cell power at the virus workload | at most 15.57 mW at 833 ps from release 2.2 (17.13 mW before), 13.76 mW at 943 ps reported | 15.23 mW (sign-off power 29.04 mW less the macros' 13.81 mW), 13.46 mW at 943 ps, leakage 0.103 mW with 5.3% SLVT |
+| Virus power at least every other run | workload highest | 15.08 mW at 833 ps and 13.34 mW at 943 ps, each the highest of the 12 runs, standard cells (own check) |
+| Every other run's standard-cell power (own check) | no higher than 2.1's | each 1.05 to 1.54 mW lower at both grades |
+| Mean insertion delay at the registers, SS and FF (clock report) | within 5 ps of 2.1's 238.0 and 151.9 ps, from release 2.2 | 248.0 and 158.8 ps, missed after three attempts: the chip's tree must be balanced again (Known limits) |
 | Scan | full scan, 16 chains | 12,794 flops on 16 chains of 799 and 800, all shifted (own check) |
 | Spare cells | 17 clusters, as in 1.1 | 170 cells in 17 clusters |
-| Global-route overflow | none | one M5 edge one track over its adjusted capacity, with free tracks |
+| Global-route overflow | none | one M4 edge one track over its adjusted capacity, with free tracks |
 | DRC, LVS | no error beyond a stock block's | sign-off drc and lvs pass, router 0 violations |
-| Testbench | all runs pass, also on the synthesized and final netlists | 12 of 12 at each grade, gatesim 24 of 24; 48 of 48 on seeds 2 to 5 from a random start (`make seeds`) |
+| Testbench | all runs pass, also on the synthesized and final netlists | 12 of 12 at each grade, gatesim 24 of 24 (run 017); 48 of 48 on seeds 2 to 5 from a random start (`make seeds`, in CI on commit 46ada77) |
 | Coverage | 90% lines and branches | 100% lines, 99.2% branches |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors are proved to change no output (`make mutant-proofs`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 20 of 20; survivors 0 and 25, as in 2.1, are proved to change no output (`make mutant-proofs`), and survivor 6 is caught by the TLB's RTL proof (Known limits) |
 
 The SRAM views are typical only, and the kit's SRAMs have no power, so every
 figure on a path or a drop that touches a macro is an estimate. The kit has no
@@ -413,10 +543,10 @@ seeds on every landing.
 
 Generated files are committed with their generators: `doc/layout.png` and
 `doc/layout_rect.png` by `flow/layout_overview.py` (`make pictures`) from
-run 013's and run 014's DEF, the IR maps by `make ir-maps` from run 013's and
-run 014's drop analysis at 833 ps (run 015's clean build drew all of these
-again byte for byte), `runs/signoff.csv` by
-`make signoff SIGNOFF_ARGS=--record`, the run 012 and run 014 tables by
+run 017's DEFs, the IR maps by `make ir-maps` from run 017's drop analysis
+at 833 ps, `runs/signoff.csv` by `signoff run --record` (run 017, see
+Known limits), the run 016 tables by `make power-groups`
+(`scripts/power_detail.tcl`), the run 012 and run 014 tables by
 `scripts/path_classes.tcl` (`make path-classes`), and
 `signoff/glomma_cdp.bumps.toml` and `signoff/glomma_cdp_rect.bumps.toml` by
 the flow's bump step (`flow/bumps.tcl`), copied from each layout's results. The 1.2 close-up
@@ -427,25 +557,31 @@ the flow's bump step (`flow/bumps.tcl`), copied from each layout's results. The 
 
 Release 2.0 closed two weaknesses of 1.2: the stop after a failed test needs
 no timing exception, and hold at FF has +9.8 ps in place of +3.4 ps.
-Release 2.1 adds the rectangle, whose own weaknesses are the first five rows.
-The weaknesses that remain, none of them a sign-off failure, are these.
+Release 2.1 added the rectangle. Release 2.2 closed two of its rows (the
+rectangle's `fill_valid` paths through hold buffers are no longer its worst,
+and both layouts repair hold on their routed wires) and adds the first five
+rows below. The weaknesses that remain, none of them a sign-off failure, are
+these.
 
 | Weakness | Effect | What would close it |
 |---|---|---|
+| The L's mean insertion delay at the registers is 248.0 ps at SS and 158.8 ps at FF, 10.0 ps and 6.9 ps later than 2.1's, after three attempts on its tree (run 017). The specification asks for 2.1's within 5 ps. | The L is not a drop-in replacement for its 2.1 twin: the chip's tree must be balanced again to the new delays (integration notes, Release 2.2). The rectangle is within 2.1 ps. | A tree whose trunk follows 2.1's, or a chip tree balanced to 2.2. |
+| Sign-off's mutant 6 of this release (way 7 set valid in every set of a refilled group) survives the locked testbench. | The testbench does not check the valid bits of sets that no refill touched. The unit's RTL proof against 2.1 fails on that change (`make rtl-proofs`, case `tlb_way7`), and the mutant bars are met (27 of 30, 20 of 20). | A testbench case that reads every way after a refill, when the testbench is opened again. |
+| The planted fault of the recent table's RTL proof (an entry that ages by two) ends the proof with an error of the equivalence tool (no model for the black-boxed macro), not with its unproven-signal verdict. | That case shows the proof stops on the fault, not that it names the changed signal. The new proofs of the TLB and score table cut the macros out and fail on their planted faults with the changed signals named. | The same cut of the macros in the recent table's proof. |
+| The record rows of release 2.2 were written by `signoff run --record --only` with the checks that carry recorded figures, on the release build, because sign-off refuses `--record` together with `--release` and there was no time for a second whole run. | The release runs on the same build compared their figures with those rows. No whole `--record` run was made of 2.2. | `make signoff SIGNOFF_ARGS=--record` on the next clean build. |
+| The rectangle's SLVT share rose from 5.9% to 8.7% and its leakage from 0.111 to 0.126 mW on the new netlist, where the L's fell from 10.0% to 5.3% and 0.134 to 0.103 mW. | Within the 32% limit; the rectangle's standard-cell power still fell by 0.85 mW. | Power recovery by sizing on the rectangle, if its leakage matters. |
 | Both layouts carry the module and cell name `glomma_cdp`. | A chip's libraries can hold only one of them under that name; the views tell them apart by file name, Liberty library name (`glomma_cdp_rect_slow`) and LEF size. | Rename one layout in the chip's copies, if a chip ever needs both. |
-| The rectangle's hot spot measures (extra M7 straps, tree buffers kept clear) follow the plan's loop under the north edge's east half, but the measured worst drops lie at a leaf buffer of the tree beside the candidate queue (0.92% on VSS) and at the top of the TLB channel (0.70% on VDD); the loop holds the second VDD spot (0.69%). | None against the 2.4% limit, and the L's worst spots lie at the same queue. | Straps beside the candidate queue, if a later change raises the drop there. |
-| The rectangle's skew over all sinks is 63.2 ps at SS (the L's 49.2 ps), because the earliest macro clock pin is reached some 20 ps before the earliest register (195.4 ps against 216.3 ps at SS in the clock report), where the L's macros come no earlier than its registers. | Within the 80 ps limit; skew over the registers is 31.7 ps at sign-off. | A twin buffer one level lower for that macro, whose clock the tree step feeds from above the nearest leaf. |
-| The rectangle's five worst setup paths all run from `fill_valid` to the scanner's first stage (+15.3 ps at SS), through the hold buffers of each register's `fill_data` bit, which the flow put after the first stage's AO32 data mux, so that they delay the enable too (four buffers, 141 ps at SS, on the worst path). | The port's setup margin is 5.3 ps above the +10 ps target; a later change that lengthens the enable's tree or the hold need at FF takes it first. | Hold buffers on the `fill_data` side of the mux alone, by an ECO that moves them ahead of its data input. |
-| Only the rectangle repairs hold on its routed wires, because its scan inputs lost 7 ps between global and detailed routing; the L keeps its released flow. | The rectangle has 325 more hold buffers, and the two flows differ by that step. | The same step in the L's flow at its next new layout. |
+| The rectangle's hot spot measures (extra M7 straps, tree buffers kept clear) follow the plan's loop under the north edge's east half, but the measured worst drops lie elsewhere: in 2.2 at a leaf clock buffer in the west fill band (0.83% on VDD, at (4.86, 58.59) um, up from 2.1's 0.70% at the TLB channel though the power fell) and at the candidate queue's macro (0.79% on VSS). | None against the 2.4% limit (1.04% at 1.25 times), and the L's worst VSS spot lies at the same queue. | Straps along the west band and beside the candidate queue, if a later change raises the drop there. |
+| The rectangle's skew over all sinks is 64.9 ps at SS (the L's 53.3 ps), because the earliest macro clock pin is reached some 20 ps before the earliest register (200.0 ps against 220.2 ps at SS in the clock report of run 017), where the L's macros come no earlier than its registers. | Within the 80 ps limit. | A twin buffer one level lower for that macro, whose clock the tree step feeds from above the nearest leaf. |
 | The registered test failure equals the OR of the result in every cycle in which the scanner can take a fill, because the result never changes while RUNNING is 1. Two assertions beside the gate check both facts in every testbench run; neither is a formal proof. | A future RTL change that lets the result change while RUNNING is high would take or drop one fill, and only a run that reaches that case would show it. | A property proof of the two assertions. |
-| The layout tool's model writer adds delay where two inputs of one cell switch together (an AO32 with two inputs on one net, for one), which OpenSTA does not, so the 2.0 views ask up to 18.7 ps more hold (at SS) than flat timing, on 57 to 61 figures per corner, nearly all of the `fill_*` inputs. The 1.1 model asked up to 10.9 ps more than flat timing on 61 fill inputs, where the 1.2 model equals flat timing; that difference follows the layout, and its mechanism in the writer was not found. | The views are pessimistic there, in the safe direction: a chip that times the fill port on the views alone sees a few ps less margin than it has. The view check (every port, every corner) passes. | Flat timing of the fill port at the chip. |
+| The layout tool's model writer adds delay where two inputs of one cell switch together (an AO32 with two inputs on one net, for one), which OpenSTA does not, so the 2.2 views ask up to 22.6 ps more hold (at SS) than flat timing on the L and up to 16.5 ps on the rectangle, on 57 to 77 figures per corner, nearly all of the `fill_*` inputs (2.0: up to 18.7 ps). The 1.1 model asked up to 10.9 ps more than flat timing on 61 fill inputs, where the 1.2 model equals flat timing; that difference follows the layout, and its mechanism in the writer was not found. | The views are pessimistic there, in the safe direction: a chip that times the fill port on the views alone sees a few ps less margin than it has. The view check (every port, every corner) passes. | Flat timing of the fill port at the chip. |
 | The seed runs (`make seeds`) start each memory row of the simulator at its own value, so they never showed the 1.1 assertion's failure at time 0. That failure and its cure were shown in Verilator's random start by hand (run 011). | The seed runs show that the block and testbench pass from random starts, not that the reset-done flag is needed. | A seed run in the sign-off simulator's own random start. |
 | Of the write-buffer cases, only the directed case of the recent-table log's cycle catches an ageing limit of 6 in place of 7; the four-log and eight-log cases pass with it. | The cycle is checked by one case. The compacted write buffer of 2.0 is also proved equal to 1.2's (`make rtl-proofs`). | None needed while that case stays. |
 | The 1.06 GHz grade is signed off on the layout hardened at 833 ps, so it carries the faster grade's cells and power. | At 943 ps the block has +126.3 ps of setup slack and draws the 2.0 layout's leakage. | A layout of its own, if the slower grade's power matters. |
 | The kit's technology LEF has no OVERLAP layer. | OpenROAD drops the L-shaped OVERLAP polygon of the abstract, and a placer sees the whole 200.34 um square as the block. Place the copies with the L's outline from the integration notes. | An OVERLAP layer in the chip's technology LEF. |
 | The platform has one RC model, so one SPEF serves every corner. | Wire delays at SS and FF are those of the typical model. | Corner RC rules for the kit. |
 | The SRAM macros have typical-only timing views and no power. | Every path, drop and power figure that touches a macro is an estimate (10% derate on macro cells, a fixed 13.64 mW of macro power for IR at 833 ps and 12.0 mW at 943 ps). | Characterized macro views at SS and FF with power. |
-| The hand-off constraints give each port budget against a named register's clock pin (`-reference_pin`), not as a plain number, because the mean insertion delay differs by corner (238 ps at SS, 152 ps at FF). | A timer that ignores `-reference_pin` misplaces every port window by the mean insertion delay. At FF the written files differ from sign-off by up to 2.3 ps on a port, because sign-off picks the register nearest the FF mean (see the integration notes). | One SDC per corner with plain numbers, if the chip's flow needs them. |
+| The hand-off constraints give each port budget against a named register's clock pin (`-reference_pin`), not as a plain number, because the mean insertion delay differs by corner (248 ps at SS, 159 ps at FF on the L). | A timer that ignores `-reference_pin` misplaces every port window by the mean insertion delay. At FF the written files differ from sign-off by up to 2.3 ps on a port, because sign-off picks the register nearest the FF mean (see the integration notes). | One SDC per corner with plain numbers, if the chip's flow needs them. |
 | In the shift mode, OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1, so the project's own SDC comparison times only the ungated registers' paths there. | `make sdc-check` compares the shift mode's port paths on those registers only. Sign-off times the gated registers in the shift mode itself. | A comparison in a timer that passes the gate's edge. |
 | The global router ends with one gcell edge on M5 one track over its adjusted capacity, with free tracks left. | None seen: the detailed router ends with no violation and sign-off's routing and drc checks pass. | A lower adjustment on M5. |
 
@@ -477,11 +613,11 @@ builds and checks the rectangle.
 | `make views` | The hand-off views of the level's routed layout, in `build/views/` for the L and `build/views_rect/` for the rectangle (see below) |
 | `make view-check` | The abstract read back against the layout, every port of each corner's timing view against the flat block, and the self-test that plants a lowered requirement |
 | `make ir-maps` | The IR maps and worst spots from a sign-off run's drop analysis |
-| `make clock-report` | The clock tree by level: cells, wire, gate fan-out and insertion delay of a routed layout |
-| `make power-groups` | The virus power of a sign-off run split into clock network, register clock pins, data side, logic and repair buffers |
+| `make clock-report` | The clock tree by level: cells, wire, gate fan-out and insertion delay of a routed layout, split by gated and ungated registers, with the latest registers and, with `TRUNK_LEVELS=N`, the trunk's cells |
+| `make power-groups` | The virus power of a sign-off run split into clock network, register clock pins, data side, logic, hold and repair buffers and spares, with the level's macro power; tables by unit, clock gate (fan-out, open share), register bank (clocked and changed cycles) and `fill_data` bit in `build/power_detail/LEVEL` |
 | `make sdc-check` | The hand-off constraints timed against the project's own at SS and FF, and once with a widened budget that must fail |
 | `make mutant-proofs` | The proofs that the two surviving mutants change no output |
-| `make rtl-proofs` | The proof that the recent table's compacted write buffer keeps the next state of 1.2, and its planted bug that must fail |
+| `make rtl-proofs` | The proofs that the recent table's compacted write buffer keeps the next state of 1.2 and that the TLB's and score table's grouped loads keep 2.1's, each with planted bugs that must fail |
 | `make path-classes` | Failing endpoints by class, the slack histogram, every port's slack at SS and FF and the plan's named paths, of the placed layout or the routed one (`CLASS_STAGE=6_final`) |
 
 ## Hand-off views
