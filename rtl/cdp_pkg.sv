@@ -12,6 +12,14 @@ package cdp_pkg;
   localparam int SLOT_BITS = 3;
   localparam int VHI_BITS = 12;
 
+  // prefetch TLB sets: 64 in the 512-entry block, 256 in the 2,048-entry
+  // derivative, whose design file and bench define CDP_TLB_SETS_256
+`ifdef CDP_TLB_SETS_256
+  localparam int TLB_SETS = 256;
+`else
+  localparam int TLB_SETS = 64;
+`endif
+
   // recursion limit
   localparam int MAX_DEPTH = 4;
 

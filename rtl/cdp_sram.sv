@@ -79,6 +79,15 @@ module cdp_sram
       .clk(clk),
       .ce_in(macro_ce)
     );
+  end else if (DEPTH == 256 && WIDTH == 256) begin : g_macro
+    fakeram7_256x256 u_macro (
+      .rd_out(rdata),
+      .addr_in(macro_addr),
+      .we_in(macro_we),
+      .wd_in(macro_wdata),
+      .clk(clk),
+      .ce_in(macro_ce)
+    );
   end
 
   // compare test reads one cycle later

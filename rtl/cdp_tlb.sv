@@ -40,10 +40,15 @@ module cdp_tlb
   output logic ev_tlb_resp_discard
 );
 
-  localparam int SETS = 64;
+  // 64 sets, or 256 in the 2,048-entry derivative; the set is the low
+  // bits of the page and the tag the rest, kept in the low bits of a tag
+  // field of 30 bits whose upper bits are zero at 256 sets
+  localparam int SETS = TLB_SETS;
+  localparam int SET_BITS = $clog2(SETS);
   localparam int WAYS = 8;
   localparam int WAY_BITS = 64;
   localparam int TAG_BITS = 30;
+  localparam int PAGE_TAG_BITS = VPAGE_BITS - SET_BITS;
   localparam int ROW_BITS = 4 * WAY_BITS;
 
   // way layout in a macro row
@@ -90,11 +95,11 @@ module cdp_tlb
   logic lookup_read;
   logic t2_check;
 
-  logic [5:0] t1_set;
-  logic [5:0] t2_set;
-  logic [5:0] refill_set;
+  logic [SET_BITS-1:0] t1_set;
+  logic [SET_BITS-1:0] t2_set;
+  logic [SET_BITS-1:0] refill_set;
   logic [TAG_BITS-1:0] refill_tag;
-  logic [5:0] compare_set;
+  logic [SET_BITS-1:0] compare_set;
   logic [TAG_BITS-1:0] compare_tag;
   logic [WAYS-1:0] compare_valid;
 
@@ -122,7 +127,7 @@ module cdp_tlb
   logic ce_high;
   logic we_low;
   logic we_high;
-  logic [5:0] macro_addr;
+  logic [SET_BITS-1:0] macro_addr;
 
   // pseudo-LRU victim of a set
   function automatic logic [2:0] plru_victim(input logic [WAYS-2:0] bits);
@@ -181,8 +186,8 @@ module cdp_tlb
   assign lookup_read = t1_valid_q & t2_accept & ~macro_busy & ~flush;
   assign in_ready = ~t1_valid_q | lookup_read;
 
-  assign t1_set = t1_cand_q.vline[11:6];
-  assign t2_set = t2_cand_q.vline[11:6];
+  assign t1_set = t1_cand_q.vline[6 +: SET_BITS];
+  assign t2_set = t2_cand_q.vline[6 +: SET_BITS];
 
   // T1 register
   always_ff @(posedge clk) begin
@@ -229,10 +234,10 @@ module cdp_tlb
   end
 
   // compare the ways with the lookup, or with the refill page in its write cycle
-  assign refill_set = refill2_vpage_q[5:0];
-  assign refill_tag = refill2_vpage_q[VPAGE_BITS-1:6];
+  assign refill_set = refill2_vpage_q[SET_BITS-1:0];
+  assign refill_tag = TAG_BITS'(refill2_vpage_q[VPAGE_BITS-1:SET_BITS]);
   assign compare_set = refill2_q ? refill_set : t2_set;
-  assign compare_tag = refill2_q ? refill_tag : t2_cand_q.vline[VLINE_BITS-1:12];
+  assign compare_tag = refill2_q ? refill_tag : TAG_BITS'(t2_cand_q.vline[VLINE_BITS-1:6+SET_BITS]);
   assign compare_valid = way_valid_q[compare_set];
 
   always_comb begin
@@ -363,7 +368,7 @@ module cdp_tlb
       ce_high = 1'b1;
       we_low = 1'b0;
       we_high = 1'b0;
-      macro_addr = refill_vpage[5:0];
+      macro_addr = refill_vpage[SET_BITS-1:0];
     end else begin
       ce_low = lookup_read;
       ce_high = lookup_read;
@@ -413,7 +418,7 @@ module cdp_tlb
 
   always_comb begin
     for (int g = 0; g < SETS / 8; g++) begin
-      valid_load[g] = valid_clear || (refill_commit && (refill_set[5:3] == 3'(g)));
+      valid_load[g] = valid_clear || (refill_commit && (refill_set[SET_BITS-1:3] == (SET_BITS-3)'(g)));
     end
   end
 

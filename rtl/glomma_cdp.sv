@@ -1,6 +1,11 @@
-// Content-directed prefetcher
+// Content-directed prefetcher. The 2,048-entry TLB derivative has the same
+// ports under its own name, so that a chip can never take one for the other.
 
+`ifdef CDP_TLB_SETS_256
+module glomma_cdp_tlb2k
+`else
 module glomma_cdp
+`endif
   import cdp_pkg::*;
 #(
   parameter int INFLIGHT_ENTRIES = 44

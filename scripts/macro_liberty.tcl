@@ -6,7 +6,7 @@
 # each macro, so the kit's per-edge energy would be counted twice. Timing groups
 # are copied unchanged.
 
-set kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+set kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256 fakeram7_256x256}
 set source_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 set target_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/kit"}]
 file mkdir $target_dir

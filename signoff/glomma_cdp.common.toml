@@ -1,4 +1,6 @@
-# glomma_cdp: the parts of sign-off that the base layout and its engineering change share
+# glomma_cdp: the parts of sign-off that every level shares: the three
+# macro kinds outside the TLB, resets, scan, power workload and unread inputs.
+# The TLB's macros are in each level's own files.
 
 # SRAM macros: the kit's LEF and GDS, its typical Liberty without power at
 # every corner, own models
@@ -16,11 +18,6 @@ model = ["tb/macros/fakeram7_256x34.sv"]
 name = "fakeram7_128x64"
 lib = { slow = "build/kit/fakeram7_128x64.lib", typical = "build/kit/fakeram7_128x64.lib", fast = "build/kit/fakeram7_128x64.lib" }
 model = ["tb/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-lib = { slow = "build/kit/fakeram7_64x256.lib", typical = "build/kit/fakeram7_64x256.lib", fast = "build/kit/fakeram7_64x256.lib" }
-model = ["tb/macros/fakeram7_64x256.sv"]
 
 # Resets: asynchronous pins, each into a two-flop synchronizer of its own
 # domain. In the shift mode they are ordinary inputs with a port budget.

@@ -1,6 +1,6 @@
 # glomma_cdp at the 1,060 MHz speed grade: sign-off of the same layout,
 # hardened at the 1,200 MHz grade, at this grade's 943 ps
-include = ["signoff/glomma_cdp.limits.toml", "signoff/glomma_cdp.bumps.toml", "signoff/glomma_cdp.common.toml"]
+include = ["signoff/glomma_cdp.limits.toml", "signoff/glomma_cdp.bumps.toml", "signoff/glomma_cdp.common.toml", "signoff/glomma_cdp.tlb512.toml"]
 design = "design_1060.json"
 
 # Layout variant of the flow; main is the sign-off layout

@@ -1,6 +1,6 @@
 # glomma_cdp at the 1,200 MHz speed grade: sign-off of the implementation,
 # which is hardened at this grade's 833 ps
-include = ["signoff/glomma_cdp_1200.limits.toml", "signoff/glomma_cdp.bumps.toml", "signoff/glomma_cdp.common.toml"]
+include = ["signoff/glomma_cdp_1200.limits.toml", "signoff/glomma_cdp.bumps.toml", "signoff/glomma_cdp.common.toml", "signoff/glomma_cdp.tlb512.toml"]
 design = "design.json"
 
 # Layout variant of the flow; main is the sign-off layout

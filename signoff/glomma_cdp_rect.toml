@@ -1,6 +1,6 @@
 # glomma_cdp_rect: the derivative with the rectangular outline, the same
 # netlist as glomma_cdp_1200 laid out in a rectangle, at 833 ps
-include = ["signoff/glomma_cdp_rect.limits.toml", "signoff/glomma_cdp_rect.bumps.toml", "signoff/glomma_cdp.common.toml"]
+include = ["signoff/glomma_cdp_rect.limits.toml", "signoff/glomma_cdp_rect.bumps.toml", "signoff/glomma_cdp.common.toml", "signoff/glomma_cdp.tlb512.toml"]
 design = "design.json"
 
 # Layout variant of the flow; rect is the derivative's sign-off layout

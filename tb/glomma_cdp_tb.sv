@@ -70,7 +70,11 @@ module glomma_cdp_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+`ifdef CDP_TLB_SETS_256
+  glomma_cdp_tlb2k dut (.*);
+`else
   glomma_cdp dut (.*);
+`endif
 
   // reference model
   cdp_reg_model regs;
