@@ -7,7 +7,7 @@ EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/$(EQUIV_NAME)
 # synthesis hints
 EQUIV_NETLIST ?=
 EQUIV_SOURCES ?= $(RTL)
-EQUIV_HINTS ?= $(BUILD)/synth/hints
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 EQUIV_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # A sed script applied to the netlist, for the check's own bad input
 EQUIV_EDIT ?=
@@ -33,14 +33,14 @@ equivalence: $(KIT_LIBS)
 	cp $(KIT_LIBS) $(EQUIV_DIR)/in/lib/
 
 # Write the reference from the RTL and copy the synthesis hints beside it
-	$(SYNTH_TOOL) ref --top glomma_cdp --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(TOP) $(foreach define,$(DEFINES),-D $(define)) --remove-port scan_out \
 		$(foreach lib,$(EQUIV_DIR)/in/lib/SEQ_RVT.lib $(KIT_LIBS),--lib $(lib)) \
 		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_SOURCES)
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 
 # Prove, from the real folder, since the checker refuses paths through links
 	libraries=$$(cd $(EQUIV_DIR) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -); \
-		sed "s|LIBRARIES|$$libraries|" tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+		sed -e "s|LIBRARIES|$$libraries|" -e "s|'glomma_cdp'|'$(TOP)'|" tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml; code=$$?; \
 		if [ $$code -ne 0 ]; then echo "equivalence: FAIL, exit $$code, see $(EQUIV_DIR)/report.json"; exit 1; fi
 	@echo "equivalence: PASS, $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),the netlist of $(EQUIV_DB)) equal to the RTL"

@@ -1,9 +1,15 @@
-# Synthesis of glomma_cdp
+# Synthesis of glomma_cdp, or of the 2,048-entry TLB derivative
 # gatesyn tools/synth.tcl OUT_DIR SDC SOURCE..
+# TOP names the top (glomma_cdp), SYNTH_DEFINES the RTL's defines and
+# SYNTH_MACROS the macro kinds whose powerless views stand in KIT_DIR.
 
 set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
 set sources [lrange $argv 2 end]
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "glomma_cdp"}]
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
+set macros [expr {[info exists ::env(SYNTH_MACROS)] ? $::env(SYNTH_MACROS)
+                  : "fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256"}]
 file mkdir $out_dir
 set_thread_count 8
 
@@ -19,7 +25,7 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # Read the SRAM views last, since the first library sets the units
-foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+foreach kind $macros {
     read_liberty $kit_dir/$kind.lib
 }
 
@@ -37,7 +43,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top glomma_cdp {*}$sources
+set define_args {}
+foreach define $defines {
+    lappend define_args -define $define
+}
+read_rtl -top $top {*}$define_args {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Gate clocks with the kit's ICG, one gate to each enable of 3 to 64 bits.
@@ -53,6 +63,6 @@ report_results
 report_cell_usage -flat
 report_checks -path_count 5
 
-write_netlist -flat $out_dir/glomma_cdp.v
+write_netlist -flat $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 write_hints $out_dir/hints
