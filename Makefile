@@ -4,9 +4,8 @@ include tools/tools.mk
 
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
-NETLIST ?= $(BUILD)/synth/glomma_cdp.v
 RTL := rtl/cdp_pkg.sv $(filter-out rtl/cdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MACRO_KINDS := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
+MACRO_KINDS := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256 fakeram7_256x256
 KIT_LIBS := $(foreach kind,$(MACRO_KINDS),$(BUILD)/kit/$(kind).lib)
 
 # Sign-off configurations and design files of the two grades
@@ -15,24 +14,47 @@ CONFIG_1060 := signoff/glomma_cdp.toml
 DESIGN_1200 := design.json
 DESIGN_1060 := design_1060.json
 
-# Levels. One netlist has two layouts: main, the L-shaped block signed off
-# at both grades (glomma_cdp_1200 and glomma_cdp), and rect, the
-# derivative with the rectangular outline (glomma_cdp_rect) at 833 ps.
-# LEVEL selects the layout, its results, its sign-off configuration and
-# folder, the grades of its power check and the name of its views for
-# every target below.
+# Levels. The 512-entry block's netlist has two layouts: main, the L-shaped
+# block signed off at both grades (glomma_cdp_1200 and glomma_cdp), and
+# rect, the derivative with the rectangular outline (glomma_cdp_rect) at
+# 833 ps. tlb2k is the 2,048-entry TLB derivative (glomma_cdp_tlb2k), a
+# netlist of its own from the same RTL with the define CDP_TLB_SETS_256,
+# laid out as a rectangle at 833 ps. LEVEL selects the layout, its netlist,
+# results, sign-off configuration and folder, the grades of its power check
+# and the name of its views for every target below.
 LEVEL ?= glomma_cdp_1200
-LEVELS := glomma_cdp_1200 glomma_cdp glomma_cdp_rect
+LEVELS := glomma_cdp_1200 glomma_cdp glomma_cdp_rect glomma_cdp_tlb2k
 CONFIG_glomma_cdp_1200 := $(CONFIG_1200)
 CONFIG_glomma_cdp := $(CONFIG_1060)
 CONFIG_glomma_cdp_rect := signoff/glomma_cdp_rect.toml
+CONFIG_glomma_cdp_tlb2k := signoff/glomma_cdp_tlb2k.toml
 LAYOUT_glomma_cdp_1200 := main
 LAYOUT_glomma_cdp := main
 LAYOUT_glomma_cdp_rect := rect
+LAYOUT_glomma_cdp_tlb2k := tlb2k
 GRADES_main := 1200 1060
 GRADES_rect := 1200
+GRADES_tlb2k := 1200
 VIEW_NAME_main := glomma_cdp
 VIEW_NAME_rect := glomma_cdp_rect
+VIEW_NAME_tlb2k := glomma_cdp_tlb2k
+# Netlist of each layout: top, defines, macro kinds and synthesis folder
+TOP_main := glomma_cdp
+TOP_rect := glomma_cdp
+TOP_tlb2k := glomma_cdp_tlb2k
+DEFINES_tlb2k := CDP_TLB_SETS_256
+MACROS_512 := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
+MACROS_main := $(MACROS_512)
+MACROS_rect := $(MACROS_512)
+MACROS_tlb2k := fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_256x256
+SYNTH_DIR_main := $(BUILD)/synth
+SYNTH_DIR_rect := $(BUILD)/synth
+SYNTH_DIR_tlb2k := $(BUILD)/synth_tlb2k
+# Design file of each layout and grade
+DESIGN_main_1200 := $(DESIGN_1200)
+DESIGN_main_1060 := $(DESIGN_1060)
+DESIGN_rect_1200 := $(DESIGN_1200)
+DESIGN_tlb2k_1200 := design_tlb2k.json
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is none of $(LEVELS))
 endif
@@ -40,6 +62,11 @@ CONFIG := $(CONFIG_$(LEVEL))
 LAYOUT := $(LAYOUT_$(LEVEL))
 VARIANT ?= $(LAYOUT)
 VIEW_NAME := $(VIEW_NAME_$(LAYOUT))
+TOP := $(TOP_$(LAYOUT))
+DEFINES := $(DEFINES_$(LAYOUT))
+LAYOUT_MACROS := $(MACROS_$(LAYOUT))
+SYNTH_DIR := $(SYNTH_DIR_$(LAYOUT))
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(LEVEL)
 
 # Speed grades. The layout is hardened at the 1,200 MHz grade and signed
@@ -64,9 +91,11 @@ FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/glomma_cdp/$(VARIANT)
 FLOW_RESULTS_main := $(FLOW_WORK)/results/asap7/glomma_cdp/main
 FLOW_RESULTS_rect := $(FLOW_WORK)/results/asap7/glomma_cdp/rect
+FLOW_RESULTS_tlb2k := $(FLOW_WORK)/results/asap7/glomma_cdp/tlb2k
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk LAYOUT=$(LAYOUT) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NETLIST=$(NETLIST) KIT_DIR=$(BUILD)/kit \
+	TOP=$(TOP) MACRO_KINDS='$(LAYOUT_MACROS)' \
 	FUNC_SDC=$(SDC) OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -84,13 +113,15 @@ kit: $(KIT_LIBS)
 $(KIT_LIBS): scripts/macro_liberty.tcl
 	tclsh scripts/macro_liberty.tcl $(BUILD)/kit
 
-# Synthesis at the layout's grade
-synth: $(BUILD)/synth/glomma_cdp.v
-$(BUILD)/synth/glomma_cdp.v: $(RTL) $(SDC) tools/synth.tcl $(KIT_LIBS)
-	mkdir -p $(BUILD)/synth
-	KIT_DIR=$(BUILD)/kit $(call synthesize,$(BUILD)/synth,$(SDC),$(RTL)) \
-		> $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	@$(call synth_summary,$(BUILD)/synth/synth.log)
+# Synthesis at the layout's grade: the 512-entry block's netlist, or with
+# LEVEL=glomma_cdp_tlb2k the derivative's
+synth: $(NETLIST)
+$(SYNTH_DIR_main)/$(TOP_main).v $(SYNTH_DIR_tlb2k)/$(TOP_tlb2k).v: $(RTL) $(SDC) tools/synth.tcl $(KIT_LIBS)
+	mkdir -p $(SYNTH_DIR)
+	KIT_DIR=$(BUILD)/kit TOP=$(TOP) SYNTH_DEFINES='$(DEFINES)' SYNTH_MACROS='$(LAYOUT_MACROS)' \
+		$(call synthesize,$(SYNTH_DIR),$(SDC),$(RTL)) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@$(call synth_summary,$(SYNTH_DIR)/synth.log)
 
 # The testbench on four more seeds, each of which sets the traffic and the
 # block's start state. SEEDS="..." picks others.
@@ -302,7 +333,7 @@ own-checks: constraints
 	DEF=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
 	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(SDC) \
 		openroad -exit -no_init scripts/clock_skew.tcl || status=1; \
-	$(foreach grade,$(GRADES_$(LAYOUT)),CHECKS=$(CHECKS_DIR)/$(grade) DESIGN_JSON=$(DESIGN_$(grade)) \
+	$(foreach grade,$(GRADES_$(LAYOUT)),CHECKS=$(CHECKS_DIR)/$(grade) DESIGN_JSON=$(DESIGN_$(LAYOUT)_$(grade)) \
 		POWER_RESULTS=$(FLOW_RESULTS) SDC=$(BUILD)/constraints/$(grade)/func.sdc scripts/virus_power.sh \
 		|| status=1;) \
 	$(MAKE) final-equivalence || status=1; \
