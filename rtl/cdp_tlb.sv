@@ -114,6 +114,9 @@ module cdp_tlb
   logic [PPAGE_BITS-1:0] t2_ppage;
 
   logic [WAYS-1:0] refill_invalid;
+  logic [WAYS-2:0] refill_plru;
+  logic [WAYS-2:0] touch_plru;
+  logic [WAYS-2:0] touched_plru;
   logic [WAYS-1:0] invalid_first;
   logic [2:0] invalid_way;
   logic [2:0] plru_way;
@@ -238,7 +241,6 @@ module cdp_tlb
   assign refill_tag = TAG_BITS'(refill2_vpage_q[VPAGE_BITS-1:SET_BITS]);
   assign compare_set = refill2_q ? refill_set : t2_set;
   assign compare_tag = refill2_q ? refill_tag : TAG_BITS'(t2_cand_q.vline[VLINE_BITS-1:6+SET_BITS]);
-  assign compare_valid = way_valid_q[compare_set];
 
   always_comb begin
     match_way = '0;
@@ -311,7 +313,6 @@ module cdp_tlb
   end
 
   // choose the way to replace: same page, then first invalid, then pseudo-LRU
-  assign refill_invalid = ~way_valid_q[refill_set];
 
   always_comb begin
     logic taken;
@@ -326,7 +327,7 @@ module cdp_tlb
     end
   end
 
-  assign plru_way = plru_victim(plru_q[refill_set]);
+  assign plru_way = plru_victim(refill_plru);
 
   always_comb begin
     if (hit_now) begin
@@ -440,10 +441,70 @@ module cdp_tlb
         plru_q[s] <= '0;
       end
     end else if (refill_commit) begin
-      plru_q[refill_set] <= plru_touch(plru_q[refill_set], victim_way);
+      plru_q[refill_set] <= plru_touch(refill_plru, victim_way);
     end else if (t2_check && hit_now) begin
-      plru_q[t2_set] <= plru_touch(plru_q[t2_set], match_way);
+      plru_q[t2_set] <= touched_plru;
     end
+  end
+
+  assign touched_plru = plru_touch(touch_plru, match_way);
+
+  // set state of the lookup and of the refill
+  if (SETS == 256) begin : g_set_copies
+    // The 256-to-1 selects of the set state are registered beside the macro
+    // reads: the lookup's set in T1 and the refill's set in the response
+    // cycle, so that the compare and the refill's write cycle read flops. A
+    // flush command clears the copied valid bits with the flops, and a hit's
+    // pseudo-LRU touch is forwarded into a copy of its set taken at the same
+    // edge. A refill never writes at a copy's edge: the macros are busy for
+    // a lookup, and responses are taken at most every other cycle.
+    logic [WAYS-1:0] lookup_valid_q;
+    logic [WAYS-2:0] lookup_plru_q;
+    logic [WAYS-1:0] refill_valid_q;
+    logic [WAYS-2:0] refill_plru_q;
+    logic [SET_BITS-1:0] response_set;
+    logic touch_now;
+
+    assign response_set = refill_vpage[SET_BITS-1:0];
+    assign touch_now = t2_check & hit_now;
+
+    always_ff @(posedge clk) begin
+      if (valid_clear) begin
+        lookup_valid_q <= '0;
+      end else if (lookup_read) begin
+        lookup_valid_q <= way_valid_q[t1_set];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lookup_read) begin
+        lookup_plru_q <= (touch_now && t2_set == t1_set) ? touched_plru : plru_q[t1_set];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid_clear) begin
+        refill_valid_q <= '0;
+      end else if (response_valid) begin
+        refill_valid_q <= way_valid_q[response_set];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (response_valid) begin
+        refill_plru_q <= (touch_now && t2_set == response_set) ? touched_plru : plru_q[response_set];
+      end
+    end
+
+    assign compare_valid = refill2_q ? refill_valid_q : lookup_valid_q;
+    assign refill_invalid = ~refill_valid_q;
+    assign refill_plru = refill_plru_q;
+    assign touch_plru = lookup_plru_q;
+  end else begin : g_set_flops
+    assign compare_valid = way_valid_q[compare_set];
+    assign refill_invalid = ~way_valid_q[refill_set];
+    assign refill_plru = plru_q[refill_set];
+    assign touch_plru = plru_q[t2_set];
   end
 
   // events
