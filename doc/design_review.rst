@@ -22,7 +22,11 @@ reviewer who had no part in it, with two layouts in one build and the
 rebuild of the L in mind (rows H1 to H4 serious, h1 to h3 minor). The plan
 of release 2.2, power recovery at the 1,200 MHz grade on both layouts with
 the block unchanged to its users, was reviewed once by a reviewer who had
-no part in it (rows P1 to P3 serious, p1 to p3 minor). Rows E1 to F8 name
+no part in it (rows P1 to P3 serious, p1 to p3 minor). The plan of release
+3.0, the derivative ``glomma_cdp_tlb2k`` with a 2,048-entry TLB in two
+256x256 macros from one RTL that still rebuilds 2.2's layouts byte for
+byte, was reviewed once by a reviewer who had no part in it (rows T1 to T5
+serious, t1 to t3 minor). Rows E1 to F8 name
 the make targets of commit 5eed4d1, which rebuilds release 1.2.
 
 Tests are named by their testbench run (``+test=NAME``). The four-state reset
@@ -688,3 +692,86 @@ checks are sign-off's.
      - The patch must still apply after any scanner change.
      - The scanner was not changed in 2.2, and sign-off's faults check on
        ``glomma_cdp_1200`` in run 017.
+   * - T1
+     - A flush command is a one-cycle pulse, and a lookup may read the
+       macros in that cycle. A copy of the set's valid bits taken at that
+       edge would survive the flush, so T2 would hit on a just-flushed
+       translation and send a prefetch, where 2.2's compare reads the
+       cleared flops and misses. The same copy would lose a pseudo-LRU
+       touch when two lookups hit one set back to back.
+     - Serious
+     - A flush command clears the copied valid bits in the same cycle as
+       the flops, and a hit's pseudo-LRU touch is forwarded into a copy of
+       its set taken at the same edge.
+     - The 256-set cases of ``+test=tlb`` (a lookup read in the flush
+       command's cycle, back-to-back hits to one set) against the model,
+       and the TLB lockstep simulation against the flop-reading TLB with
+       its planted faults (run 018).
+   * - T2
+     - The refill's write cycle was 2.2's worst path after placement (run
+       012). At 256 sets it would also select 23 bits of set state 256 to
+       1, and a third refill cycle would collide with the next response.
+     - Serious
+     - The refill set's state is copied in the response cycle, in which the
+       macros already read that set, and paths may be moved across that
+       register as across T1.
+     - Placed and routed timing of the derivative at SS, 833 ps, with the
+       refill path named among the path classes (run 018).
+   * - T3
+     - Changes shared by both sizes would change 2.2's netlist, its 16
+       chains and both routed layouts, so that run 017's sign-off would no
+       longer describe the released blocks. The plan also took the
+       pseudo-LRU for ungated, while run 016 shows it gated per set.
+     - Serious
+     - Every structural change sits in a 256-set generate branch, the
+       pseudo-LRU is regrouped only if the 256-set clock power shows a
+       gain, and the 64-set netlist is compared with 2.2's at every
+       landing.
+     - The 64-set netlist byte for byte 2.2's and both 2.2 routed DEFs
+       rebuilt byte for byte (run 018), and ``make rtl-proofs`` case
+       ``tlb_2_2``.
+   * - T4
+     - The lock held the bench and model, and the locked macro models have
+       no 256x256, so the memory test's planted faults in the 256x256
+       macros would reach only the kit's model, which ignores them.
+     - Serious
+     - The bench and model are taken out of the lock for this release, and
+       the bench gets its own 256x256 model as a new file, which the
+       configuration names with the powerless Liberty view.
+     - ``signoff lock`` and sign-off's lock, design and bench checks on all
+       four levels (run 018), and ``+test=bist`` at 256 sets.
+   * - T5
+     - The bump script stops unless the VDD and VSS counts are equal, and
+       the derivative's outline gives five columns and three rows, 8 VDD
+       and 7 VSS.
+     - Serious
+     - The derivative's bump map is its own checkerboard over the grid,
+       and the flow stops unless the map holds the level's own VDD and VSS
+       counts. The L's and rectangle's settings stay.
+     - The derivative's grid step and sign-off's IR check (run 018), and
+       both 2.2 DEFs unchanged.
+   * - t1
+     - 2.2's power row was called sign-off power less the macros' figure,
+       but its 15.23 mW is the power-groups total without the macros'
+       output nets. Sign-off power less 13.64 mW is 15.40 mW on the
+       rectangle.
+     - Minor
+     - The derivative's target is sign-off power less the nine macros'
+       14.78 mW, at most 16.6 mW (15.40 mW plus 8%).
+     - The README's derivative table (run 018).
+   * - t2
+     - A flush held by the memory test or the start-up clear clocks all
+       3,840 TLB state flops at 256 sets, against 960 in 2.2, which
+       narrows the virus run's lead over ``+test=bist``.
+     - Minor
+     - The virus run's lead over ``+test=bist`` is watched at every step at
+       256 sets.
+     - The per-run power of the derivative (run 018).
+   * - t3
+     - The released levels' mutant draw follows the text of the TLB file,
+       and 2.2 caught 27 of 30 against a bar of 26.
+     - Minor
+     - The released levels' mutants and coverage are run at the first
+       landing.
+     - Sign-off's coverage and mutants checks on ``glomma_cdp_1200``,
+       ``glomma_cdp`` and ``glomma_cdp_rect`` (run 018).

@@ -13,6 +13,14 @@ Physical addresses are 40 bits and lines 64 bytes, so a physical line address
 bits and pages 4 KB, so a virtual page is 36 bits, virtual address bits 47:12,
 and a physical page is 28 bits, physical address bits 39:12.
 
+The derivative ``glomma_cdp_tlb2k`` has exactly these ports, channels,
+registers, counters and cycle timing. Its prefetch TLB holds 2,048
+translations (256 sets of 8 ways) in place of 512 (64 sets), so a page
+stays translated longer and fewer candidates miss and ask the TLB port.
+The ``ID``
+register reads the same in both, so software that must know the TLB size
+takes it from the chip's own description.
+
 
 Ports
 =====

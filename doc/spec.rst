@@ -54,8 +54,9 @@ Units
      - South edge, west of the TLB
    * - Prefetch TLB (``u_tlb``)
      - 512 entries, 8-way, 64 sets, tree pseudo-LRU in flops, four-entry miss
-       queue to the core's second-level TLB.
-     - 2 x fakeram7_64x256
+       queue to the core's second-level TLB. The derivative
+       ``glomma_cdp_tlb2k`` has 2,048 entries in 256 sets.
+     - 2 x fakeram7_64x256 (2 x fakeram7_256x256)
      - South edge, either side of the line under the notch's inner corner
    * - Tracker (``u_tracker``)
      - In-flight table (``INFLIGHT_ENTRIES`` entries in flops), issued-line
@@ -145,7 +146,8 @@ the end of its cycle.
    * - 5
      - T1
      - TLB
-     - Set read from both 64x256 macros.
+     - Set read from both TLB macros. At 256 sets the set's valid bits and
+       pseudo-LRU are copied beside the read.
    * - 6
      - T2
      - TLB
@@ -237,9 +239,10 @@ each lookup, log or insert that is lost is counted.
        With the dequeue stopped, 262 candidates are held (256 in the ring,
        four in staging, two in the output buffer).
    * - Prefetch TLB (``u_ways_low``, ``u_ways_high``)
-     - 64 sets, ways 0 to 3 in one macro and 4 to 7 in the other. Each way is
-       64 bits: valid (bit 63), tag ``vpage[35:6]`` (62:33), physical page
-       (32:5), five spare bits.
+     - 64 sets (256 in the derivative ``glomma_cdp_tlb2k``), ways 0 to 3 in
+       one macro and 4 to 7 in the other. Each way is 64 bits: valid
+       (bit 63), tag ``vpage[35:6]`` (62:33), physical page (32:5), five
+       spare bits.
      - One lookup in both macros
      - A refill is a read-modify-write of one row and stalls lookups for two
        cycles. Any other response stalls them for one. The valid bits are
@@ -327,7 +330,9 @@ Prefetch TLB
 ============
 
 A candidate's virtual page is ``vline[41:6]`` (virtual address bits 47:12).
-The set is ``vpage[5:0]`` and the tag ``vpage[35:6]``. T1 reads the set from
+The set is ``vpage[5:0]`` and the tag ``vpage[35:6]`` (``vpage[7:0]`` and
+``vpage[35:8]`` in the 2,048-entry derivative, described in its own section
+below). T1 reads the set from
 both macros, and T2 compares the eight ways. On a hit the physical line is
 ``{ppage, vline[5:0]}`` and the tree pseudo-LRU of the set is updated.
 
@@ -1083,6 +1088,135 @@ rectangle 7 ps below the figure that the repair after global routing aimed
 at. The flow therefore extracts the routed wires as sign-off does and
 repairs hold once more on them, to 9 ps, before the router wires the new
 buffers. From release 2.2 the L's flow takes the same step.
+
+
+2,048-entry TLB derivative
+==========================
+
+A big-memory version of the second processor runs pointer-linked heaps that
+span far more pages than 512 entries cover, so its block translates through
+a TLB of 2,048 entries: 256 sets of 8 ways in two fakeram7_256x256. Every
+other unit, its size (``INFLIGHT_ENTRIES`` = 44), the ports, port budgets in
+picoseconds, clocks, modes and pin edges are the rectangle's, at the
+1.2 GHz grade only (``clk`` 0.833 ns, ``ctrl_clk`` 1.666 ns, ``scan_clk``
+10 ns). Its function differs from the 512-entry block's, so its top, netlist,
+views and cell are named ``glomma_cdp_tlb2k``, and a chip cannot take one
+for the other.
+
+One RTL serves both sizes. The define ``CDP_TLB_SETS_256``, given in the
+level's design file ``design_tlb2k.json`` for the RTL and the testbench,
+sets ``TLB_SETS`` to 256 and names the top ``glomma_cdp_tlb2k``. Without it
+the TLB has 64 sets and the RTL synthesizes to release 2.2's netlist, so
+that the L and the rectangle rebuild byte for byte. Every structural change
+of the derivative sits in a 256-set generate branch of the TLB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - 512-entry block
+     - 2,048-entry derivative
+   * - Levels
+     - ``glomma_cdp_1200``, ``glomma_cdp``, ``glomma_cdp_rect``
+     - ``glomma_cdp_tlb2k`` (layout ``tlb2k``)
+   * - Sets, set index, tag
+     - 64, ``vpage[5:0]``, ``vpage[35:6]`` (30 bits)
+     - 256, ``vpage[7:0]``, ``vpage[35:8]`` (28 bits)
+   * - TLB macros
+     - 2 x fakeram7_64x256 (33.25 x 46.8 um)
+     - 2 x fakeram7_256x256 (33.25 x 84.0 um, the same timing views)
+   * - Valid bits and pseudo-LRU in flops
+     - 64 x 8 and 64 x 7 (960)
+     - 256 x 8 and 256 x 7 (3,840), and 30 flops of copied set state
+   * - Macro area, nine macros
+     - 5,637.9 um2
+     - 8,111.7 um2
+   * - Macro power for IR at 833 ps
+     - 2.27 mW a 64x256, 13.64 mW for the nine
+     - 2.84 mW a 256x256, 14.78 mW for the nine
+
+Organization
+------------
+
+A way keeps the layout of the table in the memories section. The 28-bit tag
+stands in bits 60:33 of the 30-bit tag field, and bits 62:61 are written as
+zero and compared as zero. The valid bits are loaded in 32 groups of eight
+sets (64 bits), each group on one load enable, and the pseudo-LRU of each set
+on its own, so synthesis gates each group's clock as in 2.2. A flush command
+still clears every valid bit in one cycle, which loads all 32 groups.
+
+Replacement (the way that holds the page, else the lowest invalid way, else
+the pseudo-LRU), the two-cycle refill, the miss queue of four, the order of
+requests, the one-cycle flush and the latency are those of the 512-entry
+block.
+
+Copied set state
+----------------
+
+At 256 sets the valid bits and pseudo-LRU of a set are behind 256-to-1
+selects, eight levels of muxing on an index that fans out to 3,840 flops.
+Two registers take these selects off the macro read paths. Both are loaded
+in the cycle in which the macros read the same set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Copy
+     - Loaded
+     - Read by
+   * - Lookup copy (8 valid, 7 pseudo-LRU)
+     - In T1, when the lookup reads the macros
+     - The T2 way compare, and the pseudo-LRU touch of a hit
+   * - Refill copy (8 valid, 7 pseudo-LRU)
+     - In the response cycle, when the macros read the response's set
+     - The refill's write cycle: the compare for the page, the choice of
+       the invalid or pseudo-LRU way, the new valid bits and the touch
+
+A copy must not outlive the state that it copies. A flush command, a flush
+or a reset clears both copies' valid bits in the same cycle as the flops, so
+a lookup that reads the macros in the flush command's cycle misses in T2 as
+in 2.2. A hit whose pseudo-LRU touch lands at the edge where a copy of the
+same set is taken is forwarded into that copy, so two lookups that hit one
+set back to back, or a hit followed by a response for its set, see the
+first touch. A refill never writes at a copy's edge, because the macros are
+busy for a lookup in the refill's write cycle and responses are taken at
+most every other cycle, so no refill is forwarded. No path of the TLB has a
+multicycle exception.
+
+Targets
+-------
+
+The derivative is judged at the virus workload at 833 ps and TT where power
+is meant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Figure
+   * - Macros
+     - nine, 8,111.7 um2
+   * - Throughput, latency
+     - one fill and one prefetch a cycle, at most 11 cycles
+   * - Setup at SS, 833 ps; hold at FF in both modes
+     - at least +10 ps; at least +5 ps
+   * - Standard-cell power: sign-off power less the nine macros' 14.78 mW
+     - at most 16.6 mW (the rectangle's 15.40 mW in 2.2 plus 8%)
+   * - Virus run the highest of the 12 at 256 sets
+     - yes, with its lead over every run
+   * - Skew over all sinks; SLVT share; static IR per rail at the virus power
+     - at most 80 ps; at most 32%; at most 2.4%
+   * - Layers, scan, spares, utilization
+     - M1 to M7; 16 chains balanced to one flop; 17 clusters or more; 48 to
+       58%, 53% aimed at
+
+Each power group is compared with the rectangle's. A flush held by the
+memory test or the start-up clear loads every valid bit, so four times as
+many flops are clocked in those cycles as in 2.2, and the virus run's lead
+over ``+test=bist`` is watched at every step.
 
 
 Sizes and margins
