@@ -53,7 +53,7 @@ expect 0 tlb "$here/load_groups.sh" tlb
 
 # Load a refill into the group of the wrong sets
 plant tlb_bad rtl/cdp_tlb.sv \
-  "s/refill_set\[5:3\] == 3'(g)/refill_set[4:2] == 3'(g)/" \
+  "s/refill_set\[SET_BITS-1:3\] == (SET_BITS-3)'(g)/refill_set[SET_BITS-2:2] == (SET_BITS-3)'(g)/" \
   "$here/load_groups.sh" tlb
 
 # Set way 7 valid in every set of a refilled group. Sign-off's mutant 6 of
