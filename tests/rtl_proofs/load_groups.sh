@@ -1,10 +1,20 @@
 #!/bin/sh
-# Grouped load enables against commit 8b17818
+# Unit proofs against an earlier commit
 
-# Usage: load_groups.sh tlb|score_table [work folder] [unit file]
+# Usage: load_groups.sh [-r commit] tlb|score_table [work folder] [unit file]
+# The reference is commit 8b17818's unit unless -r names another.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+reference=8b17818
+if [ "${1:-}" = "-r" ]; then
+    if [ $# -lt 2 ]; then
+        echo "load_groups: FAIL -r without a commit"
+        exit 2
+    fi
+    reference=$2
+    shift 2
+fi
 unit=${1:-}
 case $unit in
     tlb)
@@ -25,8 +35,8 @@ unit_file=${3:-$root/rtl/$module.sv}
 mkdir -p "$work"
 
 # Take the reference from the history
-echo "$unit: reference from commit 8b17818"
-git -C "$root" show "8b17818:rtl/$module.sv" \
+echo "$unit: reference from commit $reference"
+git -C "$root" show "$reference:rtl/$module.sv" \
     | sed "s/^module $module\$/module ${module}_reference/" > "$work/reference.sv"
 grep -q "^module ${module}_reference\$" "$work/reference.sv" || {
     echo "$unit: FAIL no renamed reference in the history"
@@ -69,7 +79,7 @@ if [ $status -ne 0 ]; then
             | sed 's/^.*: \\//; s/ \\.*$//; s/_gold//' \
             | awk '{ bits[$1]++ } END { for (name in bits) printf "%s: unproven %s (%d bits)\n", unit, name, bits[name] }' unit="$unit" \
             | sort
-        echo "$unit: FAIL the unit differs from commit 8b17818's (log $work/proof.log)"
+        echo "$unit: FAIL the unit differs from commit $reference's (log $work/proof.log)"
         exit 1
     fi
     grep "ERROR" "$work/proof.log" | head -5

@@ -62,6 +62,14 @@ plant tlb_way7 rtl/cdp_tlb.sv \
   "s/((refill_set\[2:0\] == 3'(i)) ? victim_bit : '0)/(((refill_set[2:0] == 3'(i)) ? victim_bit : '0) | 8'h80)/" \
   "$here/load_groups.sh" tlb
 
+# Prove the TLB at 64 sets equal to release 2.2's
+expect 0 tlb_2_2 "$here/load_groups.sh" -r 46ada77 tlb
+
+# Touch the pseudo-LRU of the refill's set on a hit
+plant tlb_2_2_bad rtl/cdp_tlb.sv \
+  "s/assign touch_plru = plru_q\[t2_set\];/assign touch_plru = plru_q[refill_set];/" \
+  "$here/load_groups.sh" -r 46ada77 tlb
+
 # Prove the score table's stale rows in groups of 32
 expect 0 score_table "$here/load_groups.sh" score_table
 
