@@ -123,6 +123,7 @@ module tlb_lockstep_tb;
   logic [VPAGE_BITS-1:0] pending_page [$];
   int unsigned pending_due [$];
   int run_low_left = 0;
+  int reset_left = 8;
 
   // bench copy of the set state, kept from the ports, for the counts
   logic [WAYS-1:0] model_valid [SETS];
@@ -158,6 +159,7 @@ module tlb_lockstep_tb;
   int unsigned flush_cmd_lookups = 0;
   int unsigned flushes = 0;
   int unsigned run_low_cycles = 0;
+  int unsigned resets = 0;
   int unsigned lookup_forwards = 0;
   int unsigned refill_forwards = 0;
   int unsigned stranger_responses = 0;
@@ -255,7 +257,13 @@ module tlb_lockstep_tb;
     if ((cycle % 2000) == 0) new_phase();
 
     // reset, flush and run
-    rst_n = (cycle >= 8);
+    if (reset_left > 0) begin
+      reset_left--;
+    end else if ($urandom_range(19999) == 0) begin
+      reset_left = $urandom_range(4, 1);
+      resets++;
+    end
+    rst_n = (reset_left == 0);
     flush = rst_n && chance(1);
     if (run_low_left > 0) begin
       run_low_left--;
@@ -370,7 +378,7 @@ module tlb_lockstep_tb;
     end
 
     // pipeline registers at this edge
-    refill_read = response_valid;
+    refill_read = response_valid && rst_n;
     refill_page = response_page;
     response_valid = tlb_resp_valid && ref_resp_ready;
     if (response_valid) response_page = tlb_resp_vpage;
@@ -392,8 +400,8 @@ module tlb_lockstep_tb;
              hits, misses, requests, faults, discards, stranger_responses);
     $display("tlb_lockstep: refills %0d, same page %0d, evictions %0d (set 0: %0d, set %0d: %0d)", refills, refreshes,
              evictions, set0_evictions, SETS - 1, last_set_evictions);
-    $display("tlb_lockstep: flush commands %0d, in a lookup read %0d, flushes %0d, run low cycles %0d", flush_cmds,
-             flush_cmd_lookups, flushes, run_low_cycles);
+    $display("tlb_lockstep: flush commands %0d, in a lookup read %0d, flushes %0d, run low cycles %0d, resets %0d",
+             flush_cmds, flush_cmd_lookups, flushes, run_low_cycles, resets);
     $display("tlb_lockstep: touch forwards into the lookup copy %0d, into the refill copy %0d", lookup_forwards,
              refill_forwards);
   endtask
