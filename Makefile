@@ -161,7 +161,7 @@ placed-def:
 
 # Timing of the placed database
 placed-timing:
-	DB=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_RESULTS)/3_place.sdc KIT_DIR=$(BUILD)/kit \
+	DB=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_RESULTS)/3_place.sdc KIT_DIR=$(BUILD)/kit MACRO_KINDS='$(LAYOUT_MACROS)' \
 		$(call layout_script,flow/placed_timing.tcl) > $(FLOW_RESULTS)/placed_timing.txt
 	grep -E "^(tns|wns|worst|failing)" $(FLOW_RESULTS)/placed_timing.txt
 
@@ -173,17 +173,20 @@ CLASS_STAGE ?= 3_place
 CLASS_OUT ?= $(BUILD)/path_classes/$(VARIANT)_$(CLASS_STAGE)
 path-classes: $(SDC)
 	mkdir -p $(CLASS_OUT)
-	DB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(SDC) KIT_DIR=$(BUILD)/kit OUT=$(CLASS_OUT) \
+	DB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(SDC) KIT_DIR=$(BUILD)/kit OUT=$(CLASS_OUT) MACRO_KINDS='$(LAYOUT_MACROS)' \
 		SPEF=$(if $(filter 6_final,$(CLASS_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
 		$(call layout_script,scripts/path_classes.tcl) > $(CLASS_OUT)/path_classes.log 2>&1 \
 		|| (tail -20 $(CLASS_OUT)/path_classes.log; exit 1)
 	grep "^path_classes:" $(CLASS_OUT)/path_classes.log
 
-# Layout pictures of the placed and the final block, cells coloured by unit
+# Layout pictures of the placed and the final block, cells coloured by
+# unit; PICTURE_STAGES=3_place draws a layout that is only placed
+PICTURE_STAGES ?= 3_place 6_final
 pictures: placed-def
 	mkdir -p $(BUILD)/pictures
-	for stage in 3_place 6_final; do \
+	for stage in $(PICTURE_STAGES); do \
 		DEF=$(FLOW_RESULTS)/$$stage.def PICTURE=$(BUILD)/pictures/$(VIEW_NAME)_$$stage.png \
+		TOP=$(TOP) MACRO_KINDS='$(LAYOUT_MACROS)' \
 		QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_overview.py || exit 1; \
 	done
 
@@ -293,13 +296,15 @@ early: placed-def
 
 # Legal macros and connected supplies in the placed database
 place-checks:
-	DB=$(FLOW_RESULTS)/3_place.odb KIT_DIR=$(BUILD)/kit $(call layout_script,flow/place_checks.tcl)
+	DB=$(FLOW_RESULTS)/3_place.odb KIT_DIR=$(BUILD)/kit MACRO_KINDS='$(LAYOUT_MACROS)' \
+		$(call layout_script,flow/place_checks.tcl)
 
 # Floorplan and scan targets of a placed or routed layout, against the
 # layout's own settings
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 check-floorplan:
-	DEF=$(FLOORPLAN_DEF) LAYOUT_SETTINGS=flow/layout_$(LAYOUT).mk openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) LAYOUT_SETTINGS=flow/layout_$(LAYOUT).mk MACRO_KINDS='$(LAYOUT_MACROS)' \
+		openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Clock tree structure and insertion delay of a routed layout, with the
 # level's own parasitics from its sign-off run

@@ -2,10 +2,12 @@
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 KIT_DIR ?= $(PROJECT_ROOT)/build/kit
-NETLIST ?= $(PROJECT_ROOT)/build/synth/glomma_cdp.v
 
-# Design
-export DESIGN_NAME = glomma_cdp
+# Design: the build gives the level's top, netlist and macro kinds. Every
+# layout's results stay under the nickname glomma_cdp.
+TOP ?= glomma_cdp
+NETLIST ?= $(PROJECT_ROOT)/build/synth/$(TOP).v
+export DESIGN_NAME = $(TOP)
 export DESIGN_NICKNAME = glomma_cdp
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(NETLIST)
@@ -23,16 +25,18 @@ export SCAN_EN_FREE = 1
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-MACRO_KINDS = fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
+MACRO_KINDS ?= fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
+export MACRO_KINDS
 MACRO_LIBS = $(foreach kind,$(MACRO_KINDS),$(KIT_DIR)/$(kind).lib)
 export ADDITIONAL_LEFS = $(foreach kind,$(MACRO_KINDS),$(FLOW_HOME)/platforms/asap7/lef/$(kind).lef)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# Layout: one netlist, two outlines. LAYOUT names the settings of the
-# outline, pins, macros, bumps, grid hot spot and spare grid: main, the
-# L-shaped block, or rect, the derivative's rectangle.
+# Layout: LAYOUT names the settings of the outline, pins, macros, bumps,
+# grid hot spot and spare grid: main, the L-shaped block, rect, the
+# derivative's rectangle of the same netlist, or tlb2k, the rectangle of
+# the 2,048-entry TLB's netlist.
 LAYOUT ?= main
 include $(PROJECT_ROOT)/flow/layout_$(LAYOUT).mk
 export LAYOUT_SETTINGS = $(PROJECT_ROOT)/flow/layout_$(LAYOUT).mk

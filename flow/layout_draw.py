@@ -18,7 +18,8 @@ def read_kit():
     folder = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
     names = ["asap7_tech_1x_201209.lef"]
     names += [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
-    names += [f"{kind}.lef" for kind in ("fakeram7_256x32", "fakeram7_256x34", "fakeram7_128x64", "fakeram7_64x256")]
+    kinds = os.environ.get("MACRO_KINDS", "fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256").split()
+    names += [f"{kind}.lef" for kind in kinds]
     sizes = {}
     widths = {}
     for name in names:

@@ -227,7 +227,8 @@ for unit in sorted(units, key=lambda unit: -counts[unit]):
 # Add title and legend
 left, top = canvas.point(legend_corner.x, legend_corner.y)
 left, top = left + 28, top + 28
-title = os.environ.get("TITLE", f"glomma_cdp by unit, from {os.path.basename(def_path)}")
+top = os.environ.get("TOP", "glomma_cdp")
+title = os.environ.get("TITLE", f"{top} by unit, from {os.path.basename(def_path)}")
 canvas.text(title, left, top + 10, Canvas.font(22, bold=True), colour(0x111111))
 y = top + 60
 entries = [(unit, f"{unit}", f"{counts[unit]}") for unit in units]

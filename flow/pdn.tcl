@@ -123,5 +123,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid: the fakeram supply pins are M4 straps, joined by the M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
-    -cells {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+    -cells $::env(MACRO_KINDS)
 add_pdn_connect -grid sram -layers {M4 M5}

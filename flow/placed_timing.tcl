@@ -2,6 +2,10 @@
 
 # Read both corners and the placed design
 set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+if {[info exists ::env(MACRO_KINDS)]} {
+    set macro_kinds $::env(MACRO_KINDS)
+}
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
     foreach vt {LVT RVT SLVT} {
@@ -10,7 +14,7 @@ foreach {corner tag} {slow SS fast FF} {
         }
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+    foreach kind $macro_kinds {
         read_liberty -corner $corner $::env(KIT_DIR)/$kind.lib
     }
 }

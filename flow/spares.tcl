@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list "halo of [$inst getName]" \
         [expr {[$box xMin] / $dbu - $halo}] [expr {[$box yMin] / $dbu - $halo}] \
         [expr {[$box xMax] / $dbu + $halo}] [expr {[$box yMax] / $dbu + $halo}]]
-    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    if {[string match *u_tlb*u_ways_* [$inst getName]]} {
         lappend ways [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
     }
 }
