@@ -81,13 +81,24 @@ for {set i 0} {($i + 0.5) * $bump_pitch + $pad <= $width} {incr i} {
     }
 }
 
-# Stop unless the map holds the layout's count, half of each net
-set wanted $::env(BUMP_COUNT)
+# Stop unless the map holds the layout's counts: BUMP_VDD_COUNT and
+# BUMP_VSS_COUNT where the settings give them, since a checkerboard of odd
+# size has one VDD bump more, or else BUMP_COUNT, half of each net
 set vdd_bumps [dict get $bumps VDD]
 set vss_bumps [dict get $bumps VSS]
-if {$vdd_bumps + $vss_bumps != $wanted || $vdd_bumps != $vss_bumps} {
-    error "pdn: $vdd_bumps VDD and $vss_bumps VSS bumps fit the $width x $height um outline,\
-        the layout's settings ask for $wanted, half of each net"
+if {[info exists ::env(BUMP_VDD_COUNT)] || [info exists ::env(BUMP_VSS_COUNT)]} {
+    set vdd_wanted $::env(BUMP_VDD_COUNT)
+    set vss_wanted $::env(BUMP_VSS_COUNT)
+    if {$vdd_bumps != $vdd_wanted || $vss_bumps != $vss_wanted} {
+        error "pdn: $vdd_bumps VDD and $vss_bumps VSS bumps fit the $width x $height um outline,\
+            the layout's settings ask for $vdd_wanted VDD and $vss_wanted VSS"
+    }
+} else {
+    set wanted $::env(BUMP_COUNT)
+    if {$vdd_bumps + $vss_bumps != $wanted || $vdd_bumps != $vss_bumps} {
+        error "pdn: $vdd_bumps VDD and $vss_bumps VSS bumps fit the $width x $height um outline,\
+            the layout's settings ask for $wanted, half of each net"
+    }
 }
 puts "pdn: $vdd_bumps VDD and $vss_bumps VSS bumps on the $bump_pitch um grid"
 
