@@ -16,12 +16,20 @@
 #   worst.csv    the 50 worst setup endpoints at SS
 #   hold_worst.csv the 50 worst hold endpoints at FF
 #   named.txt    the paths that the release plans name: fill_valid to
-#                the scanner's first stage, tlb_req_ready, pf_ready and
-#                CTRL.ENABLE to the scanner
+#                the scanner's first stage, tlb_req_ready, pf_ready,
+#                CTRL.ENABLE to the scanner, and the TLB's refill write
+#                and T2 compare from the ways' read data
+#   tlb_paths.csv the TLB's two named classes: endpoints, failing
+#                endpoints, and the worst path's slack, ends, cell count
+#                and the units it crosses
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT)
 file mkdir $out
+set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+if {[info exists ::env(MACRO_KINDS)]} {
+    set macro_kinds $::env(MACRO_KINDS)
+}
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
     foreach vt {LVT RVT SLVT} {
@@ -30,7 +38,7 @@ foreach {corner tag} {slow SS fast FF} {
         }
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+    foreach kind $macro_kinds {
         read_liberty -corner $corner $::env(KIT_DIR)/$kind.lib
     }
 }
@@ -228,4 +236,87 @@ foreach {delay corner what} {max slow "setup at SS" min fast "hold at FF"} {
     report_checks -from $enable -to $scanner -path_delay $delay -corner $corner \
         -fields {fanout cap slew} -digits 1 >> $named
 }
+# The TLB's named paths from a way macro's read data at SS. The refill's
+# write cycle runs through the victim choice to both macros' write data
+# and enables, to the valid and pseudo-LRU flops and to the clock gates of
+# their groups. The T2 lookup compare runs through the way match to the
+# lookup's result registers.
+set read_data [get_pins -quiet u_tlb.u_ways_*/rd_out*]
+if {[llength $read_data] == 0} {
+    puts "path_classes: FAIL no TLB way macro read data pins found"
+    exit 1
+}
+set state_flops [get_cells -quiet {u_tlb.way_valid_q* u_tlb.plru_q*}]
+set state_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    foreach iterm [$gated getITerms] {
+        if {[string match {u_tlb.way_valid_q*} [[$iterm getInst] getName]]
+            || [string match {u_tlb.plru_q*} [[$iterm getInst] getName]]} {
+            lappend state_gates [get_pins [$inst getName]/ENA]
+            break
+        }
+    }
+}
+set refill_ends [concat [get_pins -quiet {u_tlb.u_ways_*/wd_in* u_tlb.u_ways_*/ce_in u_tlb.u_ways_*/we_in}] \
+    $state_flops $state_gates]
+set compare_ends [get_cells -quiet {u_tlb.out_valid_q* u_tlb.out_pline_q* u_tlb.held_hit_q* u_tlb.held_ppage_q*
+    u_tlb.ev_hit_q* u_tlb.ev_miss_q*}]
+puts "path_classes: TLB refill ends at [llength $refill_ends] pins and flops\
+    ([llength $state_gates] clock gates), T2 compare at [llength $compare_ends] flops"
+
+# Units that a path's cells belong to, in path order, and its cell count
+proc path_cells {path} {
+    set cells {}
+    set units {}
+    foreach point [get_property $path points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst eq ""} continue
+        set name [get_full_name $inst]
+        if {[lsearch -exact $cells $name] < 0} {
+            lappend cells $name
+        }
+        if {[string first . $name] > 0} {
+            set unit [lindex [split $name .] 0]
+            if {[lindex $units end] ne $unit} {
+                lappend units $unit
+            }
+        }
+    }
+    return [list [expr {max(0, [llength $cells] - 2)}] [join $units " > "]]
+}
+
+set file [open $out/tlb_paths.csv w]
+puts $file "class,endpoints,failing,worst_ps,start,end,cells,units"
+foreach {class ends} [list "TLB refill write" $refill_ends "TLB T2 compare" $compare_ends] {
+    set paths [find_timing_paths -from $read_data -to $ends -path_delay max -corner slow \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $paths] == 0} {
+        puts "path_classes: FAIL no $class path found"
+        exit 1
+    }
+    set failing 0
+    set path [lindex $paths 0]
+    foreach candidate $paths {
+        set slack [get_property $candidate slack]
+        if {$slack < 0} { incr failing }
+        if {$slack < [get_property $path slack]} { set path $candidate }
+    }
+    lassign [path_cells $path] count units
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    puts $file [format "%s,%d,%d,%.1f,%s,%s,%d,%s" $class [llength $paths] $failing $slack $start $end $count $units]
+    puts [format "path_classes: %s: %d endpoints, %d failing, worst %.1f ps, %s to %s, %d cells, %s" \
+        $class [llength $paths] $failing $slack $start $end $count $units]
+    set stream [open $named a]
+    puts $stream "== $class, setup at SS"
+    close $stream
+    report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay max \
+        -corner slow -fields {fanout cap slew} -digits 1 >> $named
+}
+close $file
+
 puts "path_classes: tables in $out"
