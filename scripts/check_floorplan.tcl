@@ -40,7 +40,11 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+if {[info exists ::env(MACRO_KINDS)]} {
+    set macro_kinds $::env(MACRO_KINDS)
+}
+foreach kind $macro_kinds {
     read_lef $lef_dir/$kind.lef
 }
 read_def $def_file
@@ -316,6 +320,40 @@ foreach macro $macros {
 }
 if {[llength $macros] != 9} {
     fail "[llength $macros] macros, not nine"
+}
+
+# TLB channel, where the settings give its width: both ways on the core's
+# south edge, their pin edges facing each other across the channel
+if {[dict exists $settings TLB_CHANNEL]} {
+    set channel [dict get $settings TLB_CHANNEL]
+    set edge_tolerance [expr {round(0.5 * $dbu)}]
+    set ways {}
+    foreach macro $macros {
+        if {[string match *u_tlb*u_ways_* [$macro getName]]} {
+            lappend ways [list [lindex [box_of $macro] 0] $macro]
+        }
+    }
+    if {[llength $ways] != 2} {
+        fail "[llength $ways] TLB way macros, not two"
+    } else {
+        lassign [lsort -integer -index 0 $ways] west east
+        set west [lindex $west 1]
+        set east [lindex $east 1]
+        foreach macro [list $west $east] {
+            if {[lindex [box_of $macro] 1] - [$core yMin] > $edge_tolerance} {
+                fail [format "TLB way %s is %.2f um above the core's south edge" [$macro getName] \
+                    [expr {([lindex [box_of $macro] 1] - [$core yMin]) / $dbu}]]
+            }
+        }
+        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+            fail "TLB ways are [$west getOrient] and [$east getOrient] from west to east, not MY and R0 facing the channel"
+        }
+        set gap [expr {([lindex [box_of $east] 0] - [lindex [box_of $west] 2]) / $dbu}]
+        note [format "TLB channel %.2f um between the ways, the settings ask for %s um" $gap $channel]
+        if {abs($gap - $channel) > 0.1} {
+            fail [format "TLB channel is %.2f um, the settings ask for %s um" $gap $channel]
+        }
+    }
 }
 
 # Pin sides

@@ -26,6 +26,10 @@ expect_failure check_floorplan "lies in the notch" \
 expect_failure check_floorplan_rect "outline is not a rectangle" \
     env DEF=tests/cases/floorplan_bad.def LAYOUT_SETTINGS=flow/layout_rect.mk \
     openroad -exit -no_init scripts/check_floorplan.tcl
+expect_failure check_floorplan_tlb2k "TLB channel is 24.00 um" \
+    env DEF=tests/cases/floorplan_bad_tlb2k.def LAYOUT_SETTINGS=flow/layout_tlb2k.mk \
+    MACRO_KINDS="fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_256x256" \
+    openroad -exit -no_init scripts/check_floorplan.tcl
 expect_failure four_state "unknown control output" \
     scripts/four_state.sh tests/cases/four_state/cdp_reset_sync.sv
 expect_failure scan_shift "chains hold 31 flops" \
@@ -46,6 +50,10 @@ expect_failure equivalence "equivalence: FAIL" \
 # Give the rectangle an outline that holds 8 bumps in place of its 12
 expect_failure bumps "the layout's settings ask for 12" \
     make floorplan LEVEL=glomma_cdp_rect VARIANT=selftest_bumps OUTLINE_HEIGHT=99.9
+
+# Give the TLB derivative an outline that holds two rows of bumps in place of three
+expect_failure bumps_tlb2k "the layout's settings ask for 8 VDD and 7 VSS" \
+    make floorplan LEVEL=glomma_cdp_tlb2k VARIANT=selftest_bumps_tlb2k OUTLINE_HEIGHT=132.03
 
 # Plant a macro off the die and an open supply pin in a copy of the placed database
 placed=build/flow/results/asap7/glomma_cdp/main/3_place.odb
