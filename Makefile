@@ -101,6 +101,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk LAY
 
 .PHONY: all kit constraints synth seeds floorplan place cts route final placed-def placed-timing path-classes pictures \
 	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks final-equivalence \
+	bump-map \
 	clock-report \
 	power-groups mutant-proofs rtl-proofs ci clean
 
@@ -293,6 +294,12 @@ view-check: views
 
 early: placed-def
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff_early/$(LEVEL)
+
+# The level's bump map for sign-off's power sources, copied from the
+# flow's bump step with a first line that names this target
+bump-map:
+	{ echo "# Written by make bump-map LEVEL=$(LEVEL) from the flow's bump map of the $(LAYOUT) layout"; \
+		cat $(FLOW_RESULTS)/bumps.toml; } > signoff/$(VIEW_NAME).bumps.toml
 
 # Legal macros and connected supplies in the placed database
 place-checks:

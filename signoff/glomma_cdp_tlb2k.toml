@@ -1,7 +1,7 @@
 # glomma_cdp_tlb2k: the derivative with a 2,048-entry TLB (256 sets in two
 # 256x256 macros), its own netlist and layout at 833 ps. Its ports, clocks,
 # modes and budgets are those of glomma_cdp_rect.
-include = ["signoff/glomma_cdp_tlb2k.limits.toml", "signoff/glomma_cdp.common.toml"]
+include = ["signoff/glomma_cdp_tlb2k.limits.toml", "signoff/glomma_cdp_tlb2k.bumps.toml", "signoff/glomma_cdp.common.toml"]
 design = "design_tlb2k.json"
 
 # Layout variant of the flow
