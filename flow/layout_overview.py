@@ -227,9 +227,14 @@ for unit in sorted(units, key=lambda unit: -counts[unit]):
 # Add title and legend
 left, top = canvas.point(legend_corner.x, legend_corner.y)
 left, top = left + 28, top + 28
-top = os.environ.get("TOP", "glomma_cdp")
-title = os.environ.get("TITLE", f"{top} by unit, from {os.path.basename(def_path)}")
-canvas.text(title, left, top + 10, Canvas.font(22, bold=True), colour(0x111111))
+design_top = os.environ.get("TOP", "glomma_cdp")
+title = os.environ.get("TITLE", f"{design_top} by unit, from {os.path.basename(def_path)}")
+
+# Shrink the title's font where the legend beside a wide die is too narrow
+title_size = 22
+while title_size > 12 and left + Canvas.text_size(title, Canvas.font(title_size, bold=True))[0] > canvas.image.width() - 8:
+    title_size -= 1
+canvas.text(title, left, top + 10, Canvas.font(title_size, bold=True), colour(0x111111))
 y = top + 60
 entries = [(unit, f"{unit}", f"{counts[unit]}") for unit in units]
 if OTHER in counts:
