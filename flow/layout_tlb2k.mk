@@ -4,17 +4,17 @@
 
 # Outline: a rectangle 1.5 times as wide as it is high, sized so that the
 # routed cells, taps and macros fill 53% of the core inside its 1.08 um
-# margin. A trial placement of this netlist in a 235.71 x 157.14 um
-# outline held 11,346.0 um2 of cells and taps beside 8,111.8 um2 of
-# macros. On release 2.2's rectangle the cells and taps grew from
-# 8,925.7 um2 placed to 9,279.8 um2 routed, by a factor of 1.0397, so
-# 11,796.1 um2 are expected here when routed, and the core must be
-# (11,796.1 + 8,111.8) / 0.53 = 37,562 um2. 240.03 um is 889 rows of
-# 0.27 um and 160.11 um is 593, both multiples of the 0.054 um site:
-# width over height is 1.499, the die 38,431 um2 and the core 37,572 um2.
+# margin. A trial placement of the netlist with registered set state, in
+# a 240.03 x 160.11 um outline, held 11,187.4 um2 of cells and taps beside
+# 8,111.8 um2 of macros. On release 2.2's rectangle the cells and taps grew
+# from 8,925.7 um2 placed to 9,279.8 um2 routed, by a factor of 1.0397, so
+# 11,631.2 um2 are expected here when routed, and the core must be
+# (11,631.2 + 8,111.8) / 0.53 = 37,251 um2. 239.22 um is 886 rows of
+# 0.27 um and 159.30 um is 590, both multiples of the 0.054 um site:
+# width over height is 1.502, the die 38,108 um2 and the core 37,252 um2.
 export OUTLINE_SHAPE = rect
-export OUTLINE_WIDTH = 240.03
-export OUTLINE_HEIGHT = 160.11
+export OUTLINE_WIDTH = 239.22
+export OUTLINE_HEIGHT = 159.30
 
 # Pins and macros, and the edge of each port group for the floorplan check:
 # the rectangle's edges, nothing east
@@ -34,7 +34,7 @@ export BUMP_VSS_COUNT = 7
 
 # Hot spot: the tracker loop under the north edge's east half, between
 # the demand and the request pins
-export HOT_SPOT = 156.0 160.11
+export HOT_SPOT = 155.6 159.30
 export HOT_SPOT_SPAN = 30.0
 export HOT_SPOT_REACH = 12.0
 export SPARE_HOT_SPOT_CLEAR = 15.0
@@ -43,5 +43,5 @@ export SPARE_HOT_SPOT_CLEAR = 15.0
 # channel (name, then the box in um), and the count below which the flow stops
 export SPARE_ORIGIN = 12.0 12.0
 export SPARE_PITCH = 35.0
-export SPARE_KEEPOUTS = queue_gap 48.8 0.0 64.8 30.0
+export SPARE_KEEPOUTS = queue_gap 48.4 0.0 64.4 30.0
 export SPARE_COUNT = 17
