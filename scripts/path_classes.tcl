@@ -240,7 +240,8 @@ foreach {delay corner what} {max slow "setup at SS" min fast "hold at FF"} {
 # write cycle runs through the victim choice to both macros' write data
 # and enables, to the valid and pseudo-LRU flops and to the clock gates of
 # their groups. The T2 lookup compare runs through the way match to the
-# lookup's result registers.
+# lookup's result registers and, at 256 sets, to the copies of the set's
+# pseudo-LRU into which a hit's touch is forwarded.
 set read_data [get_pins -quiet u_tlb.u_ways_*/rd_out*]
 if {[llength $read_data] == 0} {
     puts "path_classes: FAIL no TLB way macro read data pins found"
@@ -263,7 +264,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set refill_ends [concat [get_pins -quiet {u_tlb.u_ways_*/wd_in* u_tlb.u_ways_*/ce_in u_tlb.u_ways_*/we_in}] \
     $state_flops $state_gates]
 set compare_ends [get_cells -quiet {u_tlb.out_valid_q* u_tlb.out_pline_q* u_tlb.held_hit_q* u_tlb.held_ppage_q*
-    u_tlb.ev_hit_q* u_tlb.ev_miss_q*}]
+    u_tlb.ev_hit_q* u_tlb.ev_miss_q* u_tlb.g_set_copies.lookup_plru_q* u_tlb.g_set_copies.refill_plru_q*}]
 puts "path_classes: TLB refill ends at [llength $refill_ends] pins and flops\
     ([llength $state_gates] clock gates), T2 compare at [llength $compare_ends] flops"
 
