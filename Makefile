@@ -101,6 +101,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk LAY
 
 .PHONY: all kit constraints synth seeds floorplan place cts route final placed-def placed-timing path-classes pictures \
 	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks final-equivalence \
+	bump-map \
 	clock-report \
 	power-groups mutant-proofs rtl-proofs ci clean
 
@@ -161,7 +162,7 @@ placed-def:
 
 # Timing of the placed database
 placed-timing:
-	DB=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_RESULTS)/3_place.sdc KIT_DIR=$(BUILD)/kit \
+	DB=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_RESULTS)/3_place.sdc KIT_DIR=$(BUILD)/kit MACRO_KINDS='$(LAYOUT_MACROS)' \
 		$(call layout_script,flow/placed_timing.tcl) > $(FLOW_RESULTS)/placed_timing.txt
 	grep -E "^(tns|wns|worst|failing)" $(FLOW_RESULTS)/placed_timing.txt
 
@@ -173,17 +174,20 @@ CLASS_STAGE ?= 3_place
 CLASS_OUT ?= $(BUILD)/path_classes/$(VARIANT)_$(CLASS_STAGE)
 path-classes: $(SDC)
 	mkdir -p $(CLASS_OUT)
-	DB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(SDC) KIT_DIR=$(BUILD)/kit OUT=$(CLASS_OUT) \
+	DB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(SDC) KIT_DIR=$(BUILD)/kit OUT=$(CLASS_OUT) MACRO_KINDS='$(LAYOUT_MACROS)' \
 		SPEF=$(if $(filter 6_final,$(CLASS_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
 		$(call layout_script,scripts/path_classes.tcl) > $(CLASS_OUT)/path_classes.log 2>&1 \
 		|| (tail -20 $(CLASS_OUT)/path_classes.log; exit 1)
 	grep "^path_classes:" $(CLASS_OUT)/path_classes.log
 
-# Layout pictures of the placed and the final block, cells coloured by unit
+# Layout pictures of the placed and the final block, cells coloured by
+# unit; PICTURE_STAGES=3_place draws a layout that is only placed
+PICTURE_STAGES ?= 3_place 6_final
 pictures: placed-def
 	mkdir -p $(BUILD)/pictures
-	for stage in 3_place 6_final; do \
+	for stage in $(PICTURE_STAGES); do \
 		DEF=$(FLOW_RESULTS)/$$stage.def PICTURE=$(BUILD)/pictures/$(VIEW_NAME)_$$stage.png \
+		TOP=$(TOP) MACRO_KINDS='$(LAYOUT_MACROS)' \
 		QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_overview.py || exit 1; \
 	done
 
@@ -291,15 +295,23 @@ view-check: views
 early: placed-def
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(BUILD)/signoff_early/$(LEVEL)
 
+# The level's bump map for sign-off's power sources, copied from the
+# flow's bump step with a first line that names this target
+bump-map:
+	{ echo "# Written by make bump-map LEVEL=$(LEVEL) from the flow's bump map of the $(LAYOUT) layout"; \
+		cat $(FLOW_RESULTS)/bumps.toml; } > signoff/$(VIEW_NAME).bumps.toml
+
 # Legal macros and connected supplies in the placed database
 place-checks:
-	DB=$(FLOW_RESULTS)/3_place.odb KIT_DIR=$(BUILD)/kit $(call layout_script,flow/place_checks.tcl)
+	DB=$(FLOW_RESULTS)/3_place.odb KIT_DIR=$(BUILD)/kit MACRO_KINDS='$(LAYOUT_MACROS)' \
+		$(call layout_script,flow/place_checks.tcl)
 
 # Floorplan and scan targets of a placed or routed layout, against the
 # layout's own settings
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 check-floorplan:
-	DEF=$(FLOORPLAN_DEF) LAYOUT_SETTINGS=flow/layout_$(LAYOUT).mk openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$(FLOORPLAN_DEF) LAYOUT_SETTINGS=flow/layout_$(LAYOUT).mk MACRO_KINDS='$(LAYOUT_MACROS)' \
+		openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Clock tree structure and insertion delay of a routed layout, with the
 # level's own parasitics from its sign-off run
