@@ -319,7 +319,7 @@ CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CLOCK_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 CLOCK_CORNER ?= slow
 clock-report:
-	DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) CORNER=$(CLOCK_CORNER) KIT_DIR=$(BUILD)/kit \
+	DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) CORNER=$(CLOCK_CORNER) KIT_DIR=$(BUILD)/kit MACRO_KINDS='$(LAYOUT_MACROS)' \
 		openroad -threads 4 -exit -no_init scripts/clock_tree_report.tcl
 
 # Power of the virus workload by group, from a sign-off run's inputs, with
@@ -334,12 +334,16 @@ power-groups:
 
 # The project's own checks on the level's routed layout, for what sign-off
 # does not measure. Each one runs, and the target fails if any of them
-# failed. The virus power runs at the clock of each grade that the layout
-# serves, from its design file.
+# failed. Every check takes the netlist's top, defines and macro kinds, and
+# the four-state check its synthesized netlist and the design file of the
+# layout's first grade. The virus power runs at the clock of each grade
+# that the layout serves, from its design file.
 CHECKS_DIR := $(BUILD)/checks/$(LAYOUT)
 own-checks: constraints
 	status=0; \
-	CHECKS=$(CHECKS_DIR) scripts/four_state.sh || status=1; \
+	export TOP=$(TOP) DEFINES='$(DEFINES)' MACRO_KINDS='$(LAYOUT_MACROS)'; \
+	CHECKS=$(CHECKS_DIR) FOUR_STATE_NETLIST=$(NETLIST) DESIGN_JSON=$(DESIGN_$(LAYOUT)_$(firstword $(GRADES_$(LAYOUT)))) \
+		scripts/four_state.sh || status=1; \
 	CHECKS=$(CHECKS_DIR) SCAN_DB=$(FLOW_RESULTS)/6_final.odb scripts/scan_shift.sh || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
 	DEF=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init scripts/slvt_share.tcl || status=1; \

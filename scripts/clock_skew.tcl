@@ -12,6 +12,9 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "build/constraints/
 set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+if {[info exists ::env(MACRO_KINDS)] && $::env(MACRO_KINDS) ne ""} {
+    set macro_kinds $::env(MACRO_KINDS)
+}
 foreach kind $macro_kinds {
     if {![file readable $kit_dir/$kind.lib]} {
         fail "no macro Liberty at $kit_dir/$kind.lib (make kit)"

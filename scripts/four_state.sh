@@ -6,13 +6,21 @@ work=${CHECKS:-build/checks}/four_state
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 netlist=${FOUR_STATE_NETLIST:-build/synth/glomma_cdp.v}
 design=${DESIGN_JSON:-design.json}
+defines=${DEFINES:-}
 mkdir -p "$work"
 status=0
+
+# Give the simulator the level's defines, which select the derivative's
+# module in the RTL and in the testbench
+: > "$work/defines.f"
+for define in $defines; do
+    echo "+define+$define" >> "$work/defines.f"
+done
 
 # List the RTL. A file given as an argument stands in for the RTL file of
 # its name, which is how the check's own bad input is run.
 python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design" > "$work/design.txt" || exit 1
-: > "$work/rtl.f"
+cp "$work/defines.f" "$work/rtl.f"
 while read -r file; do
     for other in "$@"; do
         [ "$(basename "$other")" = "$(basename "$file")" ] && file=$other
@@ -42,14 +50,17 @@ run rtl "$work/rtl.f" four_state_tb 1 +period_ns=$period
 
 # The kit has cell models of RVT only, so the netlist's LVT and SLVT cells
 # are simulated as their RVT twins, which have the same function.
-if [ $# -eq 0 ] && [ -f "$netlist" ]; then
+if [ $# -eq 0 ] && [ ! -f "$netlist" ]; then
+    echo "four_state: FAIL no synthesized netlist at $netlist (make synth)"
+    status=1
+elif [ $# -eq 0 ]; then
     echo "four_state: read $netlist"
     sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v"
-    { ls tb/macros/*.sv; echo tests/four_state_tb.sv; echo "$work/netlist.v"
+    { cat "$work/defines.f"; ls tb/macros/*.sv; echo tests/four_state_tb.sv; echo "$work/netlist.v"
       for model in "$cells"/*.v; do echo "-v $model"; done; } > "$work/netlist.f"
     run netlist "$work/netlist.f" four_state_tb 1 -nospecify +period_ns=$period
 else
-    echo "four_state: synthesized netlist not simulated (none at $netlist, or stand-ins given)"
+    echo "four_state: synthesized netlist not simulated, because stand-ins were given"
 fi
 
 if [ $status -eq 0 ]; then

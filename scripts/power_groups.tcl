@@ -44,6 +44,7 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
+puts "power_groups: macros' own power from $limits_file:[join [lmap {master milliwatts} $macro_mw {string cat " $master $milliwatts mW"}] ,]"
 
 # Read the typical views, the layout and its parasitics
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -195,9 +196,10 @@ foreach inst [sta::network_leaf_instances] {
         dict set registers $name [list $inst $internal]
     } elseif {[string match fakeram7_* $master]} {
         set group macros
-        if {[dict exists $macro_mw $master]} {
-            set macro_setting [expr {$macro_setting + [dict get $macro_mw $master] * 1e-3}]
+        if {![dict exists $macro_mw $master]} {
+            fail "$limits_file gives no power for macro $name of $master"
         }
+        set macro_setting [expr {$macro_setting + [dict get $macro_mw $master] * 1e-3}]
     } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
         set group physical_cells
     } elseif {[string match hold* $bare]} {

@@ -41,9 +41,10 @@ if [ "$flops" -eq 0 ]; then
 fi
 
 # Simulate LVT and SLVT cells as their RVT twins, because the kit has
-# models of RVT only
+# models of RVT only. The level's defines pick the testbench's module.
 sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/simulated.v"
-{ ls tb/macros/*.sv; echo tests/scan_shift_tb.sv; echo "$work/simulated.v"
+{ for define in ${DEFINES:-}; do echo "+define+$define"; done
+  ls tb/macros/*.sv; echo tests/scan_shift_tb.sv; echo "$work/simulated.v"
   for model in "$cells"/*.v; do echo "-v $model"; done; } > "$work/files.f"
 
 # Shift

@@ -7,12 +7,16 @@ if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
 }
 
 # Read the kit's views and the layout
+set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+if {[info exists ::env(MACRO_KINDS)] && $::env(MACRO_KINDS) ne ""} {
+    set macro_kinds $::env(MACRO_KINDS)
+}
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+foreach kind $macro_kinds {
     read_lef $lef_dir/$kind.lef
 }
 read_def $::env(DEF)

@@ -8,6 +8,8 @@ design=${DESIGN_JSON:-design.json}
 SDC=${SDC:-build/constraints/1200/func.sdc}
 export SDC
 config=signoff/glomma_cdp.common.toml
+macro_kinds=${MACRO_KINDS:-fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+defines=${DEFINES:-}
 work=${CHECKS:-build/checks}/virus_power
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
@@ -40,11 +42,13 @@ echo "virus_power: $run_count bench runs in $design, power run $(head -1 "$work/
 [ "$run_count" -ge 2 ] || fail "$design lists $run_count bench run, so there is nothing to compare the virus run with"
 
 # Simulate each run on the final netlist. The kit has cell models of RVT
-# only, so LVT and SLVT cells run as their RVT twins.
+# only, so LVT and SLVT cells run as their RVT twins. The level's defines
+# pick the bench's module.
 sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$results/6_final.v" > "$work/netlist.v"
-python3 - "$design" > "$work/files.f" <<'EOF' || fail "could not list the bench files"
+python3 - "$design" $defines > "$work/files.f" <<'EOF' || fail "could not list the bench files"
 import json, sys
 design = json.load(open(sys.argv[1]))
+print("\n".join("+define+" + define for define in sys.argv[2:]))
 print("\n".join("+incdir+" + folder for folder in design["bench"]["inc"]))
 print("\n".join(file for file in design["files"] if file.endswith("_pkg.sv")))
 if design.get("model"):
@@ -68,7 +72,7 @@ done < "$work/runs.txt"
 # layout tool, which times this design many times faster than OpenSTA
 cat > "$work/power.tcl" <<'EOF'
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+set macro_kinds $::env(MACRO_KINDS)
 foreach vt {LVT RVT SLVT} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*] {
         read_liberty $lib
@@ -166,7 +170,7 @@ foreach run $runs {
 }
 EOF
 echo "virus_power: computing power of each run"
-RESULTS=$results ACTIVITY=$work/activity.txt tools/layout_batch.sh "$work/power.tcl" > "$work/power.log" 2>&1 ||
+RESULTS=$results ACTIVITY=$work/activity.txt MACRO_KINDS="$macro_kinds" tools/layout_batch.sh "$work/power.tcl" > "$work/power.log" 2>&1 ||
     fail "power analysis did not run (log $work/power.log)"
 grep "^power " "$work/power.log" > "$work/power.txt"
 [ "$(wc -l < "$work/power.txt")" -eq "$run_count" ] || fail "power of some runs is missing (log $work/power.log)"

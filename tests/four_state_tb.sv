@@ -36,7 +36,11 @@ module four_state_tb;
   int unknown = 0;
 
   // Inputs other than clock, resets and phase stay low
+`ifdef CDP_TLB_SETS_256
+  glomma_cdp_tlb2k dut (
+`else
   glomma_cdp dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ctrl_rst_n(ctrl_rst_n),

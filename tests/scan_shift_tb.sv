@@ -17,7 +17,11 @@ module scan_shift_tb;
   int errors = 0;
 
   // Functional inputs stay low; the resets stay released
+`ifdef CDP_TLB_SETS_256
+  glomma_cdp_tlb2k dut (
+`else
   glomma_cdp dut (
+`endif
     .clk(clk),
     .rst_n(1'b1),
     .ctrl_rst_n(1'b1),
