@@ -212,11 +212,13 @@ ir-maps: $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
 # make final. The parasitics are extracted from the DEF by OpenROAD, as
 # sign-off extracts them, and every corner's timing view is written from
 # them in a session of its own. Each layout's views have a folder and a
-# file prefix of their own: build/views/glomma_cdp_* for the L and
-# build/views_rect/glomma_cdp_rect_* for the rectangle. Both hold the cell
-# glomma_cdp.
+# file prefix of their own: build/views/glomma_cdp_* for the L,
+# build/views_rect/glomma_cdp_rect_* for the rectangle and
+# build/views_tlb2k/glomma_cdp_tlb2k_* for the TLB derivative. Each holds
+# the cell of its netlist's top, glomma_cdp or glomma_cdp_tlb2k.
 VIEWS_main := $(BUILD)/views
 VIEWS_rect := $(BUILD)/views_rect
+VIEWS_tlb2k := $(BUILD)/views_tlb2k
 VIEWS ?= $(VIEWS_$(LAYOUT))
 VIEW_SDC_DIR ?= $(SDC_DIR)
 VIEW_CORNERS := slow typical fast
@@ -231,7 +233,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib): $(VIEW)_%.lib: $(FLOW_R
 		$(VIEW_SDC_DIR)/func.sdc flow/block_views.tcl $(KIT_LIBS)
 	mkdir -p $(VIEWS)/logs
 	CORNER=$* DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEW).spef VIEW_NAME=$(VIEW_NAME) \
-		SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit VIEWS=$(VIEWS) \
+		SDC=$(VIEW_SDC_DIR)/func.sdc KIT_DIR=$(BUILD)/kit VIEWS=$(VIEWS) MACRO_KINDS='$(LAYOUT_MACROS)' \
 		$(call layout_script,flow/block_views.tcl) > $(VIEWS)/logs/$(VIEW_NAME)_$*.log 2>&1 \
 		|| (tail -20 $(VIEWS)/logs/$(VIEW_NAME)_$*.log; exit 1)
 	grep -E "^(worst slack|block_views:)" $(VIEWS)/logs/$(VIEW_NAME)_$*.log
@@ -248,7 +250,7 @@ $(VIEW).gds: $(FLOW_RESULTS)/6_final.gds
 	cp $< $@
 $(VIEW).spef: $(FLOW_RESULTS)/6_final.def flow/extract_views.tcl
 	mkdir -p $(VIEWS)/logs
-	DEF=$< SPEF=$@ openroad -exit -no_init flow/extract_views.tcl > $(VIEWS)/logs/extract_views.log 2>&1 \
+	DEF=$< SPEF=$@ MACRO_KINDS='$(LAYOUT_MACROS)' openroad -exit -no_init flow/extract_views.tcl > $(VIEWS)/logs/extract_views.log 2>&1 \
 		|| (tail -20 $(VIEWS)/logs/extract_views.log; exit 1)
 	grep "^extract_views:" $(VIEWS)/logs/extract_views.log
 $(VIEW)_bumps.toml: $(FLOW_RESULTS)/bumps.toml
@@ -260,7 +262,7 @@ $(VIEW)_func.sdc $(VIEW)_shift.sdc: $(VIEW)_%.sdc: $(VIEW_SDC_DIR)/%.sdc $(FLOW_
 		scripts/standalone_sdc.tcl scripts/clock_reference.tcl $(KIT_LIBS)
 	mkdir -p $(VIEWS)/logs
 	MODE=$* SDC=$< DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEW).spef KIT_DIR=$(BUILD)/kit \
-		VIEWS=$(VIEWS) VIEW_NAME=$(VIEW_NAME) openroad -exit -no_init scripts/standalone_sdc.tcl \
+		MACRO_KINDS='$(LAYOUT_MACROS)' VIEWS=$(VIEWS) VIEW_NAME=$(VIEW_NAME) openroad -exit -no_init scripts/standalone_sdc.tcl \
 		> $(VIEWS)/logs/standalone_sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/standalone_sdc_$*.log; exit 1)
 	grep "^standalone_sdc:" $(VIEWS)/logs/standalone_sdc_$*.log
 
@@ -268,6 +270,7 @@ $(VIEW)_func.sdc $(VIEW)_shift.sdc: $(VIEW)_%.sdc: $(VIEW_SDC_DIR)/%.sdc $(FLOW_
 # and once with a widened budget that must fail
 sdc-check: $(VIEW)_func.sdc $(VIEW)_shift.sdc
 	status=0; \
+	export MACRO_KINDS='$(LAYOUT_MACROS)'; \
 	DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEW).spef KIT_DIR=$(BUILD)/kit VIEW_DIR=$(VIEWS) \
 		VIEW_NAME=$(VIEW_NAME) SDC_DIR=$(VIEW_SDC_DIR) SDC_WORK=$(VIEWS)/checks/sdc \
 		tclsh scripts/sdc_compare.tcl || status=1; \
@@ -281,6 +284,7 @@ sdc-check: $(VIEW)_func.sdc $(VIEW)_shift.sdc
 # against the project's own
 view-check: views
 	status=0; \
+	export TOP=$(TOP) MACRO_KINDS='$(LAYOUT_MACROS)'; \
 	DB=$(FLOW_RESULTS)/6_final.odb LEF=$(VIEW).lef VIEW_NAME=$(VIEW_NAME) \
 		$(call layout_script,scripts/view_abstract_check.tcl) > $(VIEWS)/logs/view_abstract_check.log 2>&1 \
 		|| status=1; \

@@ -12,7 +12,11 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
-foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+if {[info exists ::env(MACRO_KINDS)] && $::env(MACRO_KINDS) ne ""} {
+    set macro_kinds $::env(MACRO_KINDS)
+}
+foreach kind $macro_kinds {
     read_liberty $::env(KIT_DIR)/$kind.lib
 }
 read_db $::env(DB)

@@ -23,7 +23,7 @@ set work [setting SDC_WORK build/checks/sdc]
 set own_dir [setting SDC_DIR constraints]
 set modes [setting MODES {func shift}]
 set corners [setting CORNERS {slow fast}]
-set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+set macro_kinds [setting MACRO_KINDS {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}]
 
 # Run the sessions, four at a time with one thread each
 if {![info exists ::env(SDC_ROLE)]} {

@@ -19,7 +19,7 @@ set sdc_file [setting SDC constraints/$mode.sdc]
 set def_file [setting DEF build/flow/results/asap7/glomma_cdp/main/6_final.def]
 set spef_file [setting SPEF $views/$view_name.spef]
 set kit_dir [setting KIT_DIR build/kit]
-set macro_kinds {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}
+set macro_kinds [setting MACRO_KINDS {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}]
 foreach file [concat [list $sdc_file $def_file $spef_file] [lmap kind $macro_kinds { string cat $kit_dir/$kind.lib }]] {
     if {![file readable $file]} {
         fail "no readable $file"

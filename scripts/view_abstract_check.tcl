@@ -14,6 +14,7 @@ proc setting {name default} {
 
 set db_file [setting DB build/flow/results/asap7/glomma_cdp/main/6_final.odb]
 set lef_file [setting LEF [setting VIEW_DIR build/views]/[setting VIEW_NAME glomma_cdp].lef]
+set top [setting TOP glomma_cdp]
 foreach file [list $db_file $lef_file] {
     if {![file readable $file]} {
         fail "no readable $file (set DB to the routed database and LEF to the abstract)"
@@ -29,11 +30,11 @@ read_lef -library $lef_file
 puts "view_abstract_check: read $db_file and $lef_file"
 set master ""
 foreach lib [lrange [[ord::get_db] getLibs] $libs_before end] {
-    set master [$lib findMaster glomma_cdp]
+    set master [$lib findMaster $top]
     if {$master ne "NULL" && $master ne ""} break
 }
 if {$master eq "NULL" || $master eq ""} {
-    fail "the abstract has no cell glomma_cdp"
+    fail "the abstract has no cell $top"
 }
 
 # Compare the size with the die's bounding box

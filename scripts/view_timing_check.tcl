@@ -34,6 +34,8 @@ set netlist [setting NETLIST $views/$view_name.v]
 set spef [setting SPEF $views/$view_name.spef]
 set sdc [setting SDC build/constraints/1200/func.sdc]
 set kit_dir [setting KIT_DIR build/kit]
+set macro_kinds [setting MACRO_KINDS {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256}]
+set top [setting TOP glomma_cdp]
 set corners [setting CORNERS {slow typical fast}]
 
 # Read the block's ports from the netlist, one name per bit
@@ -262,11 +264,11 @@ if {$role eq "flat"} {
         }
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    foreach kind {fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256} {
+    foreach kind $macro_kinds {
         read_liberty $kit_dir/$kind.lib
     }
     read_verilog $netlist
-    link_design glomma_cdp
+    link_design $top
     read_spef $spef
     puts "view_timing_check: $corner flat block read"
 
@@ -314,14 +316,14 @@ while {[gets $in line] >= 0} {
 close $in
 set wrapper $work/wrapper_$corner.v
 set out [open $wrapper w]
-puts $out "module glomma_cdp_wrapper ([join $names {, }]);"
+puts $out "module ${top}_wrapper ([join $names {, }]);"
 puts $out [join $declarations \n]
-puts $out "  glomma_cdp u_block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
+puts $out "  $top u_block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
 puts $out "endmodule"
 close $out
 read_liberty $views/${view_name}_$corner.lib
 read_verilog $wrapper
-link_design glomma_cdp_wrapper
+link_design ${top}_wrapper
 
 # Clock and load as in the block's constraints, with the kit's 5% derates
 # on cells and nets that the chip applies to the view too
