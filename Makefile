@@ -103,7 +103,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk LAY
 	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks final-equivalence \
 	bump-map \
 	clock-report \
-	power-groups mutant-proofs rtl-proofs ci clean
+	power-groups mutant-proofs rtl-proofs ci clean release-2-2-netlist release-2-2-layouts tlb-lockstep
 
 include tools/equivalence.mk
 
@@ -386,22 +386,31 @@ signoff: constraints
 	$(MAKE) own-checks LEVEL=glomma_cdp_rect || status=1; \
 	exit $$status
 
-# Landing checks: the function checks at both grades side by side, the
-# flow through placement for both layouts, the placed netlist's
-# equivalence with the RTL, sign-off's early check and the floorplan
-# targets of both layouts, then the testbench on more seeds
+# Landing checks: the function checks of both grades and of the 2,048-entry
+# derivative side by side, the 64-set netlist against release 2.2's and the
+# derivative's TLB in lockstep with the flop-reading one, the flow through
+# placement for all three layouts, the placed netlists' equivalence with the
+# RTL, sign-off's early check and the floorplan targets of each layout, then
+# the testbench on more seeds
 ci: constraints
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(CONFIG_1200) --only lock,design,bench,coverage,mutants -j 7 \
+	signoff run $(CONFIG_1200) --only lock,design,bench,coverage,mutants -j 5 \
 		--out $(BUILD)/signoff/ci_function_1200 > $(BUILD)/signoff/ci_function_1200.log 2>&1 & fast=$$!; \
-	signoff run $(CONFIG_1060) --only lock,design,bench -j 7 \
+	signoff run $(CONFIG_1060) --only lock,design,bench -j 3 \
 		--out $(BUILD)/signoff/ci_function_1060 > $(BUILD)/signoff/ci_function_1060.log 2>&1 & slow=$$!; \
+	signoff run $(CONFIG_glomma_cdp_tlb2k) --only lock,design,bench,coverage,mutants -j 6 \
+		--out $(BUILD)/signoff/ci_function_tlb2k > $(BUILD)/signoff/ci_function_tlb2k.log 2>&1 & tlb2k=$$!; \
 	wait $$fast || status=1; \
 	wait $$slow || status=1; \
-	cat $(BUILD)/signoff/ci_function_1200.log $(BUILD)/signoff/ci_function_1060.log; \
+	wait $$tlb2k || status=1; \
+	cat $(BUILD)/signoff/ci_function_1200.log $(BUILD)/signoff/ci_function_1060.log \
+		$(BUILD)/signoff/ci_function_tlb2k.log; \
 	exit $$status
 	$(MAKE) synth
+	$(MAKE) synth LEVEL=glomma_cdp_tlb2k
+	$(MAKE) release-2-2-netlist
+	$(MAKE) tlb-lockstep
 	status=0; \
 	$(MAKE) place LEVEL=glomma_cdp_1200 > $(BUILD)/place_main.log 2>&1 & main=$$!; \
 	$(MAKE) place LEVEL=glomma_cdp_rect > $(BUILD)/place_rect.log 2>&1 & rect=$$!; \
@@ -409,15 +418,37 @@ ci: constraints
 	wait $$rect || status=1; \
 	tail -5 $(BUILD)/place_main.log $(BUILD)/place_rect.log; \
 	exit $$status
-	$(MAKE) place-checks LEVEL=glomma_cdp_1200
-	$(MAKE) place-checks LEVEL=glomma_cdp_rect
-	$(MAKE) equivalence
+	status=0; \
+	$(MAKE) place LEVEL=glomma_cdp_tlb2k > $(BUILD)/place_tlb2k.log 2>&1 & tlb2k=$$!; \
+	$(MAKE) place-checks LEVEL=glomma_cdp_1200 || status=1; \
+	$(MAKE) place-checks LEVEL=glomma_cdp_rect || status=1; \
+	$(MAKE) equivalence || status=1; \
+	wait $$tlb2k || status=1; \
+	tail -5 $(BUILD)/place_tlb2k.log; \
+	exit $$status
+	$(MAKE) place-checks LEVEL=glomma_cdp_tlb2k
+	$(MAKE) equivalence LEVEL=glomma_cdp_tlb2k EQUIV_NAME=eqcheck_tlb2k
 	signoff run $(CONFIG_1200) --early $(FLOW_RESULTS_main)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
 	signoff run $(CONFIG_glomma_cdp_rect) --early $(FLOW_RESULTS_rect)/3_place.def -j 8 \
 		--out $(BUILD)/signoff/ci_early_rect
+	signoff run $(CONFIG_glomma_cdp_tlb2k) --early $(FLOW_RESULTS_tlb2k)/3_place.def -j 8 \
+		--out $(BUILD)/signoff/ci_early_tlb2k
 	$(MAKE) check-floorplan LEVEL=glomma_cdp_1200
 	$(MAKE) check-floorplan LEVEL=glomma_cdp_rect
+	$(MAKE) check-floorplan LEVEL=glomma_cdp_tlb2k
 	$(MAKE) seeds
+
+# The 64-set netlist against release 2.2's, and after make final of both
+# layouts their routed DEFs, byte for byte
+release-2-2-netlist: $(SYNTH_DIR_main)/$(TOP_main).v
+	scripts/release_2_2_check.sh netlist $(SYNTH_DIR_main)/$(TOP_main).v
+release-2-2-layouts:
+	scripts/release_2_2_check.sh main $(FLOW_RESULTS_main)/6_final.def rect $(FLOW_RESULTS_rect)/6_final.def
+
+# The 256-set TLB in lockstep with the flop-reading TLB of the first
+# parameterized RTL, on random traffic and with planted faults
+tlb-lockstep:
+	tests/tlb_lockstep/run_lockstep.sh $(BUILD)/tlb_lockstep
 
 # Proofs that the two surviving mutants change no output
 mutant-proofs:
