@@ -1175,9 +1175,11 @@ in the cycle in which the macros read the same set:
        the invalid or pseudo-LRU way, the new valid bits and the touch
 
 A copy must not outlive the state that it copies. A flush command, a flush
-or a reset clears both copies' valid bits in the same cycle as the flops, so
-a lookup that reads the macros in the flush command's cycle misses in T2 as
-in 2.2. A hit whose pseudo-LRU touch lands at the edge where a copy of the
+or a reset clears the lookup copy's valid bits in the same cycle as the
+flops, so a lookup that reads the macros in the flush command's cycle misses
+in T2 as in 2.2. The refill copy needs no clear, because a flush or flush
+command in the response cycle cancels the refill in the miss queue, one in
+the write cycle abandons it, and a reset empties the write cycle. A hit whose pseudo-LRU touch lands at the edge where a copy of the
 same set is taken is forwarded into that copy, so two lookups that hit one
 set back to back, or a hit followed by a response for its set, see the
 first touch. A refill never writes at a copy's edge, because the macros are

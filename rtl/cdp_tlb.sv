@@ -454,7 +454,7 @@ module cdp_tlb
     // The 256-to-1 selects of the set state are registered beside the macro
     // reads: the lookup's set in T1 and the refill's set in the response
     // cycle, so that the compare and the refill's write cycle read flops. A
-    // flush command clears the copied valid bits with the flops, and a hit's
+    // flush command clears the lookup's valid bits with the flops, and a hit's
     // pseudo-LRU touch is forwarded into a copy of its set taken at the same
     // edge. A refill never writes at a copy's edge: the macros are busy for
     // a lookup, and responses are taken at most every other cycle.
@@ -482,10 +482,11 @@ module cdp_tlb
       end
     end
 
+    // A flush or flush command in the response cycle cancels the refill in
+    // the miss queue, and one in the write cycle abandons it, so this copy
+    // needs no clear.
     always_ff @(posedge clk) begin
-      if (valid_clear) begin
-        refill_valid_q <= '0;
-      end else if (response_valid) begin
+      if (response_valid) begin
         refill_valid_q <= way_valid_q[response_set];
       end
     end
