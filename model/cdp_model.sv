@@ -6,6 +6,9 @@ package cdp_model_pkg;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  // prefetch TLB sets, from the package as the RTL takes them
+  localparam int TLB_SET_BITS = $clog2(TLB_SETS);
+
   // core reset as seen by a control-port response
   localparam int RESET_OUT = 0;
   localparam int RESET_IN = 1;
@@ -304,7 +307,7 @@ package cdp_model_pkg;
 
     // prefetch TLB as seen from the ports
     longint tlb_installed [logic [35:0]];
-    int tlb_set_count [64];
+    int tlb_set_count [TLB_SETS];
     longint tlb_outstanding [logic [35:0]];
     bit tlb_cancelled [logic [35:0]];
     longint page_wanted [logic [35:0]];
@@ -427,7 +430,7 @@ package cdp_model_pkg;
     endfunction
 
     function bit tlb_has(logic [35:0] vpage);
-      return tlb_installed.exists(vpage) && tlb_set_count[vpage[5:0]] <= 8;
+      return tlb_installed.exists(vpage) && tlb_set_count[vpage[TLB_SET_BITS-1:0]] <= 8;
     endfunction
 
     function bit filter_holds(logic [33:0] pline, longint cycle, output bit unsure);
@@ -897,7 +900,7 @@ package cdp_model_pkg;
         count[EV_TLB_FAULT]++;
         return;
       end
-      if (!tlb_installed.exists(vpage)) tlb_set_count[vpage[5:0]]++;
+      if (!tlb_installed.exists(vpage)) tlb_set_count[vpage[TLB_SET_BITS-1:0]]++;
       tlb_installed[vpage] = cycle;
     endfunction
 
