@@ -77,6 +77,26 @@ package cdp_model_pkg;
     return {bank, pline[8:1]};
   endfunction
 
+  // way that the tree pseudo-LRU of a TLB set names for replacement
+  function automatic logic [2:0] plru_victim(logic [6:0] bits);
+    logic [2:0] way;
+    way[2] = bits[0];
+    way[1] = way[2] ? bits[2] : bits[1];
+    way[0] = bits[3 + {way[2], way[1]}];
+    return way;
+  endfunction
+
+  // the tree after a use of the way
+  function automatic logic [6:0] plru_touch(logic [6:0] bits, logic [2:0] way);
+    logic [6:0] next;
+    next = bits;
+    next[0] = ~way[2];
+    if (way[2]) next[2] = ~way[1];
+    else next[1] = ~way[1];
+    next[3 + {way[2], way[1]}] = ~way[0];
+    return next;
+  endfunction
+
   // register file
   class cdp_reg_model;
     logic [31:0] ctrl;
@@ -305,9 +325,11 @@ package cdp_model_pkg;
     longint last_request [logic [33:0]];
     filter_entry_t filter [512];
 
-    // prefetch TLB as seen from the ports
+    // prefetch TLB as seen from the ports, way by way, with the pseudo-LRU tree of each set
     longint tlb_installed [logic [35:0]];
-    int tlb_set_count [TLB_SETS];
+    logic [35:0] tlb_page [TLB_SETS][8];
+    bit tlb_valid [TLB_SETS][8];
+    logic [6:0] tlb_plru [TLB_SETS];
     longint tlb_outstanding [logic [35:0]];
     bit tlb_cancelled [logic [35:0]];
     longint page_wanted [logic [35:0]];
@@ -413,7 +435,8 @@ package cdp_model_pkg;
       foreach (filter[i]) filter[i].valid = 0;
       foreach (rpt[i]) rpt[i].valid = 0;
       tlb_installed.delete();
-      foreach (tlb_set_count[i]) tlb_set_count[i] = 0;
+      foreach (tlb_valid[set, way]) tlb_valid[set][way] = 0;
+      foreach (tlb_plru[set]) tlb_plru[set] = '0;
       tlb_outstanding.delete();
       tlb_cancelled.delete();
       demand_in_round = 0;
@@ -429,8 +452,48 @@ package cdp_model_pkg;
       fill_number[epoch] = 0;
     endfunction
 
+    function int tlb_set(logic [35:0] vpage);
+      return int'(vpage[TLB_SET_BITS-1:0]);
+    endfunction
+
+    // way that holds the page, or -1
+    function int tlb_way(logic [35:0] vpage);
+      int set;
+      set = tlb_set(vpage);
+      for (int way = 0; way < 8; way++) begin
+        if (tlb_valid[set][way] && tlb_page[set][way] == vpage) return way;
+      end
+      return -1;
+    endfunction
+
     function bit tlb_has(logic [35:0] vpage);
-      return tlb_installed.exists(vpage) && tlb_set_count[vpage[TLB_SET_BITS-1:0]] <= 8;
+      return tlb_way(vpage) >= 0;
+    endfunction
+
+    // way that a refill of the page writes: its own, else the lowest invalid, else the pseudo-LRU's
+    function int tlb_refill_way(logic [35:0] vpage);
+      int set;
+      set = tlb_set(vpage);
+      if (tlb_has(vpage)) return tlb_way(vpage);
+      for (int way = 0; way < 8; way++) begin
+        if (!tlb_valid[set][way]) return way;
+      end
+      return plru_victim(tlb_plru[set]);
+    endfunction
+
+    // page that a refill of vpage would evict; 0 when it evicts none
+    function bit tlb_victim(logic [35:0] vpage, output logic [35:0] victim);
+      int set;
+      int way;
+      set = tlb_set(vpage);
+      way = tlb_refill_way(vpage);
+      victim = tlb_page[set][way];
+      return tlb_valid[set][way] && victim != vpage;
+    endfunction
+
+    // a hit points the set's tree away from its way
+    function void tlb_touch(logic [35:0] vpage);
+      if (tlb_has(vpage)) tlb_plru[tlb_set(vpage)] = plru_touch(tlb_plru[tlb_set(vpage)], 3'(tlb_way(vpage)));
     endfunction
 
     function bit filter_holds(logic [33:0] pline, longint cycle, output bit unsure);
@@ -695,6 +758,7 @@ package cdp_model_pkg;
             end else begin
               bit unsure;
               count[EV_TLB_HIT]++;
+              tlb_touch(word[47:12]);
               if (filter_holds({pages.lookup(word[47:12]), word[11:6]}, cycle, unsure) ||
                   !candidate.eval_only && candidate.expected_drop &&
                   !inflight.exists({pages.lookup(word[47:12]), word[11:6]})) begin
@@ -900,13 +964,24 @@ package cdp_model_pkg;
         count[EV_TLB_FAULT]++;
         return;
       end
-      if (!tlb_installed.exists(vpage)) tlb_set_count[vpage[TLB_SET_BITS-1:0]]++;
+      begin
+        int set;
+        int way;
+        logic [35:0] victim;
+        set = tlb_set(vpage);
+        way = tlb_refill_way(vpage);
+        if (tlb_victim(vpage, victim)) tlb_installed.delete(victim);
+        tlb_page[set][way] = vpage;
+        tlb_valid[set][way] = 1;
+        tlb_plru[set] = plru_touch(tlb_plru[set], 3'(way));
+      end
       tlb_installed[vpage] = cycle;
     endfunction
 
+    // a flush command clears the valid bits and keeps the pseudo-LRU
     function void tlb_flush(longint cycle);
       tlb_installed.delete();
-      foreach (tlb_set_count[i]) tlb_set_count[i] = 0;
+      foreach (tlb_valid[set, way]) tlb_valid[set][way] = 0;
       foreach (tlb_outstanding[page]) tlb_cancelled[page] = 1;
     endfunction
 
