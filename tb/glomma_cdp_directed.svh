@@ -425,3 +425,261 @@
     check_missing();
     check_counters(EXACT_BASE | (1 << EV_RPT_HIT) | (1 << EV_EVAL_ONLY), counters);
   endtask
+
+  //--------------------------------------------------------------------------
+
+`ifdef CDP_TLB_SETS_256
+
+  // pool page NUMBER of a TLB set; the pool starts at set 0
+  function automatic int set_page(int set, int number);
+    return number * TLB_SETS + set;
+  endfunction
+
+  function automatic logic [35:0] pool_page(int page);
+    return POOL_PAGE + 36'(page);
+  endfunction
+
+  // a new line for each probe, so that no probe meets the issued-line filter
+  int probe_next = 0;
+
+  function automatic logic [41:0] probe_line(int page);
+    probe_next++;
+    return page_line(page, probe_next % 62);
+  endfunction
+
+  // bring the pages into the TLB through misses, four a round as the miss queue takes them
+  task automatic warm_list(int members [$]);
+    int attempts;
+    attempts = 0;
+    while (attempts < 100) begin
+      int missing [$];
+      foreach (members[i]) begin
+        if (!model.tlb_has(pool_page(members[i]))) missing.push_back(members[i]);
+      end
+      if (missing.size() == 0) break;
+      for (int i = 0; i < missing.size() && i < 4; i += 2) begin
+        if (i + 1 < missing.size()) send_pair(probe_line(missing[i]), 0, probe_line(missing[i + 1]), 5, 8'hd1);
+        else send_one(probe_line(missing[i]), 0, 8'hd1);
+      end
+      drain(8);
+      attempts++;
+    end
+    if (attempts == 100) fail("TLB warm-up of a page list did not finish");
+  endtask
+
+  // One lookup of the page: it must miss exactly when the model's TLB does not hold it
+  task automatic probe(int page, string what);
+    int requests;
+    bit held;
+    held = model.tlb_has(pool_page(page));
+    requests = tlb_requested.size();
+    send_one(probe_line(page), 0, 8'hd2);
+    drain(12);
+    if (held && tlb_requested.size() != requests) begin
+      fail($sformatf("%s: page %h missed, the model holds it", what, pool_page(page)));
+    end
+    if (!held && (tlb_requested.size() != requests + 1 || tlb_requested[requests] != pool_page(page))) begin
+      fail($sformatf("%s: page %h hit, the model's TLB does not hold it", what, pool_page(page)));
+    end
+  endtask
+
+  // Refill a new page into a full set. Only the page that the model's replacement names may be
+  // gone: the others still hit, then the victim misses.
+  task automatic expect_eviction(int members [$], int new_page, string what);
+    logic [35:0] victim;
+    int victim_page;
+    if (!model.tlb_victim(pool_page(new_page), victim)) fail($sformatf("bench: %s evicts nothing", what));
+    victim_page = int'(victim - POOL_PAGE);
+    note($sformatf("%s: page %h into set %0d, the model evicts page %h from way %0d", what, pool_page(new_page),
+                   model.tlb_set(pool_page(new_page)), victim, model.tlb_way(victim)));
+    probe(new_page, what);
+    foreach (members[i]) begin
+      if (members[i] != victim_page) probe(members[i], $sformatf("%s, a page kept", what));
+    end
+    probe(victim_page, $sformatf("%s, the evicted page", what));
+  endtask
+
+  // Every set holds a page when a flush command comes, and afterwards every lookup misses. The
+  // responses are held, so no refill comes between the lookups.
+  task automatic tlb_flush_all_sets();
+    int members [$];
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    longint prefetches_before;
+    note("a page in every set, then a flush command");
+    for (int set = 0; set < TLB_SETS; set++) members.push_back(set_page(set, 1));
+    warm_list(members);
+    write_reg(REG_COMMAND, 32'h2);
+    wait_cycles(8);
+    model.tlb_flush(cycle);
+    read_counter(EV_TLB_HIT, hits_before);
+    read_counter(EV_TLB_MISS, misses_before);
+    prefetches_before = prefetches_seen;
+    tlb_hold = 1;
+    for (int set = 0; set < TLB_SETS; set += 2) send_pair(probe_line(members[set]), 2, probe_line(members[set + 1]), 6, 8'hd3);
+    space_roots(TLB_SETS / 2, 2);
+    wait_cycles(TLB_SETS + 60);
+    read_counter(EV_TLB_HIT, hits_after);
+    read_counter(EV_TLB_MISS, misses_after);
+    note($sformatf("%0d hits and %0d misses after the flush", hits_after - hits_before, misses_after - misses_before));
+    if (hits_after != hits_before || misses_after - misses_before != TLB_SETS) begin
+      fail($sformatf("%0d hits and %0d misses over the %0d sets after a flush, expected 0 and %0d",
+                     hits_after - hits_before, misses_after - misses_before, TLB_SETS, TLB_SETS));
+    end
+    if (prefetches_seen != prefetches_before) fail("prefetch after a flush of every set");
+
+    // empty the TLB again once the four held requests have refilled
+    tlb_hold = 0;
+    drain(40);
+    write_reg(REG_COMMAND, 32'h2);
+    wait_cycles(8);
+    model.tlb_flush(cycle);
+  endtask
+
+  // Two hits to one full set at consecutive edges. The ways are chosen in both halves of the
+  // tree so that the victim differs unless the second hit's update starts from the first's.
+  task automatic tlb_back_to_back(int members [$], int new_page);
+    int set;
+    logic [6:0] tree;
+    int first;
+    int second;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    set = model.tlb_set(pool_page(new_page));
+    tree = model.tlb_plru[set];
+    first = -1;
+    for (int a = 0; a < 8 && first < 0; a++) begin
+      for (int b = 0; b < 8 && first < 0; b++) begin
+        logic [2:0] both;
+        both = plru_victim(plru_touch(plru_touch(tree, 3'(a)), 3'(b)));
+        if (a / 4 != b / 4 && both != plru_victim(tree) && both != plru_victim(plru_touch(tree, 3'(a))) &&
+            both != plru_victim(plru_touch(tree, 3'(b)))) begin
+          first = a;
+          second = b;
+        end
+      end
+    end
+    if (first < 0) fail("bench: no pair of ways tells the back-to-back hits apart");
+    note($sformatf("hits to ways %0d and %0d of set %0d at consecutive edges", first, second, set));
+    read_counter(EV_TLB_HIT, hits_before);
+    send_one(probe_line(int'(model.tlb_page[set][first] - POOL_PAGE)), 0, 8'hd4);
+    send_one(probe_line(int'(model.tlb_page[set][second] - POOL_PAGE)), 0, 8'hd4);
+    demand_fills[0].due = cycle + 2;
+    demand_fills[1].due = cycle + 3;
+    drain(12);
+    read_counter(EV_TLB_HIT, hits_after);
+    if (hits_after - hits_before != 2) fail($sformatf("%0d of the back-to-back lookups hit", hits_after - hits_before));
+    expect_eviction(members, new_page, "refill after back-to-back hits");
+  endtask
+
+  // edges from a root's fill to its candidate's TLB read, and from the acceptance of a command
+  // write to the edge at which the command acts
+  localparam int FILL_TO_LOOKUP = 4;
+  localparam int WRITE_TO_COMMAND = 4;
+
+  // Roots at consecutive edges, one pointer each, read the TLB at every edge around a flush
+  // command. A lookup two edges or more before the flush hits, the one whose compare meets the
+  // command is dropped, and every later one misses, the one in the command's own cycle first. The
+  // pages move to new frames at the flush, so a prefetch from a flushed translation shows.
+  task automatic tlb_flush_at_lookup();
+    int members [$];
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    longint first_fill;
+    longint flush_edge;
+    int hits_expected;
+    int misses_expected;
+    int at_flush;
+    int requests;
+    note("lookups at every edge around a flush command");
+    for (int i = 0; i < 24; i++) members.push_back(set_page(64 + 5 * i, 3));
+    warm_list(members);
+    read_counter(EV_TLB_HIT, hits_before);
+    read_counter(EV_TLB_MISS, misses_before);
+    requests = tlb_requested.size();
+
+    // hold the prefetch fills, which would come ahead of the roots
+    l2_hold = 1;
+    foreach (members[i]) send_one(probe_line(members[i]), 0, 8'hd5);
+    first_fill = cycle + 2;
+    foreach (demand_fills[i]) demand_fills[i].due = first_fill + i;
+    wait_cycles(6);
+    write_reg(REG_COMMAND, 32'h2);
+    flush_edge = last_write_accept + WRITE_TO_COMMAND;
+    while (cycle < flush_edge + 1) @(posedge clk);
+    model.tlb_flush(cycle);
+    model.kill_candidates();
+    foreach (members[i]) pages.remap(pool_page(members[i]), cycle);
+    wait_cycles(60);
+    l2_hold = 0;
+    drain(60);
+
+    // count the outcomes from the edges
+    hits_expected = 0;
+    misses_expected = 0;
+    at_flush = -1;
+    foreach (members[i]) begin
+      longint lookup_edge;
+      lookup_edge = first_fill + i + FILL_TO_LOOKUP;
+      if (lookup_edge < flush_edge - 1) hits_expected++;
+      if (lookup_edge >= flush_edge) misses_expected++;
+      if (lookup_edge == flush_edge) at_flush = i;
+    end
+    if (at_flush < 0 || hits_expected == 0) fail("bench: no lookup in the cycle of the flush command");
+    read_counter(EV_TLB_HIT, hits_after);
+    read_counter(EV_TLB_MISS, misses_after);
+    note($sformatf("flush at edge %0d: %0d hits and %0d misses, the first miss page %h", flush_edge,
+                   hits_after - hits_before, misses_after - misses_before,
+                   (tlb_requested.size() > requests) ? tlb_requested[requests] : 36'h0));
+    if (hits_after - hits_before != hits_expected || misses_after - misses_before != misses_expected) begin
+      fail($sformatf("%0d hits and %0d misses around a flush command, expected %0d and %0d", hits_after - hits_before,
+                     misses_after - misses_before, hits_expected, misses_expected));
+    end
+    if (at_flush >= 0 && (tlb_requested.size() <= requests || tlb_requested[requests] != pool_page(members[at_flush]))) begin
+      fail($sformatf("lookup of page %h in the cycle of the flush command did not miss first",
+                     pool_page(members[at_flush])));
+    end
+  endtask
+
+  task automatic test_tlb_sets();
+    logic [31:0] counters [NUM_EVENTS];
+    int full [$];
+    watchdog_cycles = 20000;
+    model.strict = 1;
+    counter_sums_hold = 0;
+    tlb_latency_min = 6;
+    tlb_latency_max = 6;
+    startup(16'd64, KEEP_ALL);
+
+    // every set, then a flush of all of them
+    tlb_flush_all_sets();
+
+    // set 255: eight pages, a fault that evicts nothing, then a ninth page
+    note("eight pages in set 255 and a faulting ninth");
+    for (int i = 0; i < 8; i++) full.push_back(set_page(TLB_SETS - 1, 2 + i));
+    warm_list(full);
+    pages.set_fault(pool_page(set_page(TLB_SETS - 1, 10)), 1);
+    probe(set_page(TLB_SETS - 1, 10), "faulting page in a full set");
+    probe(set_page(TLB_SETS - 1, 10), "faulting page again");
+    probe(full[1], "page of the full set");
+    probe(full[5], "page of the full set");
+    expect_eviction(full, set_page(TLB_SETS - 1, 11), "ninth page in set 255");
+
+    // set 0: back-to-back hits, then a refill whose victim shows both updates
+    full.delete();
+    for (int i = 0; i < 8; i++) full.push_back(set_page(0, 2 + i));
+    warm_list(full);
+    tlb_back_to_back(full, set_page(0, 11));
+    check_counters(EXACT_TRACKER, counters);
+
+    // the flush meets lookups that the model counted as hits
+    tlb_flush_at_lookup();
+    check_missing();
+    check_counters(EXACT_BASE, counters);
+  endtask
+
+`endif

@@ -231,6 +231,7 @@ module glomma_cdp_tb;
   bit tlb_waiting = 0;
   logic [35:0] tlb_waiting_vpage;
   longint tlb_requests_seen = 0;
+  logic [35:0] tlb_requested[$];
   longint tlb_resp_taken_edge = -1;
 
   //--------------------------------------------------------------------------
@@ -792,6 +793,7 @@ module glomma_cdp_tb;
     if (outputs_judged && tlb_req_valid === 1'b1 && ready) begin
       tlb_response_t response;
       tlb_requests_seen++;
+      tlb_requested.push_back(tlb_req_vpage);
       if (verbose) note($sformatf("TLB request %h", tlb_req_vpage));
       model.tlb_request(next_edge, tlb_req_vpage);
       response.vpage = tlb_req_vpage;

@@ -1277,12 +1277,21 @@
     cases[2] = '{MACRO_SCORE, fakeram7_fault::COUPLING, 16, 255, 31, 1'b0};
     cases[3] = '{MACRO_QUEUE0, fakeram7_fault::STUCK, 127, 0, 63, 1'b0};
     cases[4] = '{MACRO_QUEUE1, fakeram7_fault::ADDRESS, 5, 100, 0, 1'b0};
+`ifdef CDP_TLB_SETS_256
+    cases[5] = '{MACRO_TLB0, fakeram7_fault::COUPLING, 200, 70, 255, 1'b0};
+    cases[6] = '{MACRO_TLB1, fakeram7_fault::STUCK, 131, 0, 128, 1'b1};
+`else
     cases[5] = '{MACRO_TLB0, fakeram7_fault::COUPLING, 63, 0, 255, 1'b0};
     cases[6] = '{MACRO_TLB1, fakeram7_fault::STUCK, 31, 0, 128, 1'b1};
+`endif
     cases[7] = '{MACRO_FILTER0, fakeram7_fault::ADDRESS, 255, 0, 0, 1'b0};
     cases[8] = '{MACRO_FILTER1, fakeram7_fault::COUPLING, 1, 2, 33, 1'b0};
     cases[9] = '{MACRO_QUEUE0, fakeram7_fault::COUPLING, 64, 63, 7, 1'b0};
+`ifdef CDP_TLB_SETS_256
+    cases[10] = '{MACRO_TLB1, fakeram7_fault::ADDRESS, 64, 255, 0, 1'b0};
+`else
     cases[10] = '{MACRO_TLB1, fakeram7_fault::ADDRESS, 0, 63, 0, 1'b0};
+`endif
     cases[11] = '{MACRO_FILTER0, fakeram7_fault::STUCK, 200, 0, 32, 1'b0};
 
     // Every failed test stops the scanner until the next start. Some cases add a check of the
@@ -1676,6 +1685,10 @@
         test_inflight_sweep();
         next_test("tlb");
         test_tlb();
+`ifdef CDP_TLB_SETS_256
+        next_test("tlb_sets");
+        test_tlb_sets();
+`endif
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
