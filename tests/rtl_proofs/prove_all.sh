@@ -53,7 +53,7 @@ expect 0 tlb "$here/load_groups.sh" tlb
 
 # Load a refill into the group of the wrong sets
 plant tlb_bad rtl/cdp_tlb.sv \
-  "s/refill_set\[5:3\] == 3'(g)/refill_set[4:2] == 3'(g)/" \
+  "s/refill_set\[SET_BITS-1:3\] == (SET_BITS-3)'(g)/refill_set[SET_BITS-2:2] == (SET_BITS-3)'(g)/" \
   "$here/load_groups.sh" tlb
 
 # Set way 7 valid in every set of a refilled group. Sign-off's mutant 6 of
@@ -61,6 +61,14 @@ plant tlb_bad rtl/cdp_tlb.sv \
 plant tlb_way7 rtl/cdp_tlb.sv \
   "s/((refill_set\[2:0\] == 3'(i)) ? victim_bit : '0)/(((refill_set[2:0] == 3'(i)) ? victim_bit : '0) | 8'h80)/" \
   "$here/load_groups.sh" tlb
+
+# Prove the TLB at 64 sets equal to release 2.2's
+expect 0 tlb_2_2 "$here/load_groups.sh" -r 46ada77 tlb
+
+# Touch the pseudo-LRU of the refill's set on a hit
+plant tlb_2_2_bad rtl/cdp_tlb.sv \
+  "s/assign touch_plru = plru_q\[t2_set\];/assign touch_plru = plru_q[refill_set];/" \
+  "$here/load_groups.sh" -r 46ada77 tlb
 
 # Prove the score table's stale rows in groups of 32
 expect 0 score_table "$here/load_groups.sh" score_table
