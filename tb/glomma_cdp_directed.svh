@@ -574,6 +574,52 @@
     expect_eviction(members, new_page, "refill after back-to-back hits");
   endtask
 
+  // A hit updates the pseudo-LRU of a full set in the cycle in which a response for that set is
+  // taken, and the refill that follows must choose its victim from the updated tree. The way hit
+  // is one whose update moves the victim.
+  task automatic tlb_touch_at_response(int members [$], int new_page);
+    int set;
+    logic [6:0] tree;
+    int touched;
+    int requests;
+    longint response_edge;
+    logic [35:0] victim;
+    set = model.tlb_set(pool_page(new_page));
+    tree = model.tlb_plru[set];
+    touched = -1;
+    for (int way = 0; way < 8 && touched < 0; way++) begin
+      if (plru_victim(plru_touch(tree, 3'(way))) != plru_victim(tree)) touched = way;
+    end
+    note($sformatf("hit to way %0d of set %0d as a response for the set is taken", touched, set));
+
+    // hold the response to the miss of the new page
+    tlb_hold = 1;
+    requests = tlb_requested.size();
+    send_one(probe_line(new_page), 0, 8'hd6);
+    while (tlb_requested.size() == requests) @(posedge clk);
+    wait_cycles(4);
+
+    // the hit's lookup reads the macros at the edge that takes the response
+    response_edge = cycle + 12;
+    tlb_responses[0].due = response_edge;
+    send_one(probe_line(int'(model.tlb_page[set][touched] - POOL_PAGE)), 0, 8'hd6);
+    demand_fills[0].due = response_edge - FILL_TO_LOOKUP;
+    tlb_hold = 0;
+    drain(12);
+
+    // the page that the model's refill evicted misses, the others hit
+    if (!model.tlb_has(pool_page(new_page))) fail("bench: the held response installed nothing");
+    victim = '0;
+    foreach (members[i]) begin
+      if (!model.tlb_has(pool_page(members[i]))) victim = pool_page(members[i]);
+    end
+    note($sformatf("the model's refill evicted page %h", victim));
+    foreach (members[i]) begin
+      if (pool_page(members[i]) != victim) probe(members[i], "refill after a hit in its response cycle, a page kept");
+    end
+    probe(int'(victim - POOL_PAGE), "refill after a hit in its response cycle, the evicted page");
+  endtask
+
   // edges from a root's fill to its candidate's TLB read, and from the acceptance of a command
   // write to the edge at which the command acts
   localparam int FILL_TO_LOOKUP = 4;
@@ -674,6 +720,12 @@
     for (int i = 0; i < 8; i++) full.push_back(set_page(0, 2 + i));
     warm_list(full);
     tlb_back_to_back(full, set_page(0, 11));
+
+    // set 128: a hit in the cycle of a response to its set
+    full.delete();
+    for (int i = 0; i < 8; i++) full.push_back(set_page(TLB_SETS / 2, 2 + i));
+    warm_list(full);
+    tlb_touch_at_response(full, set_page(TLB_SETS / 2, 11));
     check_counters(EXACT_TRACKER, counters);
 
     // the flush meets lookups that the model counted as hits
