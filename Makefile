@@ -103,7 +103,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk LAY
 	ir-maps views view-check sdc-check early signoff check-floorplan place-checks own-checks final-equivalence \
 	bump-map \
 	clock-report \
-	power-groups mutant-proofs rtl-proofs ci clean release-2-2-netlist release-2-2-layouts tlb-lockstep
+	power-groups mutant-proofs rtl-proofs ci clean release-2-2-netlist release-2-2-layouts tlb-lockstep \
+	bench-equal
 
 include tools/equivalence.mk
 
@@ -444,6 +445,13 @@ release-2-2-netlist: $(SYNTH_DIR_main)/$(TOP_main).v
 	scripts/release_2_2_check.sh netlist $(SYNTH_DIR_main)/$(TOP_main).v
 release-2-2-layouts:
 	scripts/release_2_2_check.sh main $(FLOW_RESULTS_main)/6_final.def rect $(FLOW_RESULTS_rect)/6_final.def
+
+# The 12 testbench runs at 64 sets, at release 2.2 and now: closing line,
+# counters and FIGURE lines of each, against the committed record
+# (BENCH_EQUAL=record writes it anew)
+BENCH_EQUAL ?= check
+bench-equal:
+	python3 tests/bench_equal/bench_equal.py $(BENCH_EQUAL) --work $(BUILD)/bench_equal
 
 # The 256-set TLB in lockstep with the flop-reading TLB of the first
 # parameterized RTL, on random traffic and with planted faults
