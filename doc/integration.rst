@@ -8,7 +8,9 @@ timing. The layout serves two speed grades, with the core clock at 1.2 GHz
 (833 ps) or at 1.06 GHz (943 ps). Both grades take the same place in the
 chip: outline, pins, bumps and port budgets are the same. A second
 processor with rectangular slots takes a derivative of the same block laid
-out in a rectangle (see The rectangular derivative). These notes give what
+out in a rectangle (see The rectangular derivative), and its big-memory
+version a derivative with a 2,048-entry TLB (see The 2,048-entry
+derivative). These notes give what
 you need to place, connect, clock, power, program and test the copies. The ports and registers are specified in the
 interface specification, and the block's design in the specification.
 
@@ -644,6 +646,82 @@ Liberty libraries named ``glomma_cdp_rect_slow``, ``_typical`` and
 ``_fast``, and its LEF abstract gives ``SIZE 208.17 BY 139.32`` where the
 L's gives ``SIZE 200.34 BY 200.34``. A chip that needs both layouts must
 rename one of them in its own copies.
+
+
+The 2,048-entry derivative
+==========================
+
+A big-memory version of the second processor takes the derivative
+``glomma_cdp_tlb2k``, whose TLB holds 2,048 translations (see the
+specification, 2,048-entry TLB derivative). Its ports, port budgets,
+clocks, modes, programming, resets and scan are those of the rectangle,
+at the 1.2 GHz grade only. Its netlist, views and cell are named
+``glomma_cdp_tlb2k``, so a chip's libraries can hold it beside either
+512-entry layout, and a slot for one cannot take the other.
+
+The derivative is not released yet. Its figures below are those of its
+first full pass (run 018); its outline is fixed at its RTL freeze, and its
+timing views and port windows come with its release.
+
+The die is a rectangle of 239.22 x 159.30 um (38,107.7 um2), with the core
+1.08 um inside it, taller and wider than the rectangle's because of the two
+256x256 macros. Put the L2's miss-handling block north of the slot, over its
+east half, as for the rectangle. Place every copy in R0. The block uses M1
+to M7 for signals and M8 and M9 for its power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 28 28 8
+
+   * - Edge
+     - Layer
+     - Position (um)
+     - Ports
+     - Pins
+   * - West, x = 0
+     - M4
+     - y = 5.1 to 154.2
+     - ``fill_*``
+     - 597
+   * - North, y = 159.30
+     - M5
+     - x = 124.0 to 153.2
+     - ``dmd_*``
+     - 35
+   * - North, y = 159.30
+     - M5
+     - x = 158.0 to 187.2
+     - ``pf_*``
+     - 36
+   * - South, y = 0
+     - M5
+     - x = 5.3 to 26.3
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+   * - South, y = 0
+     - M5
+     - x = 49.4 to 63.3
+     - ``tlb_req_*``, ``tlb_resp_*``
+     - 105
+   * - South, y = 0
+     - M5
+     - x = 119.6 to 123.1
+     - ``clk`` at 119.6, then ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``
+     - 4
+   * - South, y = 0
+     - M5
+     - x = 194.6 to 234.0
+     - ``axi_*``
+     - 106
+
+The bump map is the checkerboard of the 50 um grid over the outline: a
+bump at each local point (25 + 50i, 25 + 50j) um for i = 0 to 4 and j = 0
+to 2, VDD when i + j is even. That gives 15 bumps, 8 VDD and 7 VSS, one VDD
+more than VSS because the columns are odd. The flow stops unless the map
+holds these counts.
+
+For IR analysis each 256x256 counts at 2.84 mW at 833 ps, and the nine
+macros at 14.78 mW.
 
 
 Release 2.2
