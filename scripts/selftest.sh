@@ -32,6 +32,8 @@ expect_failure check_floorplan_tlb2k "TLB channel is 24.00 um" \
     openroad -exit -no_init scripts/check_floorplan.tcl
 expect_failure four_state "unknown control output" \
     scripts/four_state.sh tests/cases/four_state/cdp_reset_sync.sv
+expect_failure four_state_netlist "no synthesized netlist" \
+    env FOUR_STATE_NETLIST=tests/cases/missing.v scripts/four_state.sh
 expect_failure scan_shift "chains hold 31 flops" \
     scripts/scan_shift.sh tests/cases/scan_broken.v
 expect_failure slvt_share "are SLVT, above" \
@@ -46,6 +48,12 @@ expect_failure virus_power "above the virus run" \
     env DESIGN_JSON=tests/cases/virus_power_runs.json scripts/virus_power.sh
 expect_failure equivalence "equivalence: FAIL" \
     make equivalence EQUIV_EDIT=tests/cases/equivalence_inverter.sed
+
+# Price the rectangle's macros from the TLB derivative's limits, which give
+# no figure for the 64x256
+expect_failure power_groups "gives no power for macro" \
+    env SIGNOFF_DIR=build/signoff/glomma_cdp_rect LIMITS=signoff/glomma_cdp_tlb2k.limits.toml \
+    openroad -threads 4 -exit -no_init scripts/power_groups.tcl
 
 # Give the rectangle an outline that holds 8 bumps in place of its 12
 expect_failure bumps "the layout's settings ask for 12" \
