@@ -1187,6 +1187,54 @@ busy for a lookup in the refill's write cycle and responses are taken at
 most every other cycle, so no refill is forwarded. No path of the TLB has a
 multicycle exception.
 
+Floorplan
+---------
+
+The derivative follows the rectangle's data flow in its own outline (layout
+``tlb2k``, settings ``flow/layout_tlb2k.mk``): the scanner's band along the
+west edge, the candidate queue south-west, the TLB's two 256x256 on the
+south edge with their pin edges facing a 40 um channel for the way compare
+and the set selects, the recent-prefetch and score tables along the north
+edge west of the demand pins, the tracker and its filter banks under the
+north edge's east half, and control, BIST and counters in the south-east.
+The TLB macros are 84 um tall, more than half the block's height, so the
+routes between the candidate queue and the tracker run either side of
+them. The pins stand on the rectangle's edges, nothing on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - Instance
+     - Place (lower left, um)
+     - Orient.
+     - Pin edge faces
+   * - u_slot_filter/u_score, u_rpt1, u_rpt0
+     - North edge at x = 53.45, 75.81 and 98.17
+     - MY
+     - East, slot filter logic
+   * - u_cand_queue/u_bank0, u_bank1
+     - (29.64, 1.10) and (29.64, 28.70), 20 um west of the TLB
+     - R0
+     - West, the scanner's band
+   * - u_tlb/u_ways_low, u_ways_high
+     - (66.36, 1.10) and (139.61, 1.10), a 40 um channel at x = W/2
+     - MY, R0
+     - The way compare in the channel
+   * - u_tracker/u_issue_filter/u_bank0, u_bank1
+     - North edge at x = 206.28 and 229.21
+     - R0
+     - West, the tracker
+
+The TLB channel's cell density is capped at 55% as in the rectangle. The
+bump map is the checkerboard of the 50 um grid over the outline, five
+columns and three rows, 8 VDD and 7 VSS bumps, and the flow stops unless the
+map holds those counts. The hot spot is the tracker loop under the north
+edge at x = 155.6 um, with the extra M7 straps 30 um either side of it and
+the tree's buffers kept 12 um clear. The spare grid is 35 um from (12, 12) um
+with the hot spot, the TLB channel and the gap between the candidate queue
+and the TLB kept free, which gives 21 clusters.
+
 Targets
 -------
 
