@@ -1141,10 +1141,19 @@ Organization
 
 A way keeps the layout of the table in the memories section. The 28-bit tag
 stands in bits 60:33 of the 30-bit tag field, and bits 62:61 are written as
-zero and compared as zero. The valid bits are loaded in 32 groups of eight
-sets (64 bits), each group on one load enable, and the pseudo-LRU of each set
-on its own, so synthesis gates each group's clock as in 2.2. A flush command
-still clears every valid bit in one cycle, which loads all 32 groups.
+zero and compared as zero. The valid bits and the pseudo-LRU of each set load
+under an enable of their own, so synthesis gates the clock of each set's 8
+and 7 flops (512 gates). A refill loads its set's valid bits from the refill
+copy below with the new way's bit added. A flush command still clears every
+valid bit in one cycle.
+
+The memory test and the start-up clear hold the flush for many cycles, in
+which no hit or refill can change the set state. At 256 sets the valid bits
+and pseudo-LRU are therefore cleared in the first cycle of a held flush only,
+and their clocks stay gated for the rest of it. In 2.2's netlist, which the
+64-set RTL keeps, the valid bits load their own value when not refilled, so
+synthesis finds no enable to gate them on and clocks all 512 in every
+cycle.
 
 Replacement (the way that holds the page, else the lowest invalid way, else
 the pseudo-LRU), the two-cycle refill, the miss queue of four, the order of
@@ -1264,9 +1273,9 @@ is meant.
        58%, 53% aimed at
 
 Each power group is compared with the rectangle's. A flush held by the
-memory test or the start-up clear loads every valid bit, so four times as
-many flops are clocked in those cycles as in 2.2, and the virus run's lead
-over ``+test=bist`` is watched at every step.
+memory test or the start-up clear would load every valid bit and pseudo-LRU
+in each of its cycles, four times as many flops as in 2.2, so the virus
+run's lead over ``+test=bist`` is watched at every step.
 
 
 Sizes and margins

@@ -407,14 +407,15 @@ module cdp_tlb
     .bist_fail(bist_fail[1])
   );
 
-  // valid bits, cleared at once by a TLB flush. Eight sets share one load
-  // enable, so that synthesis gates the clock of each group of 64 bits on
-  // it; the bits of a group that a refill does not set load their own value.
+  // valid bits, cleared at once by a TLB flush. At 64 sets eight sets share
+  // one load enable, and the bits of a group that a refill does not set load
+  // their own value.
+  logic state_flush;
   logic valid_clear;
   logic [SETS/8-1:0] valid_load;
   logic [WAYS-1:0] victim_bit;
 
-  assign valid_clear = !rst_n || flush || flush_cmd;
+  assign valid_clear = !rst_n || state_flush || flush_cmd;
   assign victim_bit = WAYS'(1) << victim_way;
 
   always_comb begin
@@ -423,20 +424,9 @@ module cdp_tlb
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < SETS / 8; g++) begin
-      if (valid_load[g]) begin
-        for (int i = 0; i < 8; i++) begin
-          way_valid_q[8*g+i] <= valid_clear ? '0
-              : way_valid_q[8*g+i] | ((refill_set[2:0] == 3'(i)) ? victim_bit : '0);
-        end
-      end
-    end
-  end
-
   // pseudo-LRU, touched by a hit or a refill (never in one cycle)
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || state_flush) begin
       for (int s = 0; s < SETS; s++) begin
         plru_q[s] <= '0;
       end
@@ -501,7 +491,42 @@ module cdp_tlb
     assign refill_invalid = ~refill_valid_q;
     assign refill_plru = refill_plru_q;
     assign touch_plru = lookup_plru_q;
+    // The memory test and the start-up clear hold the flush for many cycles,
+    // in which no hit or refill can change the set state. Clearing it in the
+    // first cycle alone keeps the 3,840 flops' clocks gated for the rest.
+    logic flush_held_q;
+
+    always_ff @(posedge clk) begin
+      flush_held_q <= flush;
+    end
+
+    assign state_flush = flush & ~flush_held_q;
+
+    // A refill loads its set's valid bits from the refill copy, so that each
+    // set has an enable of its own and synthesis gates its eight flops. Bits
+    // that load their own value give synthesis no enable to gate on.
+    always_ff @(posedge clk) begin
+      if (valid_clear) begin
+        for (int s = 0; s < SETS; s++) begin
+          way_valid_q[s] <= '0;
+        end
+      end else if (refill_commit) begin
+        way_valid_q[refill_set] <= refill_valid_q | victim_bit;
+      end
+    end
   end else begin : g_set_flops
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < SETS / 8; g++) begin
+        if (valid_load[g]) begin
+          for (int i = 0; i < 8; i++) begin
+            way_valid_q[8*g+i] <= valid_clear ? '0
+                : way_valid_q[8*g+i] | ((refill_set[2:0] == 3'(i)) ? victim_bit : '0);
+          end
+        end
+      end
+    end
+
+    assign state_flush = flush;
     assign compare_valid = way_valid_q[compare_set];
     assign refill_invalid = ~way_valid_q[refill_set];
     assign refill_plru = plru_q[refill_set];
