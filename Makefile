@@ -436,7 +436,7 @@ ci: constraints
 	tail -5 $(BUILD)/place_tlb2k.log; \
 	exit $$status
 	$(MAKE) place-checks LEVEL=glomma_cdp_tlb2k
-	$(MAKE) equivalence LEVEL=glomma_cdp_tlb2k EQUIV_NAME=eqcheck_tlb2k
+	$(MAKE) equivalence LEVEL=glomma_cdp_tlb2k EQUIV_NAME=equivalence_tlb2k_placed
 	signoff run $(CONFIG_1200) --early $(FLOW_RESULTS_main)/3_place.def -j 8 --out $(BUILD)/signoff/ci_early
 	signoff run $(CONFIG_glomma_cdp_rect) --early $(FLOW_RESULTS_rect)/3_place.def -j 8 \
 		--out $(BUILD)/signoff/ci_early_rect

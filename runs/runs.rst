@@ -193,3 +193,13 @@ routed layout: the L-shaped core, or the rectangle's core from run 014 on.
      - 0
      - 14,985.3 (L), 14,917.8 (rectangle)
      - 51.2% (L), 52.8% (rectangle)
+   * - 018
+     - tlb2k-first-pass
+     - the 2,048-entry derivative ``glomma_cdp_tlb2k``: trial placement, pass A to GDS and a whole sign-off (record only failed), the 256-set TLB's valid bits gated and its held-flush clear mended, pass B to GDS and a whole sign-off with ``--record`` (SIGNOFF PASS)
+     - +6.7 (pass A), +17.8 (pass B)
+     - 0
+     - +12.1 (pass A), +12.9 (pass B)
+     - 3 (pass A), 11 (pass B)
+     - 0
+     - 19,745.0 (pass A), 19,444.5 (pass B)
+     - 53.0% (pass A), 52.2% (pass B)

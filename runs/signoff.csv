@@ -47,3 +47,19 @@ glomma_cdp_rect,setup_slack_ns,0.02583
 glomma_cdp_rect,synth_cells,48977
 glomma_cdp_rect,timed_endpoints,54434
 glomma_cdp_rect,wire_length_um,421692
+glomma_cdp_tlb2k,bench_fill_to_request_cycles,9
+glomma_cdp_tlb2k,bench_fills_per_kcycle,1000
+glomma_cdp_tlb2k,bench_prefetches_per_kcycle,1000
+glomma_cdp_tlb2k,cell_area_um2,11166.8
+glomma_cdp_tlb2k,core_area_um2,37251.6
+glomma_cdp_tlb2k,die_area_um2,38107.7
+glomma_cdp_tlb2k,excepted_endpoints,4
+glomma_cdp_tlb2k,exceptions,4
+glomma_cdp_tlb2k,hold_slack_ns,0.01287
+glomma_cdp_tlb2k,max_delays_ns,0.833
+glomma_cdp_tlb2k,period_ns,0.833
+glomma_cdp_tlb2k,power_mw,30.5132
+glomma_cdp_tlb2k,setup_slack_ns,0.017796
+glomma_cdp_tlb2k,synth_cells,57897
+glomma_cdp_tlb2k,timed_endpoints,66982
+glomma_cdp_tlb2k,wire_length_um,531689

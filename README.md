@@ -10,7 +10,10 @@ The block is hardened once in ASAP7 as the flat partition `glomma_cdp` and
 placed 48 times. The L-shaped layout serves two speed grades: it is hardened
 at the 1.2 GHz grade's core clock (833 ps) and signed off at 833 ps and at
 the 1.06 GHz grade's 943 ps. A derivative lays the same netlist out in a
-rectangle for a second processor, at 833 ps.
+rectangle for a second processor, at 833 ps. A third derivative,
+`glomma_cdp_tlb2k`, gives the block a 2,048-entry TLB for a big-memory
+version of the second processor; it has passed its trial and first full
+pass and is not yet released.
 
 | L-shaped layout (2.2) | Rectangle (2.2) |
 |---|---|
@@ -34,6 +37,90 @@ all three levels are signed off with the release bars (run 017, commit
 and 6.9 ps at FF, so the L is not a drop-in replacement for its 2.1 twin
 and the chip's tree must be balanced again to it. The rectangle replaces
 its twin as is.
+
+## Release 3.0, first part: the 2,048-entry TLB derivative
+
+![Routed glomma_cdp_tlb2k, first full pass, by unit: the 239.22 x 159.30 um rectangle, the two 256x256 TLB macros on the south edge and the cells coloured by unit](doc/layout_tlb2k.png)
+
+`glomma_cdp_tlb2k` is the block with a prefetch TLB of 2,048 entries (256
+sets of 8 ways in two fakeram7_256x256) in place of 512, for a big-memory
+version of the second processor. Everything else is the rectangle's: units,
+ports, port budgets, clocks, modes and pin edges, at 833 ps only. One RTL
+serves both sizes: the define `CDP_TLB_SETS_256` in `design_tlb2k.json`
+selects 256 sets and names the top, and every structural change sits in a
+256-set generate branch of the TLB, so the 64-set netlist is byte for byte
+release 2.2's and both 2.2 layouts rebuild byte for byte. At 256 sets the
+lookup's and the refill's set state are copied beside the macro reads (in T1
+and in the response cycle), with the flush clear and the pseudo-LRU
+forwarding that the review asked for (specification, 2,048-entry TLB
+derivative). The testbench and model take the set count from the same
+define and add the larger TLB's cases; the TLB also runs in lockstep with
+the flop-reading TLB on random traffic (`make tlb-lockstep`).
+
+The picture is the routed layout of pass B of [run 018](runs/018_tlb2k_first_pass.rst),
+drawn by `make pictures LEVEL=glomma_cdp_tlb2k`. Run 018 made two full
+passes. Pass A (commit 517cd66) showed the TLB's 2,048 valid flops on the
+ungated clock and the memory test clearing all 3,840 state flops in every
+cycle of its held flush, so `test=bist` drew more than the virus run. Both
+were mended in the 256-set branch (commit 3cc1fd0): each set's valid bits
+now load under their own enable, which synthesis gates, and a held flush
+clears the set state once. That also took the netlist from 62,928 to 57,906
+cells (plan: about 57,000).
+
+**RTL freeze.** The derivative's RTL is frozen at commit 3cc1fd0, the RTL of
+pass B. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+The derivative's figures against its targets, from run 018 (pass A on
+commit 517cd66, pass B on commit 3cc1fd0; the own checks name the files
+they read in the run record). Its outline is added to the limits at this
+freeze, and the targets are closed in the next issue of work.
+
+| Target | Specification | Pass A | Pass B |
+|---|---|---|---|
+| Macros | nine, 8,111.7 um2 | nine, 8,111.8 um2 | nine, 8,111.8 um2 |
+| Throughput, latency | 1,000 fills and 1,000 prefetches per kcycle; at most 11 cycles | 1,000, 1,000; 9 cycles | 1,000, 1,000; 9 cycles |
+| Cells at synthesis | about 57,000, at most 114,000 | 62,928 | 57,906 |
+| Setup at SS, 833 ps | at least +10 ps | +6.7 ps (missed) | +17.8 ps (`tlb_resp_vpage[34]` to its port register) |
+| Hold at FF, func and shift | at least +5 ps | +12.1 ps | +12.9 ps |
+| Standard-cell power at the virus run (sign-off power less 14.78 mW) | at most 16.6 mW | 19.16 mW (missed) | 15.73 mW (sign-off power 30.51 mW) |
+| Virus run the highest of the 12 (own check), lead over `test=bist` | yes | no: 18.89 mW against 19.19 mW | yes: 15.39 mW, 4.61 mW over `test=bist`, 4.18 mW over the next run |
+| Skew over all sinks at SS (own check) | at most 80 ps | 57.7 ps | 75.3 ps |
+| SLVT share (own check) | at most 32% | 5.5% | 9.1% |
+| Static IR drop per rail at the virus power | at most 2.4% | 0.87% | 0.70% VDD, 0.79% VSS (0.88% and 0.98% at 1.25 times) |
+| Signal layers | M1 to M7 | no wire above M7 | no wire above M7 |
+| Scan | 16 chains balanced to one flop | 16 chains of 981 and 982 | 16 chains of 981 and 982, all shifted (own check) |
+| Spare clusters | 17 or more | 21 | 21 |
+| Utilization of the core, routed | 48 to 58%, 53% aimed at | 53.0% | 52.2% |
+| Global-route overflow, router violations | none | 3 tracks on 3 edges, 0 | 11 tracks on 11 edges, 0 |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS | FAIL: record only (no row), 28 passed | **SIGNOFF PASS**, 28 passed (run with `--record`, not `--release`) |
+
+The outline is 239.22 x 159.30 um (die 38,107.7 um2, core 37,251.6 um2),
+sized from the trial for 53%. Pass B's routed cells and taps (11,332.7 um2)
+and macros (8,111.8 um2) fill 53% of a core of 36,688 um2: the outline that
+gives it on the row and site grid is 236.79 x 158.49 um (877 and 587 rows,
+width over height 1.494, die area 37,528.9 um2), with 15 bumps, 8 VDD and 7
+VSS.
+
+On the released levels, the 64-set netlist is byte for byte release 2.2's,
+and both 2.2 routed DEFs were rebuilt from commit 3cc1fd0 byte for byte
+(`make release-2-2-layouts`). Sign-off's lock, design, bench, coverage and
+mutants checks passed on `glomma_cdp_1200`, `glomma_cdp` and
+`glomma_cdp_rect` with the new bench and RTL (coverage 100% lines and 99.2%
+branches, mutants 27 of 30 and 20 of 20 on each, the survivors 0, 6 and 25 of
+2.2), and on `glomma_cdp_tlb2k` (100% and 99.3%, 28 of 30 and 20 of 20). `make
+rtl-proofs`, `make tlb-lockstep` and `make bench-equal` pass. CI (`make ci`)
+passed on a clean clone of commit f60503d with an empty HOME in 2,426 s,
+beside other runs on the machine; later commits change only documents, run
+records, the picture, the 64-set bench record and `runs/signoff.csv`.
+
+Closed for the derivative at pass B: every target in the table above, and a
+whole sign-off that passes. Open: the outline, which stays at 239.22 x
+159.30 um (52.2% utilization) until the limits take the outline for 53%;
+the derivative's views, integration figures (insertion delays, port
+windows) and a `--release` run, which come with its closure; skew over all
+sinks at 75.3 ps, close to its 80 ps limit. The power groups, the per-run
+power and the paths are in [run 018](runs/018_tlb2k_first_pass.rst).
 
 ## Release 2.2
 
@@ -539,7 +626,8 @@ cells' pins without extracting devices, and its drc check ran the deck on a
 sample of the die's windows. CI runs the function checks of both grades, the
 flow through placement, the equivalence proof of the placed netlist,
 sign-off's early check, the floorplan check and the testbench on four more
-seeds on every landing.
+seeds on every landing, and from release 3.0 the derivative's function
+checks and placement, the TLB lockstep and the 64-set netlist against 2.2's.
 
 Generated files are committed with their generators: `doc/layout.png` and
 `doc/layout_rect.png` by `flow/layout_overview.py` (`make pictures`) from
@@ -549,7 +637,12 @@ Known limits), the run 016 tables by `make power-groups`
 (`scripts/power_detail.tcl`), the run 012 and run 014 tables by
 `scripts/path_classes.tcl` (`make path-classes`), and
 `signoff/glomma_cdp.bumps.toml` and `signoff/glomma_cdp_rect.bumps.toml` by
-the flow's bump step (`flow/bumps.tcl`), copied from each layout's results. The 1.2 close-up
+the flow's bump step (`flow/bumps.tcl`), copied from each layout's results,
+and `signoff/glomma_cdp_tlb2k.bumps.toml` by `make bump-map
+LEVEL=glomma_cdp_tlb2k`. `doc/layout_tlb2k.png` was drawn by `make pictures
+LEVEL=glomma_cdp_tlb2k` from run 018's pass B, `tests/bench_equal/record.json`
+by `tests/bench_equal/bench_equal.py record`, and
+`tests/release_2_2/sums.txt` by `sha256sum` from run 017's build. The 1.2 close-up
 `doc/eco_change.png` was drawn at commit 5eed4d1 by that commit's
 `flow/eco_picture.py`.
 
@@ -565,6 +658,9 @@ these.
 
 | Weakness | Effect | What would close it |
 |---|---|---|
+| Release 2.2's TLB valid bits (512 flops) are on the ungated clock in its netlist: the RTL loads eight sets under one enable but lets the other bits load their own value, so the enable is redundant and synthesis removes it. Run 017's record and the Release 2.2 section say that the grouped loads gave the valid bits gates; only the score table's stale flags got theirs (8 gates). Found in run 018. | 2.2's power figures stand as measured and its targets are met. The 64-set RTL keeps 2.2's logic so that both layouts rebuild byte for byte, and the text of 2.2 overstates what its grouping did. | The derivative's per-set load at 64 sets, in a release that may change the 512-entry netlist. |
+| The testbench prints no count of its checks, so the 64-set record of `make bench-equal` compares each run's closing line (fills, prefetches, TLB requests, mismatches), its last cycle, counters and FIGURE lines at 46ada77 and now, not a check count. | Equal runs are shown by their outcome and counters, not by the number of checks made. | A check count in the bench's closing line, at the next release that may change the 64-set bench output. |
+| A refill to the way that already holds its page cannot occur: the miss queue never holds a page twice, and a flushed page's stale rows are invalid in the flops. | That branch of the victim choice is never exercised (lockstep simulation and bench); it is 2.2's logic. | None needed. |
 | The L's mean insertion delay at the registers is 248.0 ps at SS and 158.8 ps at FF, 10.0 ps and 6.9 ps later than 2.1's, after three attempts on its tree (run 017). The specification asks for 2.1's within 5 ps. | The L is not a drop-in replacement for its 2.1 twin: the chip's tree must be balanced again to the new delays (integration notes, Release 2.2). The rectangle is within 2.1 ps. | A tree whose trunk follows 2.1's, or a chip tree balanced to 2.2. |
 | Sign-off's mutant 6 of this release (way 7 set valid in every set of a refilled group) survives the locked testbench. | The testbench does not check the valid bits of sets that no refill touched. The unit's RTL proof against 2.1 fails on that change (`make rtl-proofs`, case `tlb_way7`), and the mutant bars are met (27 of 30, 20 of 20). | A testbench case that reads every way after a refill, when the testbench is opened again. |
 | The planted fault of the recent table's RTL proof (an entry that ages by two) ends the proof with an error of the equivalence tool (no model for the black-boxed macro), not with its unproven-signal verdict. | That case shows the proof stops on the fault, not that it names the changed signal. The new proofs of the TLB and score table cut the macros out and fail on their planted faults with the changed signals named. | The same cut of the macros in the recent table's proof. |
@@ -595,14 +691,16 @@ you want the results outside the checkout.
 
 The make variable `LEVEL` selects what a target works on:
 `glomma_cdp_1200` (the default) and `glomma_cdp` are the L at 833 ps and
-943 ps, and `glomma_cdp_rect` is the rectangle. It sets the layout and its
-results, the sign-off configuration and folder, the own checks' inputs and
-the views' folder and names, so `make final own-checks LEVEL=glomma_cdp_rect`
-builds and checks the rectangle.
+943 ps, `glomma_cdp_rect` is the rectangle, and `glomma_cdp_tlb2k` is the
+2,048-entry TLB derivative, with its own netlist in `build/synth_tlb2k/`. It
+sets the netlist, the layout and its results, the sign-off configuration and
+folder, the own checks' inputs and the views' folder and names, so `make
+synth final own-checks LEVEL=glomma_cdp_tlb2k` builds and checks the
+derivative.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks at the 1,200 MHz grade side by side with the lock, design and bench checks at the 1,060 MHz grade, both layouts through placement side by side, the placement checks of both, equivalence of the L's placed netlist with the RTL, sign-off's early check and the floorplan check on both placed layouts, and the testbench on four more seeds |
+| `make ci` | The test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks at the 1,200 MHz grade and on the derivative side by side with the lock, design and bench checks at the 1,060 MHz grade, the 64-set netlist against release 2.2's, the TLB lockstep simulation, all three layouts through placement, their placement checks, equivalence of the L's and the derivative's placed netlists with the RTL, sign-off's early check and the floorplan check on the three placed layouts, and the testbench on four more seeds |
 | `make constraints` | Each grade's functional constraints, its clock file (`constraints/clock_1200.sdc`, `constraints/clock_1060.sdc`) joined with `constraints/func.sdc`, in `build/constraints/GRADE/` |
 | `make synth` | Synthesis of the RTL at the layout's grade (`GRADE=1200`, 833 ps) |
 | `make place`, `make cts`, `make route`, `make final` | The layout flow of the level's layout up to each stage; each stage saves its database |
@@ -617,7 +715,11 @@ builds and checks the rectangle.
 | `make power-groups` | The virus power of a sign-off run split into clock network, register clock pins, data side, logic, hold and repair buffers and spares, with the level's macro power; tables by unit, clock gate (fan-out, open share), register bank (clocked and changed cycles) and `fill_data` bit in `build/power_detail/LEVEL` |
 | `make sdc-check` | The hand-off constraints timed against the project's own at SS and FF, and once with a widened budget that must fail |
 | `make mutant-proofs` | The proofs that the two surviving mutants change no output |
-| `make rtl-proofs` | The proofs that the recent table's compacted write buffer keeps the next state of 1.2 and that the TLB's and score table's grouped loads keep 2.1's, each with planted bugs that must fail |
+| `make rtl-proofs` | The proofs that the recent table's compacted write buffer keeps the next state of 1.2, that the TLB's and score table's grouped loads keep 2.1's and that the 64-set TLB keeps 2.2's, each with planted bugs that must fail |
+| `make tlb-lockstep` | The 256-set TLB in lockstep with the flop-reading TLB on random traffic, three seeds, with three planted faults that must fail |
+| `make release-2-2-netlist`, `make release-2-2-layouts` | The 64-set netlist, and after `make final` of both layouts their routed DEFs, against release 2.2's SHA-256 (`tests/release_2_2/sums.txt`) |
+| `make bench-equal` | The 12 testbench runs at 64 sets at release 2.2 and now, run by run, from the committed record (`BENCH_EQUAL=record` writes it anew) |
+| `make bump-map` | The level's bump map for sign-off, from the flow's results |
 | `make path-classes` | Failing endpoints by class, the slack histogram, every port's slack at SS and FF and the plan's named paths, of the placed layout or the routed one (`CLASS_STAGE=6_final`) |
 
 ## Hand-off views
@@ -648,9 +750,9 @@ clock, power and test the copies.
 | `tb/`, `model/` | The self-checking testbench, the macro models and the reference model |
 | `doc/` | Specification, interface, design review and integration notes |
 | `constraints/` | Constraints for the functional and the scan shift mode, and each speed grade's clock file |
-| `flow/` | Layout settings and hooks: each layout's own settings (`layout_main.mk`, `layout_rect.mk`), floorplan, macros, pins, grid, scan, clock tree, repair |
+| `flow/` | Layout settings and hooks: each layout's own settings (`layout_main.mk`, `layout_rect.mk`, `layout_tlb2k.mk`), floorplan, macros, pins, grid, scan, clock tree, repair |
 | `tools/` | Everything that names a particular tool, with their versions |
-| `scripts/`, `tests/` | The project's own checks, their bad inputs, the planted fault, the mutant proofs and the RTL proofs |
+| `scripts/`, `tests/` | The project's own checks, their bad inputs, the planted fault, the mutant proofs, the RTL proofs, the TLB lockstep simulation, the 64-set bench record and release 2.2's sums |
 | `signoff/` | Sign-off configuration of each level, the locked limits of each level and each layout's bump map |
-| `design.json`, `design_1060.json` | The design files of the 1.2 GHz and the 1.06 GHz grade |
+| `design.json`, `design_1060.json`, `design_tlb2k.json` | The design files of the 1.2 GHz and the 1.06 GHz grade, and of the 2,048-entry derivative |
 | `runs/` | The run table and a record of each run that decided something |
