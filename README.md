@@ -73,8 +73,8 @@ failing test.
 
 The derivative's figures against its targets, from run 018 (pass A on
 commit 517cd66, pass B on commit 3cc1fd0; the own checks name the files
-they read in the run record). Its outline is added to the limits at this
-freeze, and the targets are closed in the next issue of work.
+they read in the run record). The release bars and the outline's area
+goal in the limits come with the derivative's closure.
 
 | Target | Specification | Pass A | Pass B |
 |---|---|---|---|
@@ -112,7 +112,9 @@ branches, mutants 27 of 30 and 20 of 20 on each, the survivors 0, 6 and 25 of
 rtl-proofs`, `make tlb-lockstep` and `make bench-equal` pass. CI (`make ci`)
 passed on a clean clone of commit f60503d with an empty HOME in 2,426 s,
 beside other runs on the machine; later commits change only documents, run
-records, the picture, the 64-set bench record and `runs/signoff.csv`.
+records, the picture, the 64-set bench record, `runs/signoff.csv` and the
+name of one equivalence folder in `make ci` (the renamed step passed on pass
+B's placed netlist).
 
 Closed for the derivative at pass B: every target in the table above, and a
 whole sign-off that passes. Open: the outline, which stays at 239.22 x
