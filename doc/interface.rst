@@ -403,7 +403,7 @@ Latency and throughput
    * - Prefetch requests issued
      - One a cycle, sustained, under the conditions below.
    * - Fill-to-request latency without contention
-     - 10 cycles planned, at most 11.
+     - 9 cycles, at most 11.
    * - TLB responses taken
      - One every other cycle at most.
    * - AXI

@@ -160,21 +160,18 @@ the end of its cycle.
    * - 8
      - I2
      - Tracker
-     - Filter compare, in-flight match and allocation in one cycle, filter
-       insert queued. An evaluate-only candidate goes to the slot filter.
+     - Filter compare, in-flight match and allocation in one cycle, request
+       written into the request queue, filter insert queued. An
+       evaluate-only candidate goes to the slot filter.
    * - 9
      - I3
      - Tracker
-     - Request-queue enqueue, with a bypass when the queue is empty.
-   * - 10
-     - I4
-     - Tracker
-     - Prefetch port register. ``pf_valid`` is high from the end of this
-       cycle.
+     - Prefetch port register, loaded from the request queue's head.
+       ``pf_valid`` is high from the end of this cycle.
 
-The fill-to-request latency without contention is 10 cycles against a bound of
-11. The spare cycle is kept for a repeater stage on the path from the west band
-to the centre, in case placement needs one.
+The fill-to-request latency without contention is 9 cycles against a bound of
+11. The two spare cycles are kept for repeater stages on the path from the
+west band to the centre, in case placement needs them.
 
 The fill side never stalls. When ``pf_ready`` stays low the request queue
 fills, the tracker stops allocating, and the stall reaches back through I2, the
