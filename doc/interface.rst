@@ -418,16 +418,17 @@ issued-line filter misses, an in-flight entry is free, and ``pf_ready`` is
 high. The fill's second candidate, if it has one, follows one cycle later. The
 latency run reports this figure as ``fill_to_request_cycles``.
 
-One prefetch a cycle is sustained while candidates keep arriving, their pages
-hit in the TLB, their lines miss in the filter, ``pf_ready`` is high, and each
-entry's round trip from allocation to its completing fill is at most
-``INFLIGHT_ENTRIES`` cycles with no request dropped by the L2. Prefetch fills
-share the fill port with demand fills, and a chain ends at depth four, so a
-closed loop of fills cannot keep this up once the candidate queue runs dry.
-The sustained workload therefore measures over a window of at least 2,000
-cycles in which the candidate queue holds work throughout, and reports
-``fills_per_kcycle`` and ``prefetches_per_kcycle``. Both must be at least
-1,000.
+One prefetch is issued for every cycle in which the candidate queue holds a
+candidate, while their pages hit in the TLB, no TLB response is taken, their
+lines miss in the filter, ``pf_ready`` is high and an in-flight entry is free.
+Prefetch fills share the fill port with demand fills, and a chain ends at
+depth four, so a closed loop of fills cannot keep this up once the candidate
+queue runs dry. The sustained workload lets the L2 drop a share of the
+requests, so that demand fills keep the queue supplied, with TIMEOUT short
+enough that EV_INFLIGHT_FULL does not count in the window. It measures over a
+window of at least 2,000 cycles in which the candidate queue holds work
+throughout, and reports ``fills_per_kcycle`` and ``prefetches_per_kcycle``.
+Both must be at least 1,000.
 
 When the L2 drops a share ``p`` of the requests, each dropped request holds its
 entry until its timeout. With ``N = INFLIGHT_ENTRIES``, ``L`` the mean cycles
