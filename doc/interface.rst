@@ -499,8 +499,9 @@ does not define read as 0 and ignore writes.
      - ROUND
      - RW
      - 0x0400
-     - Bits 15:0, demand accesses per learning round. A written value below
-       0x0400 is stored as 0x0400 and reads back so.
+     - Bits 15:0, demand accesses per learning round. The strobed bytes are
+       merged into the stored value, and a result below 0x0400 is stored as
+       0x0400 and reads back so.
    * - 0x018
      - LEARN
      - RW
@@ -591,6 +592,7 @@ candidates count at the end of their F3 cycle.
    * - 4
      - EV_STAGING_DROP
      - Candidates dropped at a full staging buffer while the ring had room.
+       The specification's Memories section gives when this happens.
      - 0 to 2
    * - 5
      - EV_RING_DROP
@@ -787,10 +789,13 @@ B beat can transfer. It has these effects:
 - From edge ``s + 1`` the queues, the in-flight table, the TLB valid bits and
   pseudo-LRU, the write buffers, the credit and delay queues, the stale flags,
   the filter's epoch counter and the pick start slot are cleared, and the
-  chase mask is all ones. A fill sampled at edge ``s`` is cleared with the
-  pipeline. Unsent requests are removed from the request queue, one a cycle,
-  and counted in EV_REQUEST_DISCARD. Counters, configuration and the measured
-  prefetch latency are kept.
+  chase mask is all ones. Fills sampled at edges ``s - 1`` and ``s`` are
+  cleared with the pipeline and counted in neither EV_FILL, EV_CANDIDATE nor
+  EV_DEPTH_DROP, although a completion by the fill sampled at ``s - 1``
+  counts in EV_COMPLETION. A fill sampled at ``s - 2`` counts, and its
+  candidates are then cleared. Unsent requests are removed from the request
+  queue, one a cycle, and counted in EV_REQUEST_DISCARD. Counters,
+  configuration and the measured prefetch latency are kept.
 - A prefetch or TLB request can still be loaded into its port register at
   edge ``s``. A beat offered on either port stays until it transfers. Its
   in-flight entry is gone, so a fill for it later matches nothing, and a TLB

@@ -233,6 +233,9 @@ each lookup, log or insert that is lost is counted.
      - The dequeue takes the bank. Enqueues pass the staging buffer, which
        also serves the dequeue when the banks hold nothing older. Order is
        kept. A candidate that finds the staging buffer full is dropped.
+       A cycle that reads the ring moves at most one candidate from staging
+       into the ring, so while the dequeue reads the ring in every cycle a
+       second enqueue a cycle fills staging and is then dropped.
        With the dequeue stopped, 262 candidates are held (256 in the ring,
        four in staging, two in the output buffer).
    * - Prefetch TLB (``u_ways_low``, ``u_ways_high``)
@@ -374,9 +377,11 @@ queue is full, even when the filter or an in-flight entry would drop it. An
 evaluate-only candidate never waits.
 
 The filter's epoch counter advances every 1,024 cycles and wraps at 256. It is
-cleared by a core reset and by a BIST start. An insert stores the current
-epoch, and a stored match counts only while ``(epoch_now - epoch_stored) mod
-256`` is at most ``FILTER_AGE``. An evicted line can therefore be prefetched
+cleared by a core reset and by a BIST start. The epoch and its cycle count
+stay 0 while BIST_BUSY is 1, and the epoch advances at every 1,024th edge
+after BIST_BUSY falls. An insert stores the current epoch, and a stored match
+counts only while ``(epoch_now - epoch_stored) mod 256`` is at most
+``FILTER_AGE``. An evicted line can therefore be prefetched
 again once its filter entry has aged.
 
 The fill's physical line is compared at F2 with the valid entries that are not
