@@ -203,3 +203,13 @@ routed layout: the L-shaped core, or the rectangle's core from run 014 on.
      - 0
      - 19,745.0 (pass A), 19,444.5 (pass B)
      - 53.0% (pass A), 52.2% (pass B)
+   * - 019
+     - l-drop-at-943
+     - measurement of release 2.2's L, rebuilt byte for byte: sign-off power and static drop at 943 ps
+     - +13.7 (L, run 017)
+     - 0
+     - +12.9 (L, run 017)
+     - 1 (L)
+     - 0
+     - 14,985.3 (L)
+     - 51.2% (L)
