@@ -169,42 +169,69 @@ Power and IR drop
 
 The block's power comes from sign-off's analysis of the workload run, the
 power virus (fills packed with valid pointers, recursion at the depth limit,
-every queue full), at the typical corner with extracted parasitics. The
-macros count at the fixed figures that the requirements give for IR
-analysis, since the kit's SRAM views have no power.
+every queue full), at the typical corner with extracted parasitics and at the
+grade's period. The kit's SRAM views have no power, so each macro counts at
+the specification's fixed figure for IR analysis at the grade's period: at
+943 ps 2.0 mW for a 64x256, 1.5 mW for a 128x64 and 1.0 mW for a 256x32 or
+256x34, 12.00 mW for the nine; at 833 ps 2.27, 1.70 and 1.14 mW, 13.64 mW
+for the nine, and 2.84 mW for each 256x256 of the 2,048-entry derivative,
+14.78 mW for its nine. The standard cells' figure is sign-off's power less
+the macros' fixed figure, so it holds the switching power of the macros'
+output nets (0.12 to 0.17 mW), which sign-off counts with the macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 30 12 11 11 18 18
 
-   * - Share
-     - Virus workload (mW)
-     - Of the total
-   * - Standard cells (sign-off clock power 4.43 mW)
-     - 13.76
-     - 53%
-   * - Macros (9, at 2.0, 1.5 and 1.0 mW each, and 0.15 mW on their output nets)
-     - 12.15
-     - 47%
-   * - Total
-     - 25.91
-     - 100%
+   * - Level, grade
+     - Standard cells (mW)
+     - Macros (mW)
+     - Virus power (mW)
+     - Block's drop at 1.25 times the virus power, VDD, VSS
+     - Run
+   * - ``glomma_cdp``, the L at 943 ps
+     - 13.61
+     - 12.00
+     - 25.61
+     - 0.59%, 0.85%
+     - 017 (power), 019 (power and drop)
+   * - ``glomma_cdp_1200``, the L at 833 ps
+     - 15.40
+     - 13.64
+     - 29.04
+     - 0.66%, 0.97%
+     - 017
+   * - ``glomma_cdp_rect``, the rectangle at 833 ps
+     - 15.40
+     - 13.64
+     - 29.04
+     - 1.04%, 0.99%
+     - 017
+   * - ``glomma_cdp_tlb2k``, the 2,048-entry derivative at 833 ps
+     - 15.73
+     - 14.78
+     - 30.51
+     - 0.88%, 0.98%
+     - 018
 
-The sustained workload that measures the block's throughput is the same run,
-so its power is this figure. Among the testbench's twelve runs it draws the
-most standard-cell power (the project's own virus check).
+Each figure is that of one copy. The sustained workload that measures the
+block's throughput is the same run, so its power is the virus power. Among
+the testbench's twelve runs it draws the most standard-cell power (the
+project's own virus check).
 
-The block is signed off for a static drop of at most 3% per rail at 1.25
-times the virus power, judged as 2.4% at the virus power itself. That figure
+Each level is signed off for a static drop of at most 3% per rail at 1.25
+times its virus power, judged as 2.4% at the virus power itself. That figure
 runs from the bumps to the cell rails inside the block, with each bump taken
-as an ideal source. The block itself uses 0.67% on VDD and 0.86% on
-VSS at 1.25 times the virus power, so the levels above it (package, bumps
-and any chip metal in series with them) may take what is left of the
-chip-wide limit after this share. Do not join the block's M8 or M9 straps to
-chip straps that feed other blocks, because their current would then flow
-through the block's grid and add to its drop. The IR maps of the hand-off
-views show the drop per rail at the virus power and at 1.25 times it, with
-the limit marked on the scale.
+as an ideal source. The drops add to those of the levels above the block
+(package, bumps and any chip metal in series with them), so those levels may
+take what is left of the chip-wide limit after the block's share, per rail,
+from the row of the level and grade that the chip places. The shares differ
+by up to 0.45% on VDD between the rows, so a budget made from one row does
+not hold for another. Do not join the block's M8 or M9 straps to chip straps
+that feed other blocks, because their current would then flow through the
+block's grid and add to its drop. The IR maps of the hand-off views show the
+drop per rail at the virus power and at 1.25 times it, with the limit marked
+on the scale.
 
 
 Clocks

@@ -590,7 +590,7 @@ overflow 0, and the outline, the pin places and the utilization band of 1.0.
 ## Targets and results
 
 All figures are from run 017 on the L-shaped layout of release 2.2, at the
-1.2 GHz grade unless the row names the 1.06 GHz grade. The rectangle's
+1.2 GHz grade unless the row names the 1.06 GHz grade or another run. The rectangle's
 figures against its targets are in Release 2.2 and Release 2.1.
 
 | Target | Specification | Measured |
@@ -608,7 +608,7 @@ figures against its targets are in Release 2.2 and Release 2.1.
 | Signal layers | M1 to M7, M8 and M9 power only | no signal wire above M7 |
 | SLVT share | at most 32% of cells | 5.3% (own check) |
 | Clock skew over all sinks with macros | at most 80 ps | 53.3 ps at SS, own check over all sinks without derates; 41.8 ps over registers (sign-off) |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 0.53% VDD, 0.77% VSS at 833 ps (0.66% and 0.97% at 1.25 times) |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 0.53% VDD, 0.77% VSS at 833 ps (0.66% and 0.97% at 1.25 times); 0.47% and 0.68% at 943 ps (0.59% and 0.85% at 1.25 times, run 019 on the layout rebuilt byte for byte) |
 | Standard-cell power at the virus workload | at most 15.57 mW at 833 ps from release 2.2 (17.13 mW before), 13.76 mW at 943 ps reported | 15.23 mW (sign-off power 29.04 mW less the macros' 13.81 mW), 13.46 mW at 943 ps, leakage 0.103 mW with 5.3% SLVT |
 | Virus power at least every other run | workload highest | 15.08 mW at 833 ps and 13.34 mW at 943 ps, each the highest of the 12 runs, standard cells (own check) |
 | Every other run's standard-cell power (own check) | no higher than 2.1's | each 1.05 to 1.54 mW lower at both grades |
